@@ -1,0 +1,234 @@
+Mapusar-SLV specification
+=========================
+
+Mapusar-SLV is the solver cluster of a hardware-in-the-loop simulator. Each of
+its twelve tiles advances one isolated resonant converter (full bridge, series
+inductor and capacitor, transformer with a magnetizing branch, diode rectifier
+and output capacitor) by one explicit sub-step every 32 cycles of an 800 MHz
+clock, that is 25 million sub-steps per second per tile. A sequencer at the
+west end reads one microword a cycle from a microcode SRAM and broadcasts the
+lane operations to all twelve tiles, which run the same program in lockstep on
+their own state and coefficients. The cluster is hardened on ASAP7 in two
+levels: ``slv_tile``, hardened once and placed twelve times, and the top
+``slv_cluster``.
+
+What is visible at the ports and registers is specified in the Mapusar-SLV
+interface document. This document gives the structure, the floorplan, the
+clocking and the budgets behind it. The reference model in ``model/`` defines
+every result bit, and both testbenches compare against it.
+
+Parameters
+----------
+
+==================  ==========================  ======================================
+Name                Value                       Note
+==================  ==========================  ======================================
+``LANES``           3                           package constant, never overridden
+cycles a sub-step   32 (96 / ``LANES``)         program length register, reset 31
+state               Q6.22, 28 bit               register file width
+coefficient         Q2.16, 18 bit               low 18 bits of an entry
+edge time           6 bit, 1/64 of a sub-step   gate-event resolution
+==================  ==========================  ======================================
+
+Two lanes (48 cycles a sub-step) are also accepted. The choice follows the
+cell count of the first synthesis, recorded in ``runs/``.
+
+Tile
+----
+
+The tile holds a 32-entry register file with six read and three write ports,
+three lanes, two eight-segment PWL tables, the gate-event averager, the
+rectifier zero-crossing detector, and the probe, load and read-back ports.
+All lanes share the register file and the microword.
+
+=======  ===================================================================
+Stage    Work
+=======  ===================================================================
+R        two reads per lane through 32:1 multiplexers, with bypass from the
+         three write ports, into the operand flops
+P        pre-subtract and PWL segment select, or the add and subtract of two
+         reads; the averager, detector and mode values are taken here
+M1       Booth radix-4 partial products and first compression of 28 x 18
+M2       final compression, carry-propagate add, rounding, saturation
+A        saturating add into the lane accumulator, or pass-through
+W        write-port flop; the register file is written at the end of W, and
+         the same value is bypassed to reads in W
+=======  ===================================================================
+
+A dependent operation can issue in its producer's W cycle, so the lane round
+trip is five cycles. The plan allows six, and the spare cycle is kept for an
+extra multiplier stage should placed timing need one. The accumulator loop
+closes inside A, so chains of multiply-accumulates on one lane run back to
+back. The R stage must stay one cycle.
+
+The longest dependent chain of the converter program is five operations (the
+bridge voltage, the inductor-capacitor voltage, the primary voltage, the
+inductor voltage and the flux update), so 5 x 5 = 25 issue cycles fit in a
+32-cycle sub-step with the rest of the program packed around them.
+
+The register file and the PWL tables have no reset and are loaded over APB
+before the first start. Every register-file entry has its own clock gate,
+enabled when any write port names the entry; the tables are gated too.
+
+Every tile input is captured in a flop and every output leaves a flop, so the
+tile boundary holds no logic on either side. ``scan_en`` is the exception: it
+goes straight to the scan flops and the clock gates' test enables, since a
+flopped enable would itself be shifted.
+
+Top
+---
+
+=====================  ==========  ==========================================================
+Unit                   Place       Content
+=====================  ==========  ==========================================================
+sequencer              west        microcode SRAM, program counter, start, realign and stop,
+                                   issue register
+op broadcast           spine       west station, one station in each half, tile input flop
+curve library          west        two SRAMs (magnetizing and inductor, 32 models x 8 rows)
+table loader           west        copies a model's rows into a tile over the load bus
+APB bank               west        APB slave on ``pclk``, four-phase handshake, core registers
+event distribution     west/spine  input register, control decode, eastward event bus
+probe collection       spine/east  per-tile buffers, eastward merge, 32 x 64 FIFO
+read-back              spine       westward merge into the core registers
+trace stages           spine       two 257-bit stages, south half then north half
+resets                 west        one synchronizer per reset and domain
+=====================  ==========  ==========================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``slv_sram_256x64``,
+``slv_clock_gate``, ``slv_sync`` and ``slv_reset_sync``). The SRAM macro has a
+typical view only, so any figure that rests on its timing is an estimate.
+
+The event port never waits for a tile. Each tile buffers four events, enough
+for the next window's edges at two edges per leg, and drops and counts any
+excess, so a full tile cannot hold up a start word behind it. Events reach all
+tiles through the same number of register stages as the microwords, so one
+grid at the pins serves every tile.
+
+Clocks, resets and modes
+------------------------
+
+=======  ==============  ========  ======================================
+Mode     Clock           Port      Period
+=======  ==============  ========  ======================================
+func     ``core_clk``    ``clk``   1.25 ns
+func     ``apb_clk``     ``pclk``  10 ns, asynchronous to ``core_clk``
+shift    ``shift_clk``   ``clk``   10 ns
+shift    ``shift_pclk``  ``pclk``  10 ns
+=======  ==============  ========  ======================================
+
+Both resets are active low and asynchronous at the pins. Each enters a
+two-flop synchronizer of each domain that asserts at once and releases on the
+clock, and all logic behind it resets synchronously, because the ASAP7 scan
+flops have no asynchronous reset. The reset synchronizers are the only flops
+with an asynchronous clear, and they are not scanned. The tile receives the
+core reset already synchronized and pipelined.
+
+The only crossings are the APB handshake (request into the core domain,
+acknowledge back, both through ``slv_sync``; address and data held stable
+while the request is high) and the resets. Scan replaces every other flop.
+Chains stay within one domain: four chains run through the tiles, joined in
+series at the top through a lockup latch at each tile's scan output, one chain
+covers the top's core flops and one its ``pclk`` flops. ``scan_en`` drives the
+test enable of every clock gate.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a stage has 1,250 ps. Setup
+uncertainty takes 35 ps, a scan flop's clock to output about 110 ps and its
+setup about 40 ps, the scan multiplexer about 18 ps, and the 5% derate about
+60 ps over a full stage and the clock branches. That leaves about 990 ps of
+logic and wire per stage, against which the multiplier is split between M1 and
+M2.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock latency does not use them up. The port registers of one clock must lie
+within the port skew that sign-off allows of their mean (on ASAP7, 5% of the
+period or 30 ps), so the top tree balances them with the rest.
+
+==============  =========  ==========================================================
+Interface       Budget     Consequence
+==============  =========  ==========================================================
+event input     560 ps     690 ps left to the first flop; the event flops stand at the
+                           west edge
+probe output    625 ps     about 480 ps after clock to output; the output flops stand
+                           at the east end of the spine
+trace in/out    500 ps     about 600 ps to or from each trace flop, enough for the
+                           90 um of a channel
+APB             4 ns       on the 10 ns ``pclk``
+==============  =========  ==========================================================
+
+The tile's own ports meet flops on both sides, so its budgets split the cycle
+between the top's spine wire and the tile's pin-to-flop wire; the values and
+their reasons stand in the tile's constraints.
+
+Floorplan
+---------
+
+The tile is near square. It is sized at 52% utilization from the first
+synthesis' area with every flop counted at its scan flop's area (SDFHx1,
+0.365 um2, against 0.292 um2 for DFFHQNx1), because the scan swap comes after
+the floorplan and would otherwise lift the utilization by 6 points. At the
+planned area that is about 87 um a side. Its pins sit on the edge that faces
+the spine, and it routes on M1 to M5, with M1 and M2 rails, M3 to M5 straps
+and supply pins on M5.
+
+::
+
+   north: tr_out
+   +----------+------+---+------+---+- ... -+------+
+   | SRAM x3  | T6   | c | T7   | c |       | T11  |
+   | seq, APB |------+---+------+---+- ... -+------|  east:
+   | events   |  spine: op stations, event and    |  pr_*
+   | loader   |  probe stations, trace stages     |
+   | west     |------+---+------+---+- ... -+------|
+   |          | T0   | c | T1   | c |       | T5   |
+   +----------+------+---+------+---+- ... -+------+
+   south: tr_in
+
+================================  ===========================================
+Region                            Size
+================================  ===========================================
+tile                              about 87 x 87 um
+channel between tile columns      10 um (at most 12), under a hard blockage
+spine                             about 24 um high
+west block                        about 70 um wide, full height
+margins                           2 um at each die edge, 10 um west of column 0
+die                               2 + 70 + 10 + 6 x 87 + 5 x 10 + 2 = 656 um
+                                  by 2 + 87 + 24 + 87 + 2 = 202 um
+================================  ===========================================
+
+The lower row is placed R0 and the upper row MX, so both rows face the spine.
+The three SRAMs stand in the west block with their pins facing the logic that
+uses them. The channels hold no cells: rows under 14 um beside a macro get no
+well taps, so each channel is covered by a hard placement blockage. The trace
+bits cross the channels unbuffered on M5 or M7 (about 90 um, about 10 ps),
+their pins sit at the channel ends, and the port buffers and both trace stages
+stand in the spine rows. The east column of tiles stands at the east margin,
+and the probe output flops at the east end of the spine. The top routes on M1
+to M7, over the tiles on M6 and M7. M8 and M9 carry the top's power straps,
+fed at a bump array whose pitch the power plan states.
+
+The core clock enters at the west end of the spine, and the top tree runs
+along it. Every tile clock pin sits at the middle of its spine edge, and the
+top tree is balanced to the tiles' own insertion delay, not to their pins.
+
+Power
+-----
+
+The static drop budget of 3% of the 0.63 V supply is split into 1% inside the
+tile and 2% at the top, because the drops of the two levels add. The top
+counts 3 mW for each SRAM macro.
+
+Verification
+------------
+
+The tile testbench and the cluster testbench are written from the interface
+document and compare against the model's cases in ``tests/cases``. The tile
+bench finds the smallest issue distance at which a dependent operation sees
+its producer's result and prints it as ``round_trip_cycles``. The cluster
+bench's workload run holds the sequencer running for about 200 sub-steps,
+prints ``substep_cycles`` and gives the activity for power. The project's own
+scripts cover the scan shift through every chain, a four-state reset check,
+flat timing across the two levels, the tile's round-trip timing report, and
+the floorplan targets.
