@@ -337,7 +337,10 @@ blocking         ``u > 0``                               positive           ``|u
 blocking         ``u < 0``                               negative           ``|u'| / (|u'| + |u|)``
 ===============  ======================================  =================  =============================
 
-Otherwise the mode and the fraction stay as they are. The fraction is the
+Otherwise the mode and the fraction stay as they are. The history ``i'``,
+``u'`` follows every counted boundary, also while the detector is disabled;
+only the mode change needs the enable. A status clear of the mode also
+cancels a division under way and keeps the last fraction. The fraction is the
 6-bit quotient of a restoring division, truncated, in 1/64, so ``z`` is the
 quotient ``<< 16``. A zero divisor gives 0. The mode is blocking after reset
 and after a status clear, and holds while the detector is disabled.
@@ -359,10 +362,27 @@ A pending register access is performed in the next microword with
 ``op_host`` set: a read in that microword's R cycle, through lane 0's second
 read port with bypass, and a write in its W cycle through lane 0's write port.
 The microcode keeps lane 0's ``b`` and ``we`` free in that microword. While
-``op_run`` is low there is no slot, and the access is performed in the cycle
-after it arrives. The read data and the status word return on ``rb_data``
+``op_run`` is low there is no slot, and the access is performed once four
+cycles have passed since ``op_run`` fell, so that it never meets a write still
+draining from the lanes: a status word returns 2 cycles after the load word
+is on the pins, read data 3 and the write acknowledge 5. The host write always
+takes lane 0's write port, even if lane 0's microword sets ``we``. Register
+accesses and status reads need the exact tile number; tile 15 serves only
+table rows and configuration. Read data is zero-extended to 32 bits. The read data and the status word return on ``rb_data``
 with ``rb_valid`` for one cycle; a write returns ``rb_valid`` with zero data
 when it is done.
+
+After a probe or detector item is written, each watched value is reloaded
+from the register file once the sequencer is stopped, or is 0 if its entry
+has not been written since reset, so it always equals the last value written
+to the entry.
+
+While ``op_run`` is low, the microword fields still flow through the lanes,
+but ``op_step`` and ``op_host`` count only while ``op_run`` is high. When
+``op_run`` falls, the event buffer empties without counting drops. The full
+test uses the count before the cycle's own pop, and an arrival drop and a
+head drop in one cycle count two. The tile does not check the tile field of
+an event word; the spine delivers only its own events.
 
 Configuration items:
 
@@ -417,7 +437,12 @@ the two tables of the tile and completes when it is done.
 Refused accesses
 ~~~~~~~~~~~~~~~~
 
-The following complete with ``apb_pslverr`` high and no effect:
+The following complete with ``apb_pslverr`` high and no effect, and read 0:
+
+* a write to a read-only register or a read of a write-only one;
+* TILE_WDATA or TILE_READ for tiles 12 to 15, TILE_CONFIG or TABLE_LOAD for
+  tiles 12 to 14, a TILE_READ value other than 1 or 2, a configuration item
+  above 2, and SRAM_WHI or SRAM_READ with SRAM 3;
 
 * a write to SRAM_WHI or SRAM_READ, TILE_CONFIG or TABLE_LOAD, or a write to
   PROG_LEN, while the sequencer runs or a start is pending;
@@ -425,6 +450,17 @@ The following complete with ``apb_pslverr`` high and no effect:
   the handshake is idle again after a reset of either domain.
 
 Register accesses to a tile (TILE_WDATA, TILE_READ) are allowed at any time.
+If the program has no host slot, such an access waits until the sequencer
+stops. EV_DROP and PR_DROP saturate at 0xFFFF; a write of any value clears
+them, and a drop in the same cycle as the clear is kept. PR_DROP also counts a
+word that finds a tile's two-word capture buffer in the spine full.
+
+Realign while a start is pending is accepted and moves sub-step 0 to the new
+grid point. A realign during a realign gap moves the grid point again. A stop
+while a start is pending or during a realign gap stops at once. A start word
+during the sub-step that finishes after a stop counts as one while running.
+SUBSTEP reads the sub-step being fetched, or the next one while idle or
+stopped.
 A register write in a run takes effect in the host slot of the next sub-step,
 and HOST_STEP records that sub-step.
 
@@ -445,6 +481,20 @@ synchronizer that asserts at once, so a short reset pulse is not missed.
 * An APB reset abandons the transfer in progress. It may or may not take
   effect with its own address and data, and it never completes a later
   transfer: the next transfer is not started until the core side is idle.
+
+Latencies
+---------
+
+=============================================  ==========================================
+Path                                           Cycles
+=============================================  ==========================================
+``ev_*`` handover to the tiles' ``evt_*``     ``D`` = 3
+issue register to the tiles' ``op_*`` pins     2 (3 register stages with the tile's own)
+tile ``rb_*`` to TILE_RDATA                    2
+core-register APB transfer                     4 wait states (6 ``pclk`` cycles)
+table load                                     about 25, 16 load-bus words; 7 wait states
+SRAM row write or read                         4 after the request is seen
+=============================================  ==========================================
 
 Resets
 ------

@@ -204,12 +204,12 @@ class Tile:
             if self.probe_enable[slot]:
                 value = self.written[self.probe_entry[slot]] & STATE_MASK
                 self.probes.append((self.number << 60) | (slot << 59) | (finished << 28) | value)
-        if not self.detector_enable:
-            return None
         current = self.written[self.detector_current]
         voltage = self.written[self.detector_voltage]
         last_current, last_voltage = self.history
         self.history = (current, voltage)
+        if not self.detector_enable:
+            return None
         mode = self.mode
         if mode == POSITIVE and current <= 0 or mode == NEGATIVE and current >= 0:
             numerator = abs(last_current)
