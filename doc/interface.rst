@@ -488,7 +488,7 @@ Latencies
 =============================================  ==========================================
 Path                                           Cycles
 =============================================  ==========================================
-``ev_*`` handover to the tiles' ``evt_*``     ``D`` = 3
+``ev_*`` handover to the tiles' ``evt_*``      ``D`` = 3
 issue register to the tiles' ``op_*`` pins     2 (3 register stages with the tile's own)
 tile ``rb_*`` to TILE_RDATA                    2
 core-register APB transfer                     4 wait states (6 ``pclk`` cycles)
