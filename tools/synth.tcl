@@ -12,12 +12,18 @@ foreach group {SEQ INVBUF SIMPLE AO OA} {
     lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
   }
 }
+# macro views last, since the first library sets the units
+if {[info exists ::env(EXTRA_LIBERTY)]} {
+  lappend libs {*}$::env(EXTRA_LIBERTY)
+}
 read_liberty {*}$libs
 
 # Flops stay DFFHQNx1, so that each one has a scan twin of one size. The
-# small and xp cells are left out to ease congestion, as the platform does.
+# reset synchronizers alone take DFFASRHQNx1 for their asynchronous assert.
+# The small and xp cells are left out to ease congestion, as the platform does.
 set_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQN*
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ*
+  DFFASRHQNx2* DFFASRHQNx3*
 }
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H} -per_port
 

@@ -14,8 +14,8 @@ tools-check:
 	@$(LAYOUT_TOOL) -version | grep -q '^$(LAYOUT_VERSION) $(LAYOUT_TOOL) ' || { echo "tools: $(LAYOUT_TOOL) $(LAYOUT_VERSION) expected"; exit 1; }
 	@$(EQUIV_TOOL) --version | grep -q '^$(EQUIV_TOOL) $(EQUIV_VERSION) ' || { echo "tools: $(EQUIV_TOOL) $(EQUIV_VERSION) expected"; exit 1; }
 
-# synthesis: top, output folder, SDC, file list, black boxes
-run_synthesis = FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(2)/synth.log 2>&1 \
+# synthesis: top, output folder, SDC, file list, black boxes, macro Liberty
+run_synthesis = FLOW_HOME=$(FLOW_HOME) EXTRA_LIBERTY='$(6)' $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
 # layout flow stages: design config, work folder, flow targets, further variables
