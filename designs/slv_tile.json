@@ -1,0 +1,37 @@
+{
+  "top": "slv_tile",
+  "files": [
+    "rtl/slv_pkg.sv",
+    "rtl/slv_clock_gate.sv",
+    "rtl/slv_multiplier.sv",
+    "rtl/slv_lane.sv",
+    "rtl/slv_op_decode.sv",
+    "rtl/slv_regfile.sv",
+    "rtl/slv_pwl_table.sv",
+    "rtl/slv_event_buffer.sv",
+    "rtl/slv_averager.sv",
+    "rtl/slv_entry_monitor.sv",
+    "rtl/slv_zcd.sv",
+    "rtl/slv_probe_port.sv",
+    "rtl/slv_load_port.sv",
+    "rtl/slv_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "slv_tile_tb",
+    "files": ["tb/slv_tile_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "plusargs": ["+placeholder=bench_list_to_be_filled"]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/slv_tile_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

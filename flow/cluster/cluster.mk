@@ -1,0 +1,128 @@
+# slv_cluster build stages
+
+# The root Makefile reads this file before it defines its own stamp
+# functions, so the cluster stages keep functions of their own. As for the
+# tile, each stage keeps a hash of its inputs, chained to the stage before it.
+
+CLUSTER ?= build/cluster
+CLUSTER_STAMPS := $(CLUSTER)/stamps
+CLUSTER_PYTHON ?= python3
+CLUSTER_FLOW_HOME ?= /opt/orfs/flow
+CLUSTER_CONFIG := flow/cluster/config.mk
+CLUSTER_SDC := constraints/slv_cluster.sdc
+CLUSTER_NETLIST := $(CLUSTER)/synth/slv_cluster.v
+CLUSTER_RESULTS := $(CLUSTER)/flow/results/asap7/slv_cluster/base
+CLUSTER_PLAN := $(CLUSTER)/plan
+
+# The tile is synthesized at its own level, so the top reads only its ports.
+CLUSTER_ALL_RTL = $(shell $(CLUSTER_PYTHON) flow/common/design_files.py designs/slv_cluster.json)
+CLUSTER_TILE_RTL = $(filter-out rtl/slv_pkg.sv rtl/slv_tile.sv,\
+	$(shell $(CLUSTER_PYTHON) flow/common/design_files.py designs/slv_tile.json))
+CLUSTER_RTL = $(filter-out $(CLUSTER_TILE_RTL),$(CLUSTER_ALL_RTL))
+
+# tile views, from the tile's abstract step
+CLUSTER_TILE_RESULTS ?= build/tile/orfs/results/asap7/slv_tile/base
+CLUSTER_TILE_LEF = $(CLUSTER_TILE_RESULTS)/slv_tile.lef
+CLUSTER_TILE_SLOW_LIB = $(CLUSTER_TILE_RESULTS)/slv_tile_slow.lib
+CLUSTER_TILE_FAST_LIB = $(CLUSTER_TILE_RESULTS)/slv_tile_fast.lib
+CLUSTER_TILE_GDS ?= build/tile/6_final.gds
+CLUSTER_TILE_VIEWS = $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_SLOW_LIB) $(CLUSTER_TILE_FAST_LIB)
+CLUSTER_SRAM_LEF = $(CLUSTER_FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+CLUSTER_SRAM_MODEL = $(CLUSTER_FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+CLUSTER_SRAM_LIB = $(CLUSTER_FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+# DONT_USE_CELLS goes on the command line, since the platform sets it over the config.
+CLUSTER_FLOW_VARS = CLUSTER_BUILD=$(abspath $(CLUSTER)) SYNTH_NETLIST_FILES=$(abspath $(CLUSTER_NETLIST)) \
+	TILE_LEF=$(abspath $(CLUSTER_TILE_LEF)) TILE_SLOW_LIB=$(abspath $(CLUSTER_TILE_SLOW_LIB)) \
+	TILE_FAST_LIB=$(abspath $(CLUSTER_TILE_FAST_LIB)) TILE_GDS=$(abspath $(CLUSTER_TILE_GDS)) \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+CLUSTER_FLOW_FILES = $(CLUSTER_CONFIG) $(CLUSTER_SDC) tools/tools.mk
+
+# content hashes and stamps
+cluster_hash = $(shell { echo '$(1)'; cat $(sort $(2)); } 2>&1 | sha256sum | cut -c1-16)
+define cluster_stamp
+$(1).want: FORCE
+	@mkdir -p $$(dir $$@)
+	@echo '$(2)' | cmp -s - $$@ || echo '$(2)' > $$@
+endef
+
+CLUSTER_SYNTH_HASH = $(call cluster_hash,synth,$(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_TILE_SLOW_LIB) tools/synth.tcl tools/tools.mk)
+CLUSTER_FLOORPLAN_HASH = $(call cluster_hash,$(CLUSTER_SYNTH_HASH),$(CLUSTER_FLOW_FILES) $(CLUSTER_TILE_VIEWS) \
+	flow/cluster/floorplan.py flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/cluster/scan_swap.tcl)
+CLUSTER_GPLACE_HASH = $(call cluster_hash,$(CLUSTER_FLOORPLAN_HASH),flow/cluster/scan_stitch.tcl)
+CLUSTER_PLACE_HASH = $(call cluster_hash,$(CLUSTER_GPLACE_HASH),)
+
+$(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/synth,$(CLUSTER_SYNTH_HASH)))
+$(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/floorplan,$(CLUSTER_FLOORPLAN_HASH)))
+$(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/gplace,$(CLUSTER_GPLACE_HASH)))
+$(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/place,$(CLUSTER_PLACE_HASH)))
+
+cluster_flow = $(call run_flow,$(CLUSTER_CONFIG),$(CLUSTER)/flow,$(1),$(CLUSTER_FLOW_VARS))
+cluster_def = $(call run_layout_script,flow/common/write_def.tcl,DB_FILE=$(CLUSTER_RESULTS)/$(1).odb DEF_FILE=$(CLUSTER)/$(1).def)
+
+.PHONY: cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-check cluster-early cluster-picture
+cluster-synth: $(CLUSTER_STAMPS)/synth.done
+cluster-floorplan: $(CLUSTER_STAMPS)/floorplan.done
+cluster-gplace: $(CLUSTER_STAMPS)/gplace.done
+cluster-place: $(CLUSTER_STAMPS)/place.done
+
+# synthesis at the slow corner with the tile as a black box
+$(CLUSTER_STAMPS)/synth.done: $(CLUSTER_STAMPS)/synth.want | tile-views
+	rm -rf $(CLUSTER)/synth $(CLUSTER)/flow
+	mkdir -p $(CLUSTER)/synth
+	printf '%s\n' $(CLUSTER_SRAM_MODEL) $(abspath $(CLUSTER_RTL)) > $(CLUSTER)/synth/files.f
+	$(call run_synthesis,slv_cluster,$(CLUSTER)/synth,$(CLUSTER_SDC),$(CLUSTER)/synth/files.f,slv_tile fakeram_256x64,\
+		$(CLUSTER_SRAM_LIB) $(abspath $(CLUSTER_TILE_SLOW_LIB)))
+	$(call cluster_flow,do-yosys do-1_synth)
+	touch $@
+
+# die and macro places from the tile's outline, pins, scan swap, taps and grid
+$(CLUSTER_STAMPS)/floorplan.done: $(CLUSTER_STAMPS)/floorplan.want | $(CLUSTER_STAMPS)/synth.done
+	$(CLUSTER_PYTHON) flow/cluster/floorplan.py --tile-lef $(CLUSTER_TILE_LEF) --sram-lef $(CLUSTER_SRAM_LEF) \
+		--out $(CLUSTER_PLAN)
+	$(call cluster_flow,do-floorplan)
+	$(call cluster_def,2_floorplan)
+	touch $@
+
+# global placement and scan stitch
+$(CLUSTER_STAMPS)/gplace.done: $(CLUSTER_STAMPS)/gplace.want | $(CLUSTER_STAMPS)/floorplan.done
+	$(call cluster_flow,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call cluster_def,3_3_place_gp)
+	touch $@
+
+$(CLUSTER_STAMPS)/place.done: $(CLUSTER_STAMPS)/place.want | $(CLUSTER_STAMPS)/gplace.done
+	$(call cluster_flow,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call cluster_def,3_place)
+	touch $@
+
+# placed checks: constraints in both modes, macros, supplies, then the floorplan and scan targets
+CLUSTER_LEFS = $(CLUSTER_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(CLUSTER_FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[RL]_1x_220121a.lef) \
+	$(CLUSTER_FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(CLUSTER_SRAM_LEF) $(CLUSTER_TILE_LEF)
+CLUSTER_CHECK_VARS = PLATFORM_DIR=$(CLUSTER_FLOW_HOME)/platforms/asap7 CHECK_ODB=$(CLUSTER_RESULTS)/3_place.odb \
+	CHECK_PARASITICS=$(CLUSTER_FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_SDC=$(CLUSTER_SDC) \
+	CHECK_SLOW_LIBS="$$(cat $(CLUSTER)/libs.slow)" CHECK_FAST_LIBS="$$(cat $(CLUSTER)/libs.fast)" \
+	CHECK_ASYNC_INPUTS="rst_n presetn"
+cluster-check: $(CLUSTER_STAMPS)/place.done
+	$(call cluster_flow,print-SLOW_LIB_FILES) | sed -n 's/^SLOW_LIB_FILES: //p' > $(CLUSTER)/libs.slow
+	$(call cluster_flow,print-FAST_LIB_FILES) | sed -n 's/^FAST_LIB_FILES: //p' > $(CLUSTER)/libs.fast
+	$(call run_layout_script,flow/common/check_placed.tcl,$(CLUSTER_CHECK_VARS) SIGNOFF_MODE=func) \
+		| tee $(CLUSTER)/check_func.log
+	$(call run_layout_script,flow/common/check_placed.tcl,$(CLUSTER_CHECK_VARS) SIGNOFF_MODE=shift) \
+		| tee $(CLUSTER)/check_shift.log
+	$(CLUSTER_PYTHON) scripts/check_floorplan.py --level cluster --def $(CLUSTER)/3_place.def \
+		$(addprefix --lef ,$(CLUSTER_LEFS)) --config $(CLUSTER_CONFIG) --limits signoff/slv_cluster.limits.toml \
+		| tee $(CLUSTER)/check_floorplan.log
+
+cluster-early: $(CLUSTER_STAMPS)/place.done
+	$(SIGNOFF) run signoff/slv_cluster.toml --early $(CLUSTER)/3_place.def -D tile_views=$(CLUSTER_TILE_RESULTS)
+
+cluster-picture: $(CLUSTER_STAMPS)/place.done
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CLUSTER_LEFS)" PICTURE_DEF=$(CLUSTER)/3_place.def \
+		PICTURE_FILE=$(CLUSTER)/3_place.png openroad -no_splash -exit flow/common/picture.tcl
+
+# each planted floorplan fault must be rejected by the floorplan check
+floorplan-fault: $(CLUSTER_STAMPS)/place.done
+	$(CLUSTER_PYTHON) scripts/floorplan_fault.py --def $(CLUSTER)/3_place.def \
+		$(addprefix --lef ,$(CLUSTER_LEFS)) --config $(CLUSTER_CONFIG) --limits signoff/slv_cluster.limits.toml

@@ -1,0 +1,63 @@
+# slv_cluster settings for the ORFS flow
+
+CLUSTER_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(CLUSTER_DIR)/../..)
+CLUSTER_BUILD ?= $(PROJECT_DIR)/build/cluster
+
+export DESIGN_NAME = slv_cluster
+export DESIGN_NICKNAME = slv_cluster
+export PLATFORM = asap7
+export WORK_HOME = $(CLUSTER_BUILD)/flow
+export NUM_CORES ?= 4
+
+# design
+export SYNTH_NETLIST_FILES ?= $(CLUSTER_BUILD)/synth/slv_cluster.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/slv_cluster.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# macros
+TILE_RESULTS ?= $(PROJECT_DIR)/build/tile/orfs/results/asap7/slv_tile/base
+export TILE_LEF ?= $(TILE_RESULTS)/slv_tile.lef
+export TILE_SLOW_LIB ?= $(TILE_RESULTS)/slv_tile_slow.lib
+export TILE_FAST_LIB ?= $(TILE_RESULTS)/slv_tile_fast.lib
+export TILE_GDS ?= $(PROJECT_DIR)/build/tile/6_final.gds
+SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(SRAM_LIB)
+export ADDITIONAL_GDS = $(TILE_GDS)
+
+# corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
+
+# floorplan
+PLAN_DIR = $(CLUSTER_BUILD)/plan
+-include $(PLAN_DIR)/plan.mk
+export CLUSTER_PLAN = $(PLAN_DIR)/plan.tcl
+export MACRO_PLACEMENT_TCL = $(PLAN_DIR)/macros.tcl
+export FOOTPRINT_TCL = $(CLUSTER_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(CLUSTER_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO = 2 2
+# Rows are cut 5.1 um from each side of a macro, so none is left in a channel.
+export MACRO_ROWS_HALO_X = 5.1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.35
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/upper_layers_rc.tcl

@@ -1,0 +1,3 @@
+# Layout database to DEF
+read_db $::env(DB_FILE)
+write_def $::env(DEF_FILE)

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Landing checks: model, sign-off function groups, tile flow to global
+# placement with equivalence, early sign-off of both levels, floorplan targets.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-4}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED ($((SECONDS - start)) s)"
+    tail -30 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# The verdict must be OPEN or PARTIAL; every open item stands in signoff/pending.
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" -j "$jobs" --out "$out" | tee "$out.txt"
+  local status=${PIPESTATUS[0]}
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.txt" && [ "$status" -eq 0 ]
+}
+
+# model and its generated cases
+step model python3 -m pytest -q tests
+step cases bash -c 'python3 -m model.make_cases && git diff --exit-code --stat tests/cases'
+
+# function groups of sign-off on the RTL
+step tile_function signoff_step build/signoff/ci_tile signoff/slv_tile.toml --only lock,design,bench,mutants
+step cluster_function signoff_step build/signoff/ci_cluster signoff/slv_cluster.toml --only lock,design,bench,mutants
+
+# tile through global placement, placed checks, equivalence with the RTL
+step tile_flow make ci-flow
+step tile_early make tile-early
+step tile_floorplan make tile-floorplan-check
+step floorplan_fault make floorplan-fault
+
+# cluster through placement on the tile's views
+step cluster_flow make cluster-check
+step cluster_early make cluster-early
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+  exit 1
+fi
