@@ -1,0 +1,56 @@
+# Testbench runs on Poppy, one log a run, and a lint of both benches.
+# Included by the top Makefile; every path is relative to the repository root.
+
+POPPY ?= poppy
+VERILATOR ?= verilator
+SIM_DIR ?= build/sim
+SIM_SEED ?= 1
+SIM_PERIOD_NS ?= 1.25
+
+SIM_RTL = rtl/slv_pkg.sv $(filter-out rtl/slv_pkg.sv,$(sort $(wildcard rtl/slv_*.sv))) $(sort $(wildcard tb/models/*.sv))
+SIM_OPTIONS = --timescale 1ns/1ps --threads 1 --build-threads 1 --cache $(SIM_DIR)/cache --seed $(SIM_SEED)
+
+TILE_RUNS = round_trip collision load detector reset workload ops events host dcm
+CLUSTER_RUNS = workload ops events host dcm readback busy apb_reset core_reset backpressure event_stall realign
+CASE_FILES = $(wildcard tests/cases/*/*.hex)
+
+TILE_LOGS = $(foreach run,$(TILE_RUNS),$(SIM_DIR)/slv_tile_tb.$(run).log)
+CLUSTER_LOGS = $(foreach run,$(CLUSTER_RUNS),$(SIM_DIR)/slv_cluster_tb.$(run).log)
+
+.PHONY: sim-tile sim-cluster lint-bench
+
+sim-tile: $(TILE_LOGS)
+	@grep -h '^FIGURE' $(TILE_LOGS) || true
+
+sim-cluster: $(CLUSTER_LOGS)
+	@grep -h '^FIGURE' $(CLUSTER_LOGS) || true
+
+# A run passes when it exits 0 and its last line is BENCH PASS.
+define run_bench
+	@mkdir -p $(SIM_DIR)
+	$(POPPY) sim $(SIM_OPTIONS) $(SIM_RTL) $< --top $(basename $(notdir $<)) +test=$* \
+	  +period_ns=$(SIM_PERIOD_NS) > $@.part 2>&1 || (tail -5 $@.part; false)
+	@test "$$(tail -1 $@.part)" = "BENCH PASS" || (tail -5 $@.part; false)
+	@mv $@.part $@
+	@echo "$(basename $(notdir $<)) $*: BENCH PASS"
+endef
+
+$(SIM_DIR)/slv_tile_tb.%.log: tb/slv_tile_tb.sv $(SIM_RTL) $(CASE_FILES)
+	$(run_bench)
+
+$(SIM_DIR)/slv_cluster_tb.%.log: tb/slv_cluster_tb.sv $(SIM_RTL) $(CASE_FILES)
+	$(run_bench)
+
+# Verilator is the simulator that sign-off runs, so the benches must lint clean
+# there too. Warnings in the RTL are the RTL lint's business and are waived here.
+LINT_WAIVERS = -Wno-INITIALDLY -Wno-BLKSEQ -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT -Wno-ZERODLY -Wno-SYNCASYNCNET
+
+lint-bench:
+	@mkdir -p $(SIM_DIR)
+	printf '`verilator_config\nlint_off -file "rtl/*"\nlint_off -file "tb/models/*"\n' > $(SIM_DIR)/rtl_waiver.vlt
+	$(POPPY) sim --lint-only --timescale 1ns/1ps $(SIM_RTL) tb/slv_tile_tb.sv --top slv_tile_tb
+	$(POPPY) sim --lint-only --timescale 1ns/1ps $(SIM_RTL) tb/slv_cluster_tb.sv --top slv_cluster_tb
+	$(VERILATOR) --lint-only --timing --timescale 1ns/1ps -Wall $(LINT_WAIVERS) $(SIM_DIR)/rtl_waiver.vlt \
+	  $(SIM_RTL) tb/slv_tile_tb.sv --top slv_tile_tb
+	$(VERILATOR) --lint-only --timing --timescale 1ns/1ps -Wall $(LINT_WAIVERS) $(SIM_DIR)/rtl_waiver.vlt \
+	  $(SIM_RTL) tb/slv_cluster_tb.sv --top slv_cluster_tb
