@@ -32,24 +32,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "slv_cluster_tb",
-    "files": ["tb/slv_cluster_tb.sv"],
+    "files": [
+      "tb/slv_cluster_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+placeholder=bench_list_to_be_filled"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ops",
+      "+test=events",
+      "+test=host",
+      "+test=dcm",
+      "+test=readback",
+      "+test=busy",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=backpressure",
+      "+test=event_stall",
+      "+test=realign"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["slv_tile", "fakeram_256x64"],
+  "model": "model/cluster.py",
+  "macros": [
+    "slv_tile",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cluster/config.mk", "sdc": ["constraints/slv_cluster.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cluster/config.mk",
+    "sdc": [
+      "constraints/slv_cluster.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

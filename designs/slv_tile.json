@@ -17,21 +17,57 @@
     "rtl/slv_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "slv_tile_tb",
-    "files": ["tb/slv_tile_tb.sv"],
+    "files": [
+      "tb/slv_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+placeholder=bench_list_to_be_filled"]
+    "plusargs": [
+      "+test=round_trip",
+      "+test=workload",
+      "+test=ops",
+      "+test=events",
+      "+test=host",
+      "+test=dcm",
+      "+test=collision",
+      "+test=load",
+      "+test=detector",
+      "+test=reset"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/tile.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/slv_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/slv_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
