@@ -293,8 +293,10 @@ a realign takes effect lasts until the new grid point, and the event source
 sends no edge in the gap past its nominal end.
 
 From the cycle in which a start word is handed over, the cluster counts as
-busy: APB accesses to the SRAM windows and to table or configuration loads
-complete with ``apb_pslverr`` and no effect. A load or SRAM access that is
+busy: SRAM row commits and reads, table loads and configuration loads complete
+with ``apb_pslverr`` and no effect. The holding registers (SRAM_ADDR,
+SRAM_WLO, TILE_ADDR) can be written at any time. The event source sends no
+event for window 0 before the grid origin ``G``. A load or SRAM access that is
 already under way then completes before sub-step 0 begins, because none takes
 more than 40 cycles.
 
@@ -342,7 +344,8 @@ Otherwise the mode and the fraction stay as they are. The history ``i'``,
 only the mode change needs the enable. A status clear of the mode also
 cancels a division under way and keeps the last fraction. The fraction is the
 6-bit quotient of a restoring division, truncated, in 1/64, so ``z`` is the
-quotient ``<< 16``. A zero divisor gives 0. The mode is blocking after reset
+quotient ``<< 16``. A zero divisor gives 0, and a quotient of 64/64 (the new
+value exactly 0) reads 63. The mode is blocking after reset
 and after a status clear, and holds while the detector is disabled.
 
 Load bus and read-back
@@ -393,6 +396,13 @@ Item   Fields
 1      detector: ``[4:0]`` ``zi``, ``[12:8]`` ``zv``, ``[16]`` enable
 2      clear (write only): ``[0]`` collision bit, ``[1]`` drop count, ``[2]`` mode to blocking and history to 0
 =====  ======================================================================
+
+A core reset clears the probe and detector items (entry 0, disabled), the
+legs' levels (low), the watched values, the mode and the drop count. The
+tile's ``rb_valid`` and ``prb_valid`` are low from the second cycle after
+``rst_n`` is low at its pins, and a load word in the first cycle after
+``rst_n`` rises is taken. A probe word offered on ``pr_valid`` stays offered,
+unchanged, until it is taken.
 
 Tile status word: ``[0]`` write collision (sticky), ``[2:1]`` mode (00
 blocking, 01 positive, 11 negative), ``[15:8]`` event drop count (saturating),
