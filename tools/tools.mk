@@ -8,6 +8,9 @@ LAYOUT_VERSION := 0.25.0
 EQUIV_VERSION := 0.14.0
 THREADS ?= 4
 
+# settings of the layout tool itself, sourced by the global-route hooks
+export LAYOUT_SETTINGS_TCL := $(abspath tools/hooks/layout_settings.tcl)
+
 .PHONY: tools-check
 tools-check:
 	@$(SYNTH_TOOL) --version | grep -q '^$(SYNTH_TOOL) $(SYNTH_VERSION) ' || { echo "tools: $(SYNTH_TOOL) $(SYNTH_VERSION) expected"; exit 1; }
