@@ -150,66 +150,66 @@ reason = "lockup latches behind each tile's scan output"
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 19.56, 13.59], ["M9", 19.56, 19.59], ["M9", 19.56, 25.59], ["M9", 99.56, 13.59],
-  ["M9", 99.56, 19.59], ["M9", 99.56, 25.59], ["M9", 179.56, 13.59], ["M9", 179.56, 19.59],
-  ["M9", 179.56, 25.59], ["M9", 259.56, 13.59], ["M9", 259.56, 19.59], ["M9", 259.56, 25.59],
-  ["M9", 339.56, 13.59], ["M9", 339.56, 19.59], ["M9", 339.56, 25.59], ["M9", 419.56, 13.59],
-  ["M9", 419.56, 19.59], ["M9", 419.56, 25.59], ["M9", 499.56, 13.59], ["M9", 499.56, 19.59],
-  ["M9", 499.56, 25.59], ["M9", 579.56, 13.59], ["M9", 579.56, 19.59], ["M9", 579.56, 25.59],
-  ["M9", 59.56, 53.59], ["M9", 59.56, 59.59], ["M9", 59.56, 65.59], ["M9", 139.56, 53.59],
-  ["M9", 139.56, 59.59], ["M9", 139.56, 65.59], ["M9", 219.56, 53.59], ["M9", 219.56, 59.59],
-  ["M9", 219.56, 65.59], ["M9", 299.56, 53.59], ["M9", 299.56, 59.59], ["M9", 299.56, 65.59],
-  ["M9", 379.56, 53.59], ["M9", 379.56, 59.59], ["M9", 379.56, 65.59], ["M9", 459.56, 53.59],
-  ["M9", 459.56, 59.59], ["M9", 459.56, 65.59], ["M9", 539.56, 53.59], ["M9", 539.56, 59.59],
-  ["M9", 539.56, 65.59], ["M9", 619.56, 53.59], ["M9", 619.56, 59.59], ["M9", 619.56, 65.59],
-  ["M9", 19.56, 93.59], ["M9", 19.56, 99.59], ["M9", 19.56, 105.59], ["M9", 99.56, 93.59],
-  ["M9", 99.56, 99.59], ["M9", 99.56, 105.59], ["M9", 179.56, 93.59], ["M9", 179.56, 99.59],
-  ["M9", 179.56, 105.59], ["M9", 259.56, 93.59], ["M9", 259.56, 99.59], ["M9", 259.56, 105.59],
-  ["M9", 339.56, 93.59], ["M9", 339.56, 99.59], ["M9", 339.56, 105.59], ["M9", 419.56, 93.59],
-  ["M9", 419.56, 99.59], ["M9", 419.56, 105.59], ["M9", 499.56, 93.59], ["M9", 499.56, 99.59],
-  ["M9", 499.56, 105.59], ["M9", 579.56, 93.59], ["M9", 579.56, 99.59], ["M9", 579.56, 105.59],
-  ["M9", 59.56, 133.59], ["M9", 59.56, 139.59], ["M9", 59.56, 145.59], ["M9", 139.56, 133.59],
-  ["M9", 139.56, 139.59], ["M9", 139.56, 145.59], ["M9", 219.56, 133.59], ["M9", 219.56, 139.59],
-  ["M9", 219.56, 145.59], ["M9", 299.56, 133.59], ["M9", 299.56, 139.59], ["M9", 299.56, 145.59],
-  ["M9", 379.56, 133.59], ["M9", 379.56, 139.59], ["M9", 379.56, 145.59], ["M9", 459.56, 133.59],
-  ["M9", 459.56, 139.59], ["M9", 459.56, 145.59], ["M9", 539.56, 133.59], ["M9", 539.56, 139.59],
-  ["M9", 539.56, 145.59], ["M9", 619.56, 133.59], ["M9", 619.56, 139.59], ["M9", 619.56, 145.59],
-  ["M9", 19.56, 173.59], ["M9", 19.56, 179.59], ["M9", 19.56, 185.59], ["M9", 99.56, 173.59],
-  ["M9", 99.56, 179.59], ["M9", 99.56, 185.59], ["M9", 179.56, 173.59], ["M9", 179.56, 179.59],
-  ["M9", 179.56, 185.59], ["M9", 259.56, 173.59], ["M9", 259.56, 179.59], ["M9", 259.56, 185.59],
-  ["M9", 339.56, 173.59], ["M9", 339.56, 179.59], ["M9", 339.56, 185.59], ["M9", 419.56, 173.59],
-  ["M9", 419.56, 179.59], ["M9", 419.56, 185.59], ["M9", 499.56, 173.59], ["M9", 499.56, 179.59],
-  ["M9", 499.56, 185.59], ["M9", 579.56, 173.59], ["M9", 579.56, 179.59], ["M9", 579.56, 185.59],
+  ["M9", 20.53, 13.86], ["M9", 20.53, 19.86], ["M9", 20.53, 25.86], ["M9", 100.53, 13.86],
+  ["M9", 100.53, 19.86], ["M9", 100.53, 25.86], ["M9", 180.53, 13.86], ["M9", 180.53, 19.86],
+  ["M9", 180.53, 25.86], ["M9", 260.53, 13.86], ["M9", 260.53, 19.86], ["M9", 260.53, 25.86],
+  ["M9", 340.53, 13.86], ["M9", 340.53, 19.86], ["M9", 340.53, 25.86], ["M9", 420.53, 13.86],
+  ["M9", 420.53, 19.86], ["M9", 420.53, 25.86], ["M9", 500.53, 13.86], ["M9", 500.53, 19.86],
+  ["M9", 500.53, 25.86], ["M9", 580.53, 13.86], ["M9", 580.53, 19.86], ["M9", 580.53, 25.86],
+  ["M9", 60.53, 53.86], ["M9", 60.53, 59.86], ["M9", 60.53, 65.86], ["M9", 140.53, 53.86],
+  ["M9", 140.53, 59.86], ["M9", 140.53, 65.86], ["M9", 220.53, 53.86], ["M9", 220.53, 59.86],
+  ["M9", 220.53, 65.86], ["M9", 300.53, 53.86], ["M9", 300.53, 59.86], ["M9", 300.53, 65.86],
+  ["M9", 380.53, 53.86], ["M9", 380.53, 59.86], ["M9", 380.53, 65.86], ["M9", 460.53, 53.86],
+  ["M9", 460.53, 59.86], ["M9", 460.53, 65.86], ["M9", 540.53, 53.86], ["M9", 540.53, 59.86],
+  ["M9", 540.53, 65.86], ["M9", 620.53, 53.86], ["M9", 620.53, 59.86], ["M9", 620.53, 65.86],
+  ["M9", 20.53, 93.86], ["M9", 20.53, 99.86], ["M9", 20.53, 105.86], ["M9", 100.53, 93.86],
+  ["M9", 100.53, 99.86], ["M9", 100.53, 105.86], ["M9", 180.53, 93.86], ["M9", 180.53, 99.86],
+  ["M9", 180.53, 105.86], ["M9", 260.53, 93.86], ["M9", 260.53, 99.86], ["M9", 260.53, 105.86],
+  ["M9", 340.53, 93.86], ["M9", 340.53, 99.86], ["M9", 340.53, 105.86], ["M9", 420.53, 93.86],
+  ["M9", 420.53, 99.86], ["M9", 420.53, 105.86], ["M9", 500.53, 93.86], ["M9", 500.53, 99.86],
+  ["M9", 500.53, 105.86], ["M9", 580.53, 93.86], ["M9", 580.53, 99.86], ["M9", 580.53, 105.86],
+  ["M9", 60.53, 133.86], ["M9", 60.53, 139.86], ["M9", 60.53, 145.86], ["M9", 140.53, 133.86],
+  ["M9", 140.53, 139.86], ["M9", 140.53, 145.86], ["M9", 220.53, 133.86], ["M9", 220.53, 139.86],
+  ["M9", 220.53, 145.86], ["M9", 300.53, 133.86], ["M9", 300.53, 139.86], ["M9", 300.53, 145.86],
+  ["M9", 380.53, 133.86], ["M9", 380.53, 139.86], ["M9", 380.53, 145.86], ["M9", 460.53, 133.86],
+  ["M9", 460.53, 139.86], ["M9", 460.53, 145.86], ["M9", 540.53, 133.86], ["M9", 540.53, 139.86],
+  ["M9", 540.53, 145.86], ["M9", 620.53, 133.86], ["M9", 620.53, 139.86], ["M9", 620.53, 145.86],
+  ["M9", 20.53, 173.86], ["M9", 20.53, 179.86], ["M9", 20.53, 185.86], ["M9", 100.53, 173.86],
+  ["M9", 100.53, 179.86], ["M9", 100.53, 185.86], ["M9", 180.53, 173.86], ["M9", 180.53, 179.86],
+  ["M9", 180.53, 185.86], ["M9", 260.53, 173.86], ["M9", 260.53, 179.86], ["M9", 260.53, 185.86],
+  ["M9", 340.53, 173.86], ["M9", 340.53, 179.86], ["M9", 340.53, 185.86], ["M9", 420.53, 173.86],
+  ["M9", 420.53, 179.86], ["M9", 420.53, 185.86], ["M9", 500.53, 173.86], ["M9", 500.53, 179.86],
+  ["M9", 500.53, 185.86], ["M9", 580.53, 173.86], ["M9", 580.53, 179.86], ["M9", 580.53, 185.86],
 ]
 sources.VSS = [
-  ["M9", 67.56, 13.59], ["M9", 67.56, 19.59], ["M9", 67.56, 25.59], ["M9", 147.56, 13.59],
-  ["M9", 147.56, 19.59], ["M9", 147.56, 25.59], ["M9", 227.56, 13.59], ["M9", 227.56, 19.59],
-  ["M9", 227.56, 25.59], ["M9", 307.56, 13.59], ["M9", 307.56, 19.59], ["M9", 307.56, 25.59],
-  ["M9", 387.56, 13.59], ["M9", 387.56, 19.59], ["M9", 387.56, 25.59], ["M9", 467.56, 13.59],
-  ["M9", 467.56, 19.59], ["M9", 467.56, 25.59], ["M9", 547.56, 13.59], ["M9", 547.56, 19.59],
-  ["M9", 547.56, 25.59], ["M9", 627.56, 13.59], ["M9", 627.56, 19.59], ["M9", 627.56, 25.59],
-  ["M9", 27.56, 53.59], ["M9", 27.56, 59.59], ["M9", 27.56, 65.59], ["M9", 107.56, 53.59],
-  ["M9", 107.56, 59.59], ["M9", 107.56, 65.59], ["M9", 187.56, 53.59], ["M9", 187.56, 59.59],
-  ["M9", 187.56, 65.59], ["M9", 267.56, 53.59], ["M9", 267.56, 59.59], ["M9", 267.56, 65.59],
-  ["M9", 347.56, 53.59], ["M9", 347.56, 59.59], ["M9", 347.56, 65.59], ["M9", 427.56, 53.59],
-  ["M9", 427.56, 59.59], ["M9", 427.56, 65.59], ["M9", 507.56, 53.59], ["M9", 507.56, 59.59],
-  ["M9", 507.56, 65.59], ["M9", 587.56, 53.59], ["M9", 587.56, 59.59], ["M9", 587.56, 65.59],
-  ["M9", 67.56, 93.59], ["M9", 67.56, 99.59], ["M9", 67.56, 105.59], ["M9", 147.56, 93.59],
-  ["M9", 147.56, 99.59], ["M9", 147.56, 105.59], ["M9", 227.56, 93.59], ["M9", 227.56, 99.59],
-  ["M9", 227.56, 105.59], ["M9", 307.56, 93.59], ["M9", 307.56, 99.59], ["M9", 307.56, 105.59],
-  ["M9", 387.56, 93.59], ["M9", 387.56, 99.59], ["M9", 387.56, 105.59], ["M9", 467.56, 93.59],
-  ["M9", 467.56, 99.59], ["M9", 467.56, 105.59], ["M9", 547.56, 93.59], ["M9", 547.56, 99.59],
-  ["M9", 547.56, 105.59], ["M9", 627.56, 93.59], ["M9", 627.56, 99.59], ["M9", 627.56, 105.59],
-  ["M9", 27.56, 133.59], ["M9", 27.56, 139.59], ["M9", 27.56, 145.59], ["M9", 107.56, 133.59],
-  ["M9", 107.56, 139.59], ["M9", 107.56, 145.59], ["M9", 187.56, 133.59], ["M9", 187.56, 139.59],
-  ["M9", 187.56, 145.59], ["M9", 267.56, 133.59], ["M9", 267.56, 139.59], ["M9", 267.56, 145.59],
-  ["M9", 347.56, 133.59], ["M9", 347.56, 139.59], ["M9", 347.56, 145.59], ["M9", 427.56, 133.59],
-  ["M9", 427.56, 139.59], ["M9", 427.56, 145.59], ["M9", 507.56, 133.59], ["M9", 507.56, 139.59],
-  ["M9", 507.56, 145.59], ["M9", 587.56, 133.59], ["M9", 587.56, 139.59], ["M9", 587.56, 145.59],
-  ["M9", 67.56, 173.59], ["M9", 67.56, 179.59], ["M9", 67.56, 185.59], ["M9", 147.56, 173.59],
-  ["M9", 147.56, 179.59], ["M9", 147.56, 185.59], ["M9", 227.56, 173.59], ["M9", 227.56, 179.59],
-  ["M9", 227.56, 185.59], ["M9", 307.56, 173.59], ["M9", 307.56, 179.59], ["M9", 307.56, 185.59],
-  ["M9", 387.56, 173.59], ["M9", 387.56, 179.59], ["M9", 387.56, 185.59], ["M9", 467.56, 173.59],
-  ["M9", 467.56, 179.59], ["M9", 467.56, 185.59], ["M9", 547.56, 173.59], ["M9", 547.56, 179.59],
-  ["M9", 547.56, 185.59], ["M9", 627.56, 173.59], ["M9", 627.56, 179.59], ["M9", 627.56, 185.59],
+  ["M9", 68.53, 13.86], ["M9", 68.53, 19.86], ["M9", 68.53, 25.86], ["M9", 148.53, 13.86],
+  ["M9", 148.53, 19.86], ["M9", 148.53, 25.86], ["M9", 228.53, 13.86], ["M9", 228.53, 19.86],
+  ["M9", 228.53, 25.86], ["M9", 308.53, 13.86], ["M9", 308.53, 19.86], ["M9", 308.53, 25.86],
+  ["M9", 388.53, 13.86], ["M9", 388.53, 19.86], ["M9", 388.53, 25.86], ["M9", 468.53, 13.86],
+  ["M9", 468.53, 19.86], ["M9", 468.53, 25.86], ["M9", 548.53, 13.86], ["M9", 548.53, 19.86],
+  ["M9", 548.53, 25.86], ["M9", 628.53, 13.86], ["M9", 628.53, 19.86], ["M9", 628.53, 25.86],
+  ["M9", 28.53, 53.86], ["M9", 28.53, 59.86], ["M9", 28.53, 65.86], ["M9", 108.53, 53.86],
+  ["M9", 108.53, 59.86], ["M9", 108.53, 65.86], ["M9", 188.53, 53.86], ["M9", 188.53, 59.86],
+  ["M9", 188.53, 65.86], ["M9", 268.53, 53.86], ["M9", 268.53, 59.86], ["M9", 268.53, 65.86],
+  ["M9", 348.53, 53.86], ["M9", 348.53, 59.86], ["M9", 348.53, 65.86], ["M9", 428.53, 53.86],
+  ["M9", 428.53, 59.86], ["M9", 428.53, 65.86], ["M9", 508.53, 53.86], ["M9", 508.53, 59.86],
+  ["M9", 508.53, 65.86], ["M9", 588.53, 53.86], ["M9", 588.53, 59.86], ["M9", 588.53, 65.86],
+  ["M9", 68.53, 93.86], ["M9", 68.53, 99.86], ["M9", 68.53, 105.86], ["M9", 148.53, 93.86],
+  ["M9", 148.53, 99.86], ["M9", 148.53, 105.86], ["M9", 228.53, 93.86], ["M9", 228.53, 99.86],
+  ["M9", 228.53, 105.86], ["M9", 308.53, 93.86], ["M9", 308.53, 99.86], ["M9", 308.53, 105.86],
+  ["M9", 388.53, 93.86], ["M9", 388.53, 99.86], ["M9", 388.53, 105.86], ["M9", 468.53, 93.86],
+  ["M9", 468.53, 99.86], ["M9", 468.53, 105.86], ["M9", 548.53, 93.86], ["M9", 548.53, 99.86],
+  ["M9", 548.53, 105.86], ["M9", 628.53, 93.86], ["M9", 628.53, 99.86], ["M9", 628.53, 105.86],
+  ["M9", 28.53, 133.86], ["M9", 28.53, 139.86], ["M9", 28.53, 145.86], ["M9", 108.53, 133.86],
+  ["M9", 108.53, 139.86], ["M9", 108.53, 145.86], ["M9", 188.53, 133.86], ["M9", 188.53, 139.86],
+  ["M9", 188.53, 145.86], ["M9", 268.53, 133.86], ["M9", 268.53, 139.86], ["M9", 268.53, 145.86],
+  ["M9", 348.53, 133.86], ["M9", 348.53, 139.86], ["M9", 348.53, 145.86], ["M9", 428.53, 133.86],
+  ["M9", 428.53, 139.86], ["M9", 428.53, 145.86], ["M9", 508.53, 133.86], ["M9", 508.53, 139.86],
+  ["M9", 508.53, 145.86], ["M9", 588.53, 133.86], ["M9", 588.53, 139.86], ["M9", 588.53, 145.86],
+  ["M9", 68.53, 173.86], ["M9", 68.53, 179.86], ["M9", 68.53, 185.86], ["M9", 148.53, 173.86],
+  ["M9", 148.53, 179.86], ["M9", 148.53, 185.86], ["M9", 228.53, 173.86], ["M9", 228.53, 179.86],
+  ["M9", 228.53, 185.86], ["M9", 308.53, 173.86], ["M9", 308.53, 179.86], ["M9", 308.53, 185.86],
+  ["M9", 388.53, 173.86], ["M9", 388.53, 179.86], ["M9", 388.53, 185.86], ["M9", 468.53, 173.86],
+  ["M9", 468.53, 179.86], ["M9", 468.53, 185.86], ["M9", 548.53, 173.86], ["M9", 548.53, 179.86],
+  ["M9", 548.53, 185.86], ["M9", 628.53, 173.86], ["M9", 628.53, 179.86], ["M9", 628.53, 185.86],
 ]

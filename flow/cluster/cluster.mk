@@ -51,20 +51,34 @@ CLUSTER_FLOORPLAN_HASH = $(call cluster_hash,$(CLUSTER_SYNTH_HASH),$(CLUSTER_FLO
 	flow/cluster/floorplan.py flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/cluster/scan_swap.tcl)
 CLUSTER_GPLACE_HASH = $(call cluster_hash,$(CLUSTER_FLOORPLAN_HASH),flow/cluster/scan_stitch.tcl)
 CLUSTER_PLACE_HASH = $(call cluster_hash,$(CLUSTER_GPLACE_HASH),)
+CLUSTER_CTS_HASH = $(call cluster_hash,$(CLUSTER_PLACE_HASH),flow/cluster/cts_prepare.tcl flow/cluster/cts_finish.tcl \
+	flow/common/post_cts.tcl)
+CLUSTER_GRT_HASH = $(call cluster_hash,$(CLUSTER_CTS_HASH),flow/cluster/global_route.tcl $(LAYOUT_SETTINGS_TCL))
+CLUSTER_ROUTE_HASH = $(call cluster_hash,$(CLUSTER_GRT_HASH),)
+CLUSTER_FINAL_HASH = $(call cluster_hash,$(CLUSTER_ROUTE_HASH),flow/cluster/upper_layers_rc.tcl $(CLUSTER_TILE_GDS))
 
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/synth,$(CLUSTER_SYNTH_HASH)))
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/floorplan,$(CLUSTER_FLOORPLAN_HASH)))
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/gplace,$(CLUSTER_GPLACE_HASH)))
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/place,$(CLUSTER_PLACE_HASH)))
+$(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/cts,$(CLUSTER_CTS_HASH)))
+$(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/grt,$(CLUSTER_GRT_HASH)))
+$(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/route,$(CLUSTER_ROUTE_HASH)))
+$(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/final,$(CLUSTER_FINAL_HASH)))
 
 cluster_flow = $(call run_flow,$(CLUSTER_CONFIG),$(CLUSTER)/flow,$(1),$(CLUSTER_FLOW_VARS))
 cluster_def = $(call run_layout_script,flow/common/write_def.tcl,DB_FILE=$(CLUSTER_RESULTS)/$(1).odb DEF_FILE=$(CLUSTER)/$(1).def)
 
 .PHONY: cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-check cluster-early cluster-picture
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-views cluster-clocks
 cluster-synth: $(CLUSTER_STAMPS)/synth.done
 cluster-floorplan: $(CLUSTER_STAMPS)/floorplan.done
 cluster-gplace: $(CLUSTER_STAMPS)/gplace.done
 cluster-place: $(CLUSTER_STAMPS)/place.done
+cluster-cts: $(CLUSTER_STAMPS)/cts.done
+cluster-grt: $(CLUSTER_STAMPS)/grt.done
+cluster-route: $(CLUSTER_STAMPS)/route.done
+cluster-final: $(CLUSTER_STAMPS)/final.done
 
 # synthesis at the slow corner with the tile as a black box
 $(CLUSTER_STAMPS)/synth.done: $(CLUSTER_STAMPS)/synth.want | tile-views
@@ -94,6 +108,61 @@ $(CLUSTER_STAMPS)/place.done: $(CLUSTER_STAMPS)/place.want | $(CLUSTER_STAMPS)/g
 	$(call cluster_flow,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call cluster_def,3_place)
 	touch $@
+
+# clock tree, with the SRAMs on the register tree and the port budgets read again
+$(CLUSTER_STAMPS)/cts.done: $(CLUSTER_STAMPS)/cts.want | $(CLUSTER_STAMPS)/place.done
+	$(call cluster_flow,do-cts)
+	$(call cluster_def,4_cts)
+	touch $@
+
+# A global route that runs out of tracks anywhere stops the stage, so
+# detailed routing starts only from one that fits.
+$(CLUSTER_STAMPS)/grt.done: $(CLUSTER_STAMPS)/grt.want | $(CLUSTER_STAMPS)/cts.done
+	$(call cluster_flow,do-5_1_grt)
+	$(call cluster_def,5_1_grt)
+	touch $@
+
+$(CLUSTER_STAMPS)/route.done: $(CLUSTER_STAMPS)/route.want | $(CLUSTER_STAMPS)/grt.done
+	$(call cluster_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call cluster_def,5_route)
+	touch $@
+
+# grid drop, extraction, then the GDS with the tile's and the cells' layouts
+$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/final.want | $(CLUSTER_STAMPS)/route.done
+	$(call cluster_flow,do-finish do-gds)
+	$(call cluster_def,6_final)
+	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER)/6_final.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER)/6_final.v
+	touch $@
+
+# Timing views and abstract, one corner a session and from an SDC without
+# set_driving_cell, as for the tile.
+CLUSTER_VIEWS := $(CLUSTER)/flow/results/asap7/slv_cluster/views
+cluster-views: $(CLUSTER_STAMPS)/views.done
+
+$(CLUSTER_STAMPS)/views.done: $(CLUSTER_STAMPS)/final.done
+	rm -rf $(CLUSTER_VIEWS) $(CLUSTER)/views
+	mkdir -p $(CLUSTER_VIEWS) $(CLUSTER)/views
+	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.spef $(CLUSTER_VIEWS)/
+	grep -v '^set_driving_cell' $(CLUSTER_RESULTS)/6_final.sdc > $(CLUSTER_VIEWS)/6_final.sdc
+	$(call run_flow,$(CLUSTER_CONFIG),$(CLUSTER)/flow,do-generate_abstract,$(CLUSTER_FLOW_VARS) FLOW_VARIANT=views CORNERS=slow)
+	$(call run_flow,$(CLUSTER_CONFIG),$(CLUSTER)/flow,do-generate_abstract,$(CLUSTER_FLOW_VARS) FLOW_VARIANT=views CORNERS=typ)
+	$(call run_flow,$(CLUSTER_CONFIG),$(CLUSTER)/flow,do-generate_abstract,$(CLUSTER_FLOW_VARS) FLOW_VARIANT=views CORNERS=fast)
+	cp $(CLUSTER_VIEWS)/slv_cluster_slow.lib $(CLUSTER_VIEWS)/slv_cluster_typ.lib $(CLUSTER_VIEWS)/slv_cluster_fast.lib \
+		$(CLUSTER_VIEWS)/slv_cluster.lef $(CLUSTER)/views/
+	touch $@
+
+# clock figures of the latest tree: skew, insertion delay, tiles against the top's registers
+cluster-clocks: $(CLUSTER_STAMPS)/cts.done
+	$(call cluster_flow,print-SLOW_LIB_FILES) | sed -n 's/^SLOW_LIB_FILES: //p' > $(CLUSTER)/libs.slow
+	$(call cluster_flow,print-FAST_LIB_FILES) | sed -n 's/^FAST_LIB_FILES: //p' > $(CLUSTER)/libs.fast
+	stage=$$(for s in 6_final 5_route 5_1_grt 4_cts; do [ -f $(CLUSTER_RESULTS)/$$s.odb ] && echo $$s && break; done) && \
+	for corner in slow fast; do \
+		$(call run_layout_script,flow/cluster/report_clocks.tcl,CLOCK_ODB=$(CLUSTER_RESULTS)/$$stage.odb \
+			CLOCK_SDC=$(CLUSTER_SDC) CLOCK_LIBS="$$(cat $(CLUSTER)/libs.$$corner)" \
+			CLOCK_TILE_LIB=$(CLUSTER_TILE_RESULTS)/slv_tile_$$corner.lib CLOCK_SPEF=$(CLUSTER_RESULTS)/$$stage.spef \
+			CLOCK_PARASITICS=$(CLUSTER_FLOW_HOME)/platforms/asap7/setRC.tcl) | tee $(CLUSTER)/clocks_$$corner.log; \
+	done
 
 # placed checks: constraints in both modes, macros, supplies, then the floorplan and scan targets
 CLUSTER_LEFS = $(CLUSTER_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -20,6 +20,7 @@ TILE_RESULTS ?= $(PROJECT_DIR)/build/tile/orfs/results/asap7/slv_tile/base
 export TILE_LEF ?= $(TILE_RESULTS)/slv_tile.lef
 export TILE_SLOW_LIB ?= $(TILE_RESULTS)/slv_tile_slow.lib
 export TILE_FAST_LIB ?= $(TILE_RESULTS)/slv_tile_fast.lib
+export TILE_TYP_LIB ?= $(TILE_RESULTS)/slv_tile_typ.lib
 export TILE_GDS ?= $(PROJECT_DIR)/build/tile/6_final.gds
 SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -33,6 +34,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYP_LIB) $(SRAM_LIB)
 
 # floorplan
 PLAN_DIR = $(CLUSTER_BUILD)/plan
@@ -55,9 +57,15 @@ export SETUP_SLACK_MARGIN = 0
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export PRE_CTS_TCL = $(CLUSTER_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(CLUSTER_DIR)/cts_finish.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/global_route.tcl
+
+# finishing
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/upper_layers_rc.tcl
+export SKIP_REPORT_METRICS = 1

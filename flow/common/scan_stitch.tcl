@@ -131,9 +131,18 @@ proc buffer_by_location {net loads per_buffer master prefix} {
     dict lappend groups "$column,$row" [list $iterm $x $y]
   }
 
+  # A dense patch is split, so that no buffer drives more than per_buffer loads.
+  set clusters {}
+  dict for {patch members} $groups {
+    set members [lsort -real -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $per_buffer} {
+      lappend clusters [lrange $members $first [expr {$first + $per_buffer - 1}]]
+    }
+  }
+
   set inputs {}
   set index 0
-  dict for {patch members} $groups {
+  foreach members $clusters {
     # Verilog keeps cells and nets in one name space, so the two differ.
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
     set leaf [odb::dbNet_create $block ${prefix}_net_$index]
