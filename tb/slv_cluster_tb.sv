@@ -790,7 +790,7 @@ module slv_cluster_tb;
       tile_write(t, 22, directed_entry(t, 22));
       tile_config(t, 1, 32'h0000_0000);
     end
-    tile_config(LD_ALL_TILES, 0, 32'h0000_3A34);
+    tile_config(int'(LD_ALL_TILES), 0, 32'h0000_3A34);
     set_apb_clock(1'b0);
   endtask
 
@@ -860,6 +860,14 @@ module slv_cluster_tb;
           expect_reg(REG_SRAM_RLO, contents[sram][row][31:0], $sformatf("SRAM %0d row %0d low half", sram, row));
       end
     end
+
+    // SRAM 3 is refused and leaves the others alone
+    write_reg(REG_SRAM_ADDR, {22'd0, 2'd3, 8'd17});
+    write_reg(REG_SRAM_WLO, 32'h0DEA_DBEE);
+    write_refused(REG_SRAM_WHI, 32'h0FEE_D000, "SRAM_WHI with SRAM 3");
+    write_refused(REG_SRAM_READ, 32'd1, "SRAM_READ with SRAM 3");
+    for (int sram = 0; sram < 3; sram++) expect_sram(sram, 17, contents[sram][17], "row 17 after a refused SRAM 3 write");
+
     write_reg(REG_SRAM_ADDR, 32'h0000_02A5);
     expect_reg(REG_SRAM_ADDR, 32'h0000_02A5, "SRAM_ADDR read-back");
     write_reg(REG_SRAM_WLO, 32'h1357_9BDF);
@@ -1245,6 +1253,7 @@ module slv_cluster_tb;
     apb_align();
     expect_reg(REG_STATUS, 32'd0, "STATUS after a short core reset pulse while running");
     expect_reg(REG_SUBSTEP, 32'd0, "SUBSTEP after a short core reset pulse");
+    leftover_write_after_reset();
     if (trace_words < 1000) fail("too few trace words checked");
   endtask
 
@@ -1392,6 +1401,127 @@ module slv_cluster_tb;
     if (first_offer.exists(10)) fail("probe words of the sub-step before the stop");
     check_directed_counters(11, "counters across a realign");
     probe_directed = 1'b0;
+    pwl_and_detector();
+  endtask
+
+  // rnd(a*k), ties to even, then saturated
+  function automatic logic [27:0] rounded_product(input logic [27:0] a, input logic [17:0] k);
+    longint product;
+    longint quotient;
+    longint remainder;
+    product = longint'($signed(a)) * longint'($signed(k));
+    quotient = product >>> 16;
+    remainder = product - (quotient <<< 16);
+    if (remainder > 32768 || (remainder == 32768 && quotient[0])) quotient++;
+    return saturated(quotient);
+  endfunction
+
+  function automatic logic [27:0] saturated(input longint value);
+    if (value > 64'sd134217727) return 28'h7FFFFFF;
+    if (value < -64'sd134217728) return 28'h8000000;
+    return value[27:0];
+  endfunction
+
+  // PWL evaluation of one table, rows as held in the curve SRAM
+  function automatic logic [27:0] pwl_value(input logic [63:0] rows[8], input logic [27:0] x);
+    int segment;
+    logic [27:0] difference;
+    longint offset;
+    segment = 0;
+    for (int i = 0; i < 8; i++) if ($signed(x) >= $signed(rows[i][63:36])) segment = i;
+    difference = saturated(longint'($signed(x)) - longint'($signed(rows[segment][63:36])));
+    offset = longint'($signed(rows[segment][17:0])) <<< 10;
+    return saturated(offset + longint'($signed(rounded_product(difference, rows[segment][35:18]))));
+  endfunction
+
+  // PWL with sloped segments, each segment on every lane of every tile, then
+  // the detector holding blocking mode while u is exactly 0
+  task automatic pwl_and_detector();
+    localparam int MODEL = 29;
+    logic [63:0] rows[8];
+    logic [27:0] inputs[8];
+    int origin;
+    set_apb_clock(1'b1);
+    for (int i = 0; i < 8; i++) begin
+      rows[i] = {28'((i - 4) * 28'h0400000 + 28'h0000013), 18'(18'h0C000 + i * 18'h01111), 18'(i * 18'h00111 - 18'h00300)};
+      sram_write(SRAM_MAGNETIZING, 8 * MODEL + i, rows[i]);
+      inputs[i] = rows[i][63:36] + 28'h0000025;
+    end
+    for (int row = 0; row < 8; row++) begin
+      logic [19:0] lanes[3];
+      for (int l = 0; l < LANES; l++) lanes[l] = lane_op(OP_PWLM, 24 + (row + 3 * l) % 8, 0, 8 * l + row, 1'b1);
+      sram_write(SRAM_MICROCODE, row, microword(lanes[0], lanes[1], lanes[2], 1'b0));
+    end
+    write_reg(REG_TABLE_LOAD, {11'd0, 5'(MODEL), 3'd0, 5'(MODEL), 4'd0, LD_ALL_TILES});
+    for (int t = 0; t < TILES; t++) begin
+      for (int e = 0; e < 8; e++) tile_write(t, 24 + e, inputs[e]);
+    end
+    set_apb_clock(1'b0);
+    reset_probe_order();
+    start_at(cycle + 40, origin);
+    wait_cycle(origin + 2 * 32);
+    write_reg(REG_CTRL, 32'd1);
+    wait_stopped("PWL run");
+    set_apb_clock(1'b1);
+    for (int t = 0; t < TILES; t++) begin
+      for (int row = 0; row < 8; row++) begin
+        for (int l = 0; l < LANES; l++) begin
+          logic [27:0] x;
+          x = inputs[(row + 3 * l) % 8];
+          expect_entry(t, 8 * l + row, pwl_value(rows, x), $sformatf("PWLM on lane %0d of %h", l, x));
+        end
+      end
+      tile_write(t, 24, 28'hFF00000);
+      tile_write(t, 25, 28'd0);
+    end
+    tile_config(int'(LD_ALL_TILES), 1, 32'h0001_1918);
+
+    // u of exactly 0 keeps blocking mode, u of -1 turns negative conduction on
+    for (int phase = 0; phase < 2; phase++) begin
+      set_apb_clock(1'b0);
+      reset_probe_order();
+      start_at(cycle + 40, origin);
+      wait_cycle(origin + 3 * 32);
+      write_reg(REG_CTRL, 32'd1);
+      wait_stopped("detector run");
+      set_apb_clock(1'b1);
+      for (int t = 0; t < TILES; t++) begin
+        logic [31:0] status;
+        tile_status(t, status);
+        if (status[21:16] !== 6'd0 || status[2:1] !== (phase == 0 ? 2'b00 : 2'b11))
+          fail($sformatf("tile %0d status %h after u of %0d, expected %s with fraction 0", t, status, -phase,
+                         phase == 0 ? "blocking" : "negative"));
+        if (phase == 0) tile_write(t, 25, 28'hFFFFFFF);
+      end
+    end
+    set_apb_clock(1'b0);
+  endtask
+
+  // A write whose request is still high when a short core reset ends is a
+  // leftover, so it must never be performed.
+  task automatic leftover_write_after_reset();
+    real delays[4];
+    delays = '{0.3, 1.1, 1.9, 2.7};
+    foreach (delays[i]) begin
+      logic [31:0] data;
+      bit error;
+      bit abandoned;
+      fork
+        apb_access(1'b1, REG_PROG_LEN, 32'(9 + i), data, error, abandoned);
+        begin
+          repeat (2) @(posedge pclk);
+          #(delays[i]);
+          rst_n = 1'b0;
+          #(period_ns * 0.3);
+          rst_n = 1'b1;
+        end
+      join
+      if (!error) fail($sformatf("core reset %0.1f ns into the request did not fail the write", delays[i]));
+      repeat (6) @(posedge pclk);
+      @(negedge pclk);
+      apb_align();
+      expect_reg(REG_PROG_LEN, 32'd31, $sformatf("PROG_LEN after a core reset %0.1f ns into its write", delays[i]));
+    end
   endtask
 
   // run selection

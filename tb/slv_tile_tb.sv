@@ -140,6 +140,9 @@ module slv_tile_tb;
   answer_t answers[$];
   int stopped_latency[3] = '{-1, -1, -1};
   int status_latency = -1;
+  // Accesses issued around a stop wait for the drain, so their own test
+  // times them and the stopped-latency check leaves them out.
+  bit near_stop = 1'b0;
 
   task automatic drive_load(input load_t word);
     ld_valid <= 1'b1;
@@ -151,7 +154,7 @@ module slv_tile_tb;
       access_t entry;
       entry.issued = cycle;
       entry.kind = word.kind;
-      entry.running = op_run;
+      entry.running = op_run || near_stop;
       pending.push_back(entry);
     end
   endtask
@@ -654,6 +657,9 @@ module slv_tile_tb;
     expect_entry(9, VALUE_SIX, "HOLD with we stores the accumulator");
     expect_entry(10, VALUE_ONE - VALUE_TWO + VALUE_SIX, "SUB then MAC");
     expect_status(32'd0, "no collision");
+
+    // products against the bench's own rounding
+    check_multiply();
   endtask
 
   // write collisions and the sticky bit
@@ -790,6 +796,12 @@ module slv_tile_tb;
     idle(12);
     if (expected_probes.size() != 0) fail($sformatf("%0d probe words missing", expected_probes.size()));
     probes_expected = 1'b0;
+
+    // accesses around a stop
+    for (int offset = -2; offset <= 5; offset++) begin
+      access_at_stop(LD_RF_READ, offset);
+      access_at_stop(LD_RF_WRITE, offset);
+    end
   endtask
 
   // first boundary, detector and its timing
@@ -892,6 +904,9 @@ module slv_tile_tb;
     expect_status(32'h0000_0002, "positive with fraction 0 after the history clear");
     expect_entry(14, 28'h0000000, "fraction 0 after the history clear");
     probes_expected = 1'b0;
+
+    // fractions of small values
+    check_small_fractions();
   endtask
 
   // reset in mid-traffic
@@ -987,6 +1002,290 @@ module slv_tile_tb;
     expect_entry(26, 28'h0400000, "leg A set high while stopped gives v of +1.0");
     expect_status(32'd0, "status after the run");
     probes_expected = 1'b0;
+
+    // write ports in reset
+    for (int lane = 0; lane < LANES; lane++) begin
+      writes_through_reset(lane, 1);
+      writes_through_reset(lane, 3);
+    end
+
+    // probe reload meeting the first write since reset
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int lead = 0; lead <= 4; lead++) refresh_meets_write(lane, lead, 4, 8);
+      refresh_meets_write(lane, 2, 6, 10);
+    end
+  endtask
+
+  // rnd(a*k), ties to even, then saturated
+  function automatic logic [27:0] rounded_product(input logic [27:0] a, input logic [17:0] k);
+    longint product;
+    longint quotient;
+    longint remainder;
+    product = longint'($signed(a)) * longint'($signed(k));
+    quotient = product >>> 16;
+    remainder = product - (quotient <<< 16);
+    if (remainder > 32768 || (remainder == 32768 && quotient[0])) quotient++;
+    if (quotient > 64'sd134217727) quotient = 64'sd134217727;
+    if (quotient < -64'sd134217728) quotient = -64'sd134217728;
+    return quotient[27:0];
+  endfunction
+
+  // MUL on every lane, coefficients with every top Booth digit
+  task automatic check_multiply();
+    logic [17:0] coefficients[$];
+    logic [27:0] multiplicands[$];
+    logic [27:0] a_values[8];
+    logic [27:0] b_values[8];
+    coefficients = '{18'h20000, 18'h20001, 18'h27FFF, 18'h24000, 18'h2ABCD, 18'h30000, 18'h37FFF,
+                     18'h3FFFF, 18'h38000, 18'h1FFFF, 18'h18000, 18'h10000, 18'h08000, 18'h00001,
+                     18'h00000, 18'h3C000, 18'h21234, 18'h26543};
+    multiplicands = '{28'h8000000, 28'h7FFFFFF, 28'h0000001, 28'hFFFFFFF, 28'h0008000, 28'h0018000,
+                      28'hFFF8000, 28'h0123456, 28'hE9ABCDE, 28'h4000000};
+    for (int batch = 0; batch < 6; batch++) begin
+      for (int e = 0; e < 8; e++) begin
+        int pick;
+        logic [17:0] k;
+        pick = batch * 8 + e;
+        if (pick < multiplicands.size()) a_values[e] = multiplicands[pick];
+        else a_values[e] = 28'($urandom);
+        pick = (batch * 8 + e) % (coefficients.size() + 6);
+        if (pick < coefficients.size()) k = coefficients[pick];
+        else k = 18'($urandom);
+        b_values[e] = {10'($urandom), k};
+        write_entry(e, a_values[e]);
+        write_entry(8 + e, b_values[e]);
+      end
+      clear_plans();
+      for (int j = 0; j < 5; j++) begin
+        logic [19:0] lanes[3];
+        for (int l = 0; l < LANES; l++) lanes[l] = lane_op(OP_MUL, j + l, 8 + (j + 3 * l + batch) % 8, 16 + 5 * l + j, 1'b1);
+        program_words[j] = microword(lanes[0], lanes[1], lanes[2], 1'b0);
+      end
+      play(16, 1, 0);
+      idle(4);
+      for (int l = 0; l < LANES; l++) begin
+        for (int j = 0; j < 5; j++) begin
+          logic [27:0] a;
+          logic [27:0] b;
+          a = a_values[j + l];
+          b = b_values[(j + 3 * l + batch) % 8];
+          expect_entry(16 + 5 * l + j, rounded_product(a, b[17:0]),
+                       $sformatf("lane %0d MUL of %h by coefficient %h", l, a, b[17:0]));
+        end
+      end
+    end
+  endtask
+
+  // An access near a stop waits for the drain, so it sees, and comes after,
+  // every write of the last microwords.
+  task automatic access_at_stop(input logic [2:0] kind, input int offset);
+    localparam logic [27:0] LANE_VALUE = 28'h0C0FFEE;
+    localparam logic [27:0] HOST_VALUE = 28'h0B0B0B0;
+    load_t word;
+    int stop_pin;
+    int answer_count;
+    int expected_cycle;
+    logic [27:0] value;
+    write_entry(12, LANE_VALUE);
+    for (int e = 20; e < 26; e++) write_entry(e, VALUE_OLD);
+    clear_plans();
+    program_words[5] = microword(lane_op(OP_MOV, 12, 0, 20, 1'b1), lane_op(OP_MOV, 12, 0, 21, 1'b1), 20'd0, 1'b0);
+    program_words[6] = microword(lane_op(OP_MOV, 12, 0, 22, 1'b1), 20'd0, lane_op(OP_MOV, 12, 0, 23, 1'b1), 1'b0);
+    program_words[7] = microword(20'd0, lane_op(OP_MOV, 12, 0, 24, 1'b1), lane_op(OP_MOV, 12, 0, 25, 1'b1), 1'b0);
+    word.tile = ld_id;
+    word.kind = kind;
+    word.addr = 5'd24;
+    word.data = {36'd0, HOST_VALUE};
+    answer_count = answers.size();
+    near_stop = 1'b1;
+    stop_pin = 0;
+    for (int k = 0; k < 20; k++) begin
+      @(negedge clk);
+      op_run <= (k < 8);
+      op_step <= (k == 0);
+      op_host <= 1'b0;
+      op_lane <= (k < 8) ? program_words[k][OP_W-1:0] : '0;
+      op_substep <= '0;
+      if (k == 8) stop_pin = cycle;
+      if (k == 8 + offset) drive_load(word);
+      else idle_load();
+    end
+    near_stop = 1'b0;
+    op_run <= 1'b0;
+    op_step <= 1'b0;
+    idle(12);
+
+    // taken as if the word came three cycles after op_run fell
+    expected_cycle = ((offset > 3) ? stop_pin + offset : stop_pin + 3) + ((kind == LD_RF_WRITE) ? 5 : 3);
+    if (answers.size() != answer_count + 1) begin
+      fail($sformatf("kind %0d at %0d cycles from the stop: %0d answers", kind, offset, answers.size() - answer_count));
+    end else begin
+      if (answers[$].returned != expected_cycle)
+        fail($sformatf("kind %0d at %0d cycles from the stop answered %0d cycles after op_run fell, expected %0d",
+                       kind, offset, answers[$].returned - stop_pin, expected_cycle - stop_pin));
+      if (kind == LD_RF_READ && answers[$].data !== {4'd0, LANE_VALUE})
+        fail($sformatf("read at %0d cycles from the stop gave %h, expected the last lane write %h", offset,
+                       answers[$].data, LANE_VALUE));
+    end
+    if (kind == LD_RF_WRITE) begin
+      expect_entry(24, HOST_VALUE, $sformatf("host write at %0d cycles from the stop comes after the lanes", offset));
+      expect_status(32'd0, $sformatf("host write at %0d cycles from the stop meets no lane write", offset));
+    end
+    for (int e = 20; e < 26; e++) begin
+      if (e == 24 && kind == LD_RF_WRITE) continue;
+      expect_entry(e, LANE_VALUE, "lane write before the stop");
+    end
+  endtask
+
+  // Microwords flow through a reset while the sequencer is stopped. The write
+  // ports are quiet from the second cycle after rst_n is low at the pins, so a
+  // microword presented from four cycles before the reset writes nothing.
+  task automatic writes_through_reset(input int lane, input int reset_cycles);
+    localparam int FIRST = -6;
+    logic [27:0] source;
+    int last;
+    last = reset_cycles + 1;
+    source = 28'h0A5A5A5 + 28'(lane);
+    write_entry(31, source);
+    for (int i = FIRST; i <= last; i++) write_entry(i - FIRST, 28'h0D00000 + 28'(i - FIRST));
+    for (int i = FIRST; i <= last; i++) begin
+      logic [19:0] lanes[3];
+      @(negedge clk);
+      lanes = '{20'd0, 20'd0, 20'd0};
+      lanes[lane] = lane_op(OP_MOV, 31, 0, i - FIRST, 1'b1);
+      op_lane <= OP_W'({lanes[2], lanes[1], lanes[0]});
+      rst_n <= !(i >= 0 && i < reset_cycles);
+    end
+    @(negedge clk);
+    op_lane <= '0;
+    rst_n <= 1'b1;
+    idle(10);
+    for (int i = FIRST; i <= last; i++) begin
+      string what;
+      what = $sformatf("lane %0d, microword %0d cycles from a reset of %0d cycles", lane, i, reset_cycles);
+      if (i <= -6 || i > reset_cycles) expect_entry(i - FIRST, source, {what, " writes"});
+      else if (i >= -4 && i < reset_cycles) expect_entry(i - FIRST, 28'h0D00000 + 28'(i - FIRST), {what, " writes nothing"});
+    end
+  endtask
+
+  // First write of an entry since reset in the cycle that reloads its probe
+  task automatic refresh_meets_write(input int lane, input int lead, input int first_entry, input int second_entry);
+    localparam logic [27:0] FIRST_VALUE = 28'h0612345;
+    localparam logic [27:0] SECOND_VALUE = 28'hF9ABCDE;
+    load_t word;
+    write_entry(30, FIRST_VALUE);
+    write_entry(31, SECOND_VALUE);
+    write_entry(first_entry, VALUE_OLD);
+    write_entry(second_entry, VALUE_OLD);
+    apply_reset(2);
+    idle(2);
+    word.tile = ld_id;
+    word.kind = LD_CONFIG;
+    word.addr = 5'd0;
+    word.data = {32'd0, 16'd0, 2'b00, 1'b1, 5'(second_entry), 2'b00, 1'b1, 5'(first_entry)};
+    for (int t = 0; t < 12; t++) begin
+      logic [19:0] lanes[3];
+      @(negedge clk);
+      lanes = '{20'd0, 20'd0, 20'd0};
+      if (t == lead) lanes[lane] = lane_op(OP_MOV, 30, 0, first_entry, 1'b1);
+      if (t == lead + 1) lanes[lane] = lane_op(OP_MOV, 31, 0, second_entry, 1'b1);
+      op_lane <= OP_W'({lanes[2], lanes[1], lanes[0]});
+      if (t == 6) drive_load(word);
+      else idle_load();
+    end
+    @(negedge clk);
+    op_lane <= '0;
+    idle(8);
+    clear_plans();
+    expected_probes = {};
+    expected_probes.push_back({ld_id, 1'b0, 15'd0, 16'd0, FIRST_VALUE});
+    expected_probes.push_back({ld_id, 1'b1, 15'd0, 16'd0, SECOND_VALUE});
+    probe_limit = 1;
+    probes_expected = 1'b1;
+    probe_latency = '{-1, -1};
+    play(16, 2, 0);
+    idle(8);
+    if (expected_probes.size() != 0)
+      fail($sformatf("lane %0d, lead %0d: probe words of a first write since reset missing", lane, lead));
+    probes_expected = 1'b0;
+  endtask
+
+  // detector reference model
+  logic [1:0] model_mode;
+  logic [5:0] model_fraction;
+  longint model_current;
+  longint model_voltage;
+
+  function automatic logic [5:0] crossing_fraction(input longint last, input longint now);
+    longint numerator;
+    longint denominator;
+    longint quotient;
+    numerator = (last < 0) ? -last : last;
+    denominator = numerator + ((now < 0) ? -now : now);
+    if (denominator == 0) return 6'd0;
+    quotient = (numerator * 64) / denominator;
+    return (quotient > 63) ? 6'd63 : quotient[5:0];
+  endfunction
+
+  function automatic void model_boundary(input longint current, input longint voltage);
+    case (model_mode)
+      2'b01: begin
+        if (current <= 0) begin
+          model_mode = 2'b00;
+          model_fraction = crossing_fraction(model_current, current);
+        end
+      end
+      2'b11: begin
+        if (current >= 0) begin
+          model_mode = 2'b00;
+          model_fraction = crossing_fraction(model_current, current);
+        end
+      end
+      default: begin
+        if (voltage > 0) begin
+          model_mode = 2'b01;
+          model_fraction = crossing_fraction(model_voltage, voltage);
+        end else if (voltage < 0) begin
+          model_mode = 2'b11;
+          model_fraction = crossing_fraction(model_voltage, voltage);
+        end
+      end
+    endcase
+    model_current = current;
+    model_voltage = voltage;
+  endfunction
+
+  // one counted boundary with the watched entries set while stopped
+  task automatic detector_boundary(input int current, input int voltage);
+    logic [31:0] status;
+    write_entry(25, 28'(current));
+    write_entry(26, 28'(voltage));
+    clear_plans();
+    play(16, 2, 0);
+    idle(10);
+    model_boundary(longint'(current), longint'(voltage));
+    read_status(status);
+    if (status[2:1] !== model_mode || status[21:16] !== model_fraction)
+      fail($sformatf("detector after i %0d, u %0d: mode %b fraction %0d, expected mode %b fraction %0d", current,
+                     voltage, status[2:1], status[21:16], model_mode, model_fraction));
+  endtask
+
+  // small magnitudes, turn-off exactly at zero and random steps
+  task automatic check_small_fractions();
+    int directed[$][2];
+    configure(0, 32'd0);
+    configure(1, 32'h0001_1A19);
+    configure(2, 32'h4);
+    model_mode = 2'b00;
+    model_fraction = 6'd0;
+    model_current = 0;
+    model_voltage = 0;
+    expect_status(32'd0, "detector cleared");
+    directed = '{'{20, 5}, '{-13, 5}, '{-13, -7}, '{0, -7}, '{30, 40}, '{0, 40}, '{-33, -31}, '{-1, -31},
+                 '{0, -31}, '{7, 25}, '{-25, 25}, '{13, -33}, '{-3, -33}, '{5, -33}, '{40, 0}, '{31, 63},
+                 '{-32, 63}};
+    foreach (directed[i]) detector_boundary(directed[i][0], directed[i][1]);
+    for (int i = 0; i < 24; i++) detector_boundary(int'($urandom_range(0, 126)) - 63, int'($urandom_range(0, 126)) - 63);
   endtask
 
   // run selection
