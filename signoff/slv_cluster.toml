@@ -137,9 +137,9 @@ reason = "read data and error are held until the synchronized acknowledge is see
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched through the tiles after the first placement"
+reason = "scan flops are swapped in after the floorplan and stitched through the tiles after the first placement, which rewires the tiles' scan inputs"
 
 [[allow]]
 what = "latch"
@@ -149,6 +149,9 @@ reason = "lockup latches behind each tile's scan output"
 # power, fed at the bump array of the power plan (40 um checkerboard, 16 um pads)
 [power]
 mode = "func"
+workload = "test=workload +apb_ns=10"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
   ["M9", 20.53, 13.86], ["M9", 20.53, 19.86], ["M9", 20.53, 25.86], ["M9", 100.53, 13.86],
   ["M9", 100.53, 19.86], ["M9", 100.53, 25.86], ["M9", 180.53, 13.86], ["M9", 180.53, 19.86],

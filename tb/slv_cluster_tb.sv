@@ -49,9 +49,14 @@ module slv_cluster_tb;
   end
 
   // Bulk loads and read-backs run pclk faster to keep the runs short. Every
-  // solver run, reset and handshake check uses the 10 ns clock.
-  localparam real FAST_PCLK_PERIOD_NS = 1.613;
+  // solver run, reset and handshake check uses the 10 ns clock. The power run
+  // gives +apb_ns=10, so that no clock runs faster than its constraint.
+  real fast_pclk_ns = 1.613;
   real pclk_ns = PCLK_PERIOD_NS;
+
+  initial begin
+    void'($value$plusargs("apb_ns=%f", fast_pclk_ns));
+  end
 
   initial begin
     #3.31;
@@ -137,6 +142,8 @@ module slv_cluster_tb;
     limit_us = 50.0;
     if ($value$plusargs("test=%s", name) && name inside {"workload", "ops", "events", "host", "dcm", "readback", "busy"})
       limit_us = 160.0;
+    if ($test$plusargs("apb_ns="))
+      limit_us = 1000.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog expired after %0.0f us", limit_us));
     finish_run();
@@ -458,7 +465,7 @@ module slv_cluster_tb;
 
   task automatic set_apb_clock(input bit fast);
     @(negedge pclk);
-    pclk_ns = fast ? FAST_PCLK_PERIOD_NS : PCLK_PERIOD_NS;
+    pclk_ns = fast ? fast_pclk_ns : PCLK_PERIOD_NS;
     repeat (2) @(negedge pclk);
     apb_align();
   endtask
@@ -629,7 +636,8 @@ module slv_cluster_tb;
     read_case(name, ok);
     if (!ok) return;
     bring_up();
-    pr_mode = 1;
+    // The workload holds pr_ready high, so its probe timing gives the sub-step.
+    pr_mode = name == "workload" ? 0 : 1;
     set_apb_clock(1'b1);
     load_case();
     if (busy) begin
@@ -669,6 +677,7 @@ module slv_cluster_tb;
     host_slot = -1;
     for (int j = case_length - 1; j >= 0; j--) if (ucode[j][UWORD_HOST_BIT]) host_slot = j;
     start_at(start, origin);
+    if (name == "workload") $display("FIGURE workload_start_ns %0d", longint'($realtime));
 
     // refused accesses during the start and the run
     if (busy) begin
@@ -705,6 +714,7 @@ module slv_cluster_tb;
     // stop and drain
     wait_cycle(last_event + 4);
     wait_stopped({"case ", name});
+    if (name == "workload") $display("FIGURE workload_end_ns %0d", longint'($realtime));
     repeat (200) @(posedge clk);
     for (int t = 0; t < TILES; t++) begin
       if (expected_next[t] < expected_end[t])
@@ -732,9 +742,11 @@ module slv_cluster_tb;
       end
       foreach (spacing[gap]) if (best < 0 || spacing[gap] > spacing[best]) best = gap;
       substep_figure = best;
+      // Random pr_ready shifts the first word of a sub-step, so the spacing is
+      // held regular only where pr_ready stays high.
       if (total < case_compare - 1) fail("sub-steps without probe words, the sub-step length is unknown");
-      else if (spacing[best] * 10 < total * 9) fail($sformatf("irregular sub-step spacing, %0d of %0d at %0d cycles",
-                                                              spacing[best], total, best));
+      else if (pr_mode == 0 && spacing[best] * 10 < total * 9)
+        fail($sformatf("irregular sub-step spacing, %0d of %0d at %0d cycles", spacing[best], total, best));
       if (substep_figure != case_length)
         fail($sformatf("sub-step length %0d cycles, program length %0d", substep_figure, case_length));
     end

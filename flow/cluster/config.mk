@@ -52,7 +52,9 @@ export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/scan_stitch.tcl
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read the trace inputs' hold 18 ps below the flow's estimate at the
+# channel ends, so the top repairs hold with a wider margin than the tile.
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
