@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/checks.mk
 -include flow/cluster/cluster.mk
 
 SHELL := bash
@@ -193,6 +194,130 @@ ci-flow: tools-check tile-check tile-equiv
 ci:
 	scripts/ci.sh
 
+# ---------------------------------------------------------------------------
+# project checks
+
+CHECKS ?= build/checks
+TIMER ?= sta
+TILE_TIMING = TIMING_NETLISTS=$(TILE_RESULTS)/6_final.v TIMING_TOP=slv_tile TIMING_SPEF=$(TILE_RESULTS)/6_final.spef
+CLUSTER_FINAL := $(CLUSTER_RESULTS)/6_final
+timing_script = env $(1) $(TIMER) -no_splash -exit $(2)
+
+.PHONY: check-libs tile-round-trip tile-round-trip-fault tile-clock-report cluster-clock-report clock-report-fault
+.PHONY: flat-timing flat-timing-fault cell-mix cell-mix-fault
+
+# the kit's libraries of each corner, as the flow lists them
+check-libs:
+	mkdir -p $(CHECKS)
+	$(call tile_flow,print-SLOW_LIB_FILES) | sed -n 's/^SLOW_LIB_FILES: //p' > $(CHECKS)/libs.slow
+	$(call tile_flow,print-FAST_LIB_FILES) | sed -n 's/^FAST_LIB_FILES: //p' > $(CHECKS)/libs.fast
+	test -s $(CHECKS)/libs.slow && test -s $(CHECKS)/libs.fast
+
+tile-round-trip: $(TILE_STAMPS)/final.done check-libs
+	$(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.slow)" $(TILE_TIMING) TIMING_SDC=$(TILE_SDC) \
+		ROUND_TRIP_REPORT=$(TILE)/round_trip.rpt,scripts/round_trip.tcl) | tee $(CHECKS)/round_trip.log
+
+# Each bad input must fail: a clock 50 ps faster than the P stage allows, and
+# a netlist whose M2 registers are renamed, so that M1 and M2 find none.
+tile-round-trip-fault: $(TILE_STAMPS)/final.done check-libs
+	mkdir -p $(CHECKS)/fault
+	sed 's/^set period 1250$$/set period 1200/' $(TILE_SDC) > $(CHECKS)/fault/slv_tile_fast_clock.sdc
+	! $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.slow)" $(TILE_TIMING) \
+		TIMING_SDC=$(CHECKS)/fault/slv_tile_fast_clock.sdc ROUND_TRIP_REPORT=$(CHECKS)/fault/round_trip_clock.rpt,\
+		scripts/round_trip.tcl) > $(CHECKS)/fault/round_trip_clock.log
+	grep '^FAIL P: slack' $(CHECKS)/fault/round_trip_clock.log
+	sed 's/m2_\(direct\|destination\|use_\|write\)/held_\1/g; s/stage_row/held_row/g' $(TILE_RESULTS)/6_final.v > $(CHECKS)/fault/slv_tile_renamed.v
+	sed 's/m2_\(direct\|destination\|use_\|write\)/held_\1/g; s/stage_row/held_row/g' $(TILE_RESULTS)/6_final.spef > $(CHECKS)/fault/slv_tile_renamed.spef
+	! $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.slow)" TIMING_NETLISTS=$(CHECKS)/fault/slv_tile_renamed.v \
+		TIMING_TOP=slv_tile TIMING_SPEF=$(CHECKS)/fault/slv_tile_renamed.spef TIMING_SDC=$(TILE_SDC) \
+		ROUND_TRIP_REPORT=$(CHECKS)/fault/round_trip_renamed.rpt,scripts/round_trip.tcl) > $(CHECKS)/fault/round_trip_renamed.log
+	grep '^FAIL M1: no registers' $(CHECKS)/fault/round_trip_renamed.log
+	@echo "round trip: both bad inputs rejected"
+
+# clock insertion delay and skew at the slow and the fast corner
+tile-clock-report: $(TILE_STAMPS)/final.done check-libs
+	for corner in slow fast; do \
+		$(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.$$corner)" $(TILE_TIMING) TIMING_SDC=$(TILE_SDC) \
+			CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS)/tile_clock_$$corner.rpt,scripts/clock_report.tcl) || exit 1; \
+	done
+	cat $(CHECKS)/tile_clock_slow.rpt $(CHECKS)/tile_clock_fast.rpt > $(TILE)/clock.rpt
+
+CLUSTER_FLAT = TIMING_NETLISTS="$(CLUSTER_FINAL).v $(TILE_RESULTS)/6_final.v" TIMING_TOP=slv_cluster \
+	TIMING_SPEF=$(CLUSTER_FINAL).spef TIMING_BLOCK=slv_tile TIMING_SDC=$(CLUSTER_SDC) SIGNOFF_MODE=func
+
+# The cluster's clocks come from the functional sessions of the flat timing.
+cluster-clock-report: flat-timing
+
+# A copy of the tile's parasitics without one clock leaf must fail both reports.
+$(CHECKS)/fault/slv_tile_cut.spef: $(TILE_RESULTS)/6_final.spef
+	mkdir -p $(dir $@)
+	awk -v net=clknet_leaf_10_clk '$$1 == "*NAME_MAP" { mapping = 1 } mapping && $$2 == net { id = $$1 } \
+		/^\*D_NET/ && $$2 == id { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' $< > $@
+	! cmp -s $< $@
+
+clock-report-fault: $(CHECKS)/fault/slv_tile_cut.spef check-libs
+	! $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.slow)" TIMING_NETLISTS=$(TILE_RESULTS)/6_final.v \
+		TIMING_TOP=slv_tile TIMING_SPEF=$< TIMING_SDC=$(TILE_SDC) CLOCK_CORNER=slow \
+		CLOCK_REPORT=$(CHECKS)/fault/clock_cut.rpt,scripts/clock_report.tcl) > $(CHECKS)/fault/clock_cut.log 2>&1
+	grep 'timing: 1 loaded nets without parasitics' $(CHECKS)/fault/clock_cut.log
+
+# setup at the slow corner and hold at the fast one, flat and on the tile's views,
+# with the clocks at both corners
+FLAT_TIMING_FILES = CLUSTER_NETLIST=$(CLUSTER_FINAL).v CLUSTER_SPEF=$(CLUSTER_FINAL).spef \
+	TILE_NETLIST=$(TILE_RESULTS)/6_final.v SLOW_LIBS="$$(cat $(CHECKS)/libs.slow)" FAST_LIBS="$$(cat $(CHECKS)/libs.fast)" \
+	TILE_SLOW_VIEW=$(CLUSTER_TILE_SLOW_LIB) TILE_FAST_VIEW=$(CLUSTER_TILE_FAST_LIB) SRAM_LIB=$(CLUSTER_SRAM_LIB) TIMER=$(TIMER)
+flat-timing: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(TILE_STAMPS)/final.done check-libs
+	env $(FLAT_TIMING_FILES) scripts/flat_timing.sh $(CHECKS)/flat $(CLUSTER)/flat_timing.rpt $(TILE_RESULTS)/6_final.spef \
+		$(CLUSTER)/clock.rpt
+
+# the same cut in every tile copy, in one flat session
+flat-timing-fault: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(CHECKS)/fault/slv_tile_cut.spef check-libs
+	! $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.slow) $(CLUSTER_SRAM_LIB)" $(CLUSTER_FLAT) \
+		TIMING_BLOCK_SPEF=$(CHECKS)/fault/slv_tile_cut.spef FLAT_VIEW=flat FLAT_CHECK=setup FLAT_TILES=12 \
+		FLAT_RESULT=$(CHECKS)/fault/flat_cut.rpt,scripts/flat_timing.tcl) > $(CHECKS)/fault/flat_cut.log 2>&1
+	grep 'timing: 12 loaded nets without parasitics' $(CHECKS)/fault/flat_cut.log
+
+# threshold flavours and utilization of each routed level
+cell-mix: $(TILE_STAMPS)/final.done $(CLUSTER)/6_final.def
+	$(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(TILE_LEFS)) | tee $(TILE)/cell_mix.rpt
+	$(PYTHON) scripts/cell_mix.py --def $(CLUSTER)/6_final.def $(addprefix --lef ,$(CLUSTER_LEFS)) | tee $(CLUSTER)/cell_mix.rpt
+
+# without the SLVT cells' LEF the tile must fail
+cell-mix-fault: $(TILE_STAMPS)/final.done
+	mkdir -p $(CHECKS)/fault
+	! $(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(filter-out %_SL_1x_220121a.lef,$(TILE_LEFS))) \
+		> $(CHECKS)/fault/cell_mix.log
+	grep 'CELL MIX FAIL' $(CHECKS)/fault/cell_mix.log
+
 .PHONY: clean
 clean:
 	rm -rf $(TILE)
+
+# ---------------------------------------------------------------------------
+# hand-off views of both levels, and their sign-off
+
+HANDOFF := build/handoff
+
+# level, GDS, views folder, flow results folder
+define handoff_level
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2) $(HANDOFF)/$(1)/$(1).gds
+	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	cp $(4)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(4)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(4)/6_final.sdc $(HANDOFF)/$(1)/$(1).sdc
+endef
+
+.PHONY: handoff signoff
+handoff: tile-views cluster-views
+	$(call handoff_level,slv_tile,$(TILE)/6_final.gds,$(TILE)/views,$(TILE_RESULTS))
+	$(call handoff_level,slv_cluster,$(CLUSTER)/6_final.gds,$(CLUSTER)/views,$(CLUSTER_RESULTS))
+
+# The top's run reads the tile's verdict, so the tile goes first. Both run
+# even when the first fails, and the target fails if either does.
+signoff:
+	status=0; \
+	$(SIGNOFF) run signoff/slv_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/slv_cluster.toml || status=1; \
+	exit $$status

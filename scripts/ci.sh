@@ -39,9 +39,16 @@ signoff_step() {
 step model python3 -m pytest -q tests
 step cases bash -c 'python3 -m model.make_cases && git diff --exit-code --stat tests/cases'
 
-# function groups of sign-off on the RTL
+# The cluster's mutants take longest, so its function groups run beside the rest.
+cluster_jobs=${CI_CLUSTER_JOBS:-8}
+( jobs=$cluster_jobs
+  signoff_step build/signoff/ci_cluster signoff/slv_cluster.toml --only lock,design,bench,mutants \
+    > "$log_dir/cluster_function.log" 2>&1
+  echo $? > "$log_dir/cluster_function.status" ) &
+cluster_function=$!
+
+# function groups of sign-off on the tile's RTL
 step tile_function signoff_step build/signoff/ci_tile signoff/slv_tile.toml --only lock,design,bench,mutants
-step cluster_function signoff_step build/signoff/ci_cluster signoff/slv_cluster.toml --only lock,design,bench,mutants
 
 # tile through global placement, placed checks, equivalence with the RTL
 step tile_flow make ci-flow
@@ -52,6 +59,17 @@ step floorplan_fault make floorplan-fault
 # cluster through placement on the tile's views
 step cluster_flow make cluster-check
 step cluster_early make cluster-early
+
+wait $cluster_function
+if [ "$(cat "$log_dir/cluster_function.status" 2>/dev/null)" = 0 ]; then
+  passed=$((passed + 1))
+  echo "ci: cluster_function passed"
+else
+  failed=$((failed + 1))
+  failures+=(cluster_function)
+  echo "ci: cluster_function FAILED"
+  tail -30 "$log_dir/cluster_function.log" | sed 's/^/    /'
+fi
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
