@@ -399,8 +399,8 @@ Item   Fields
 
 A core reset clears the probe and detector items (entry 0, disabled), the
 legs' levels (low), the watched values, the mode and the drop count. The
-tile's ``rb_valid`` and ``prb_valid`` are low from the second cycle after
-``rst_n`` is low at its pins, and a load word in the first cycle after
+tile's ``rb_valid`` and ``prb_valid`` are low, and no write port writes the
+register file, from the second cycle after ``rst_n`` is low at its pins, and a load word in the first cycle after
 ``rst_n`` rises is taken. A probe word offered on ``pr_valid`` stays offered,
 unchanged, until it is taken.
 
@@ -470,7 +470,9 @@ grid point. A realign during a realign gap moves the grid point again. A stop
 while a start is pending or during a realign gap stops at once. A start word
 during the sub-step that finishes after a stop counts as one while running.
 SUBSTEP reads the sub-step being fetched, or the next one while idle or
-stopped.
+stopped. HOST_STEP records the sub-step of the host slot that performed the
+access; an access performed while stopped records the sub-step counter, and
+one made while a start is pending waits for the host slot of sub-step 0.
 A register write in a run takes effect in the host slot of the next sub-step,
 and HOST_STEP records that sub-step.
 
