@@ -471,8 +471,9 @@ while a start is pending or during a realign gap stops at once. A start word
 during the sub-step that finishes after a stop counts as one while running.
 SUBSTEP reads the sub-step being fetched, or the next one while idle or
 stopped. HOST_STEP records the sub-step of the host slot that performed the
-access; an access performed while stopped records the sub-step counter, and
-one made while a start is pending waits for the host slot of sub-step 0.
+access, and an access performed while stopped records the sub-step counter.
+An access that spans the start or the stop of a run is left undefined, and
+software waits for STATUS to settle before it makes one.
 A register write in a run takes effect in the host slot of the next sub-step,
 and HOST_STEP records that sub-step.
 

@@ -37,6 +37,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(SRAM_LIB)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYP_LIB) $(SRAM_LIB)
 
 # floorplan
+# The top's rows take the tiles' tap cell. Sign-off's well check knows only
+# the masters that the top places, so with another tap at the top it took
+# every tile row's n-well for untapped.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 PLAN_DIR = $(CLUSTER_BUILD)/plan
 -include $(PLAN_DIR)/plan.mk
 export CLUSTER_PLAN = $(PLAN_DIR)/plan.tcl
