@@ -136,10 +136,10 @@ reason = "read data and error are held until the synchronized acknowledge is see
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched through the tiles after the first placement, which rewires the tiles' scan inputs"
+reason = "scan flops are swapped in after the floorplan and stitched through the tiles after the first placement; the stitch drives the tiles' scan inputs, which the tiles ignore while scan_en is low"
 
 [[allow]]
 what = "latch"
