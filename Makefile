@@ -314,10 +314,16 @@ handoff: tile-views cluster-views
 	$(call handoff_level,slv_tile,$(TILE)/6_final.gds,$(TILE)/views,$(TILE_RESULTS))
 	$(call handoff_level,slv_cluster,$(CLUSTER)/6_final.gds,$(CLUSTER)/views,$(CLUSTER_RESULTS))
 
-# The top's run reads the tile's verdict, so the tile goes first. Both run
-# even when the first fails, and the target fails if either does.
-signoff:
+# Both levels are rebuilt to GDS and views first. The top's run reads the
+# tile's verdict, so the tile goes first. Every step runs even when an
+# earlier one fails, and the target fails if any does.
+PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
+	scan-shift-cluster cell-mix
+signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/slv_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/slv_cluster.toml || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
