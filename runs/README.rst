@@ -17,9 +17,15 @@ R4     tile     global placement      +115.2    0         +11.3     n/a       n/
 R5     tile     routed (trial)        +37.1     0         +10.7     0         0      n/a       `Tile placement <r02_tile_placement.rst>`_
 R6     cluster  synthesis             -82.3     -1,715    n/a       n/a       n/a    51,123    `Cluster placement <r03_cluster_placement.rst>`_
 R7     cluster  detailed placement    +47.5     0         -3.3      n/a       n/a    94,667    `Cluster placement <r03_cluster_placement.rst>`_
+T1     tile     sign-off, routed      +36.6     0         +10.6     0         0      3,842     `Tile sign-off <r04_tile_signoff.rst>`_
+T2     tile     sign-off, routed      +36.1     0         +9.7      0         0      3,842     `Tile sign-off <r04_tile_signoff.rst>`_
+C2     cluster  clock tree            +111      0         +10.1     n/a       n/a    n/a       `Cluster routing <r05_cluster_route.rst>`_
+G3     cluster  global route          +63.5     0         +10.0     0         n/a    n/a       `Cluster routing <r05_cluster_route.rst>`_
+K1     cluster  sign-off, routed      +104.2    0         -8.3      0         0      4,296     `Cluster sign-off <r06_cluster_signoff.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
-R5's slack is the sign-off command's own setup and hold at the routed tile
-(``--only slack``), not the flow's. R6's area includes the three SRAMs and
+R5, T1, T2 and K1 give the sign-off command's own setup and hold on the routed
+layout, not the flow's. G3's overflow counts edges over their real track
+count; 24 edges ran one track into the routing reserve. R6's area includes the three SRAMs and
 R7's the macros' area too (twelve tiles and three SRAMs), so both rest on the
 typical-only SRAM view and are estimates.

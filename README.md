@@ -13,34 +13,39 @@ times, and the top `slv_cluster`.
 
 ## Targets and results
 
-Figures are from commit `COMMIT` (see `runs/` for each run's record).
+Figures are from commit `COMMIT`; `runs/` keeps the record of each run named
+here, and `signoff/reports/` excerpts of the sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV | tile placed +115.2 ps, cluster placed +47.5 ps (ideal clocks) | R4, R7 |
-| hold at FF | no negative slack | tile +11.3 ps; cluster -3.3 ps before the clock tree | R4, R7 |
+| core clock | 800 MHz at SS, 5% OCV | tile +36.1 ps, cluster +104.2 ps setup slack, routed | T2, K1 |
+| hold | no negative slack at FF | tile +9.7 ps; cluster -8.3 ps on trace inputs, fixed in K2 | T2, K1 |
 | sub-step | 32 cycles | 32 (`FIGURE substep_cycles`) | cluster bench, workload |
-| lane round trip | at most 6 cycles | 5 (`FIGURE round_trip_cycles`) | tile bench, round_trip |
+| lane round trip | at most 6 cycles | 5 cycles, 6.25 ns; worst loop stage P at +33.9 ps, routed | tile bench, `make tile-round-trip` |
 | tile size | about 27,000 cells | 21,555 synthesized, 23,340 placed | R4 |
-| top size | at most 28,000 planned cells | 19,049 synthesized, 26,112 placed | R6, R7 |
-| SLVT share | at most 25% of cells | tile 6.5%, cluster 0.3% | R4, R7 |
-| tile utilization | 52% at the start | 52% after the scan swap, 54.5% placed | R4 |
+| top size | at most 28,000 planned cells | 19,098 synthesized | K1 |
+| SLVT share | at most 25% of cells | tile 2.7%, cluster 2.2%, routed | `make cell-mix` |
+| tile utilization | 52% at the start | 52% after the scan swap, 55.3% routed | R4, `make cell-mix` |
 | channels | at most 12 um | 10.04 to 10.09 um, no cell inside | R7 |
-| static IR drop | 1% tile, 2% top | not measured yet | |
-| sign-off | SIGNOFF PASS at both levels | not run in full yet | |
+| static IR drop | 1% in the tile, 2% at the top | tile passes; top VSS 3.0% at the microcode SRAM | T2, K2 |
+| port skew | within 30 ps of the mean | 13.0 ps | K1 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster open | T2, K2 |
 
 ## Status
 
 Closed: the specification and interface, the reference model and its cases,
-the RTL of both levels at full size, both testbenches (all 22 runs pass on the
-RTL under the sign-off command), constraints by mode, synthesis, floorplans,
-scan swap and stitching, placement of both levels, and CI through the tile's
-global placement with equivalence and early sign-off.
+the RTL of both levels at full size, both testbenches (22 runs, all passing
+on the RTL and on both netlists), coverage over 90% at both levels, mutants
+(tile 30 of 30, cluster 28 of 30), constraints by mode, synthesis,
+floorplans, scan swap and stitching, clock trees, routing and GDS of both
+levels, the hand-off views (`make handoff`), and the project's own checks:
+round trip, clock skew and insertion, reset, scan shift through every chain,
+cell mix. The tile is signed off (SIGNOFF PASS).
 
-Open: clock trees, routing and GDS of the top, the full sign-off run at both
-levels, IR drop, flat timing, the scan shift simulation, the round-trip timing
-report from the routed tile, and the mutant survivors listed in
-`signoff/pending`. RTL freeze is not declared. The design is not signed off.
+Open: the cluster's sign-off (items in `signoff/pending`) and the flat
+timing's hold on the trace inputs, which the wider hold margin of K2 addresses
+but which has not been rerun. RTL freeze is not declared. The cluster is not
+signed off.
 
 ## Building and testing
 
@@ -48,8 +53,12 @@ The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's tests, checks that the cases regenerate unchanged, runs the sign-off
 command's function groups (lock, design, bench, mutants) at both levels,
 takes the tile through global placement with its placed checks and
-equivalence, runs early sign-off on both levels, and holds both placements to
-the floorplan targets.
+equivalence, runs early sign-off on both levels, holds both placements to the
+floorplan targets and sees the floorplan check reject four planted faults.
+
+`make signoff` rebuilds both levels to GDS and their hand-off views, runs the
+sign-off command on the tile and then the cluster, and runs the project's own
+checks (round trip, clocks, flat timing, reset, scan shift, cell mix).
 
 `make tile-final`, `make cluster-place` and the other stage targets rebuild
 each stage when the content of its inputs changes. `build/` holds every
