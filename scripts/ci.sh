@@ -30,6 +30,7 @@ step() {
 signoff_step() {
   local out=$1
   shift
+  mkdir -p "$(dirname "$out")"
   signoff run "$@" -j "$jobs" --out "$out" | tee "$out.txt"
   local status=${PIPESTATUS[0]}
   grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.txt" && [ "$status" -eq 0 ]
