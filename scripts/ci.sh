@@ -43,13 +43,13 @@ step cases bash -c 'python3 -m model.make_cases && git diff --exit-code --stat t
 # The cluster's mutants take longest, so its function groups run beside the rest.
 cluster_jobs=${CI_CLUSTER_JOBS:-8}
 ( jobs=$cluster_jobs
-  signoff_step build/signoff/ci_cluster signoff/slv_cluster.toml --only lock,design,bench,mutants \
+  signoff_step build/signoff/ci_cluster signoff/slv_cluster.toml --only lock,design,bench,mutants,coverage \
     > "$log_dir/cluster_function.log" 2>&1
   echo $? > "$log_dir/cluster_function.status" ) &
 cluster_function=$!
 
 # function groups of sign-off on the tile's RTL
-step tile_function signoff_step build/signoff/ci_tile signoff/slv_tile.toml --only lock,design,bench,mutants
+step tile_function signoff_step build/signoff/ci_tile signoff/slv_tile.toml --only lock,design,bench,mutants,coverage
 
 # tile through global placement, placed checks, equivalence with the RTL
 step tile_flow make ci-flow
