@@ -4,11 +4,12 @@ design = "designs/slv_cluster.json"
 
 [vars]
 tile_views = "build/tile/orfs/results/asap7/slv_tile/base"
+cluster = "build/cluster"
 
 [files]
-synth = "build/cluster/synth/slv_cluster.v"
-def = "build/cluster/6_final.def"
-gds = "build/cluster/6_final.gds"
+synth = "$cluster/synth/slv_cluster.v"
+def = "$cluster/6_final.def"
+gds = "$cluster/6_final.gds"
 
 # modes, from one SDC that reads SIGNOFF_MODE
 [[mode]]
@@ -153,66 +154,66 @@ workload = "test=workload +apb_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-  ["M9", 20.53, 13.86], ["M9", 20.53, 19.86], ["M9", 20.53, 25.86], ["M9", 100.53, 13.86],
-  ["M9", 100.53, 19.86], ["M9", 100.53, 25.86], ["M9", 180.53, 13.86], ["M9", 180.53, 19.86],
-  ["M9", 180.53, 25.86], ["M9", 260.53, 13.86], ["M9", 260.53, 19.86], ["M9", 260.53, 25.86],
-  ["M9", 340.53, 13.86], ["M9", 340.53, 19.86], ["M9", 340.53, 25.86], ["M9", 420.53, 13.86],
-  ["M9", 420.53, 19.86], ["M9", 420.53, 25.86], ["M9", 500.53, 13.86], ["M9", 500.53, 19.86],
-  ["M9", 500.53, 25.86], ["M9", 580.53, 13.86], ["M9", 580.53, 19.86], ["M9", 580.53, 25.86],
-  ["M9", 60.53, 53.86], ["M9", 60.53, 59.86], ["M9", 60.53, 65.86], ["M9", 140.53, 53.86],
-  ["M9", 140.53, 59.86], ["M9", 140.53, 65.86], ["M9", 220.53, 53.86], ["M9", 220.53, 59.86],
-  ["M9", 220.53, 65.86], ["M9", 300.53, 53.86], ["M9", 300.53, 59.86], ["M9", 300.53, 65.86],
-  ["M9", 380.53, 53.86], ["M9", 380.53, 59.86], ["M9", 380.53, 65.86], ["M9", 460.53, 53.86],
-  ["M9", 460.53, 59.86], ["M9", 460.53, 65.86], ["M9", 540.53, 53.86], ["M9", 540.53, 59.86],
-  ["M9", 540.53, 65.86], ["M9", 620.53, 53.86], ["M9", 620.53, 59.86], ["M9", 620.53, 65.86],
-  ["M9", 20.53, 93.86], ["M9", 20.53, 99.86], ["M9", 20.53, 105.86], ["M9", 100.53, 93.86],
-  ["M9", 100.53, 99.86], ["M9", 100.53, 105.86], ["M9", 180.53, 93.86], ["M9", 180.53, 99.86],
-  ["M9", 180.53, 105.86], ["M9", 260.53, 93.86], ["M9", 260.53, 99.86], ["M9", 260.53, 105.86],
-  ["M9", 340.53, 93.86], ["M9", 340.53, 99.86], ["M9", 340.53, 105.86], ["M9", 420.53, 93.86],
-  ["M9", 420.53, 99.86], ["M9", 420.53, 105.86], ["M9", 500.53, 93.86], ["M9", 500.53, 99.86],
-  ["M9", 500.53, 105.86], ["M9", 580.53, 93.86], ["M9", 580.53, 99.86], ["M9", 580.53, 105.86],
-  ["M9", 60.53, 133.86], ["M9", 60.53, 139.86], ["M9", 60.53, 145.86], ["M9", 140.53, 133.86],
-  ["M9", 140.53, 139.86], ["M9", 140.53, 145.86], ["M9", 220.53, 133.86], ["M9", 220.53, 139.86],
-  ["M9", 220.53, 145.86], ["M9", 300.53, 133.86], ["M9", 300.53, 139.86], ["M9", 300.53, 145.86],
-  ["M9", 380.53, 133.86], ["M9", 380.53, 139.86], ["M9", 380.53, 145.86], ["M9", 460.53, 133.86],
-  ["M9", 460.53, 139.86], ["M9", 460.53, 145.86], ["M9", 540.53, 133.86], ["M9", 540.53, 139.86],
-  ["M9", 540.53, 145.86], ["M9", 620.53, 133.86], ["M9", 620.53, 139.86], ["M9", 620.53, 145.86],
-  ["M9", 20.53, 173.86], ["M9", 20.53, 179.86], ["M9", 20.53, 185.86], ["M9", 100.53, 173.86],
-  ["M9", 100.53, 179.86], ["M9", 100.53, 185.86], ["M9", 180.53, 173.86], ["M9", 180.53, 179.86],
-  ["M9", 180.53, 185.86], ["M9", 260.53, 173.86], ["M9", 260.53, 179.86], ["M9", 260.53, 185.86],
-  ["M9", 340.53, 173.86], ["M9", 340.53, 179.86], ["M9", 340.53, 185.86], ["M9", 420.53, 173.86],
-  ["M9", 420.53, 179.86], ["M9", 420.53, 185.86], ["M9", 500.53, 173.86], ["M9", 500.53, 179.86],
-  ["M9", 500.53, 185.86], ["M9", 580.53, 173.86], ["M9", 580.53, 179.86], ["M9", 580.53, 185.86],
+  ["M9", 21.53, 13.86], ["M9", 21.53, 19.86], ["M9", 21.53, 25.86], ["M9", 101.53, 13.86],
+  ["M9", 101.53, 19.86], ["M9", 101.53, 25.86], ["M9", 181.53, 13.86], ["M9", 181.53, 19.86],
+  ["M9", 181.53, 25.86], ["M9", 261.53, 13.86], ["M9", 261.53, 19.86], ["M9", 261.53, 25.86],
+  ["M9", 341.53, 13.86], ["M9", 341.53, 19.86], ["M9", 341.53, 25.86], ["M9", 421.53, 13.86],
+  ["M9", 421.53, 19.86], ["M9", 421.53, 25.86], ["M9", 501.53, 13.86], ["M9", 501.53, 19.86],
+  ["M9", 501.53, 25.86], ["M9", 581.53, 13.86], ["M9", 581.53, 19.86], ["M9", 581.53, 25.86],
+  ["M9", 61.53, 53.86], ["M9", 61.53, 59.86], ["M9", 61.53, 65.86], ["M9", 141.53, 53.86],
+  ["M9", 141.53, 59.86], ["M9", 141.53, 65.86], ["M9", 221.53, 53.86], ["M9", 221.53, 59.86],
+  ["M9", 221.53, 65.86], ["M9", 301.53, 53.86], ["M9", 301.53, 59.86], ["M9", 301.53, 65.86],
+  ["M9", 381.53, 53.86], ["M9", 381.53, 59.86], ["M9", 381.53, 65.86], ["M9", 461.53, 53.86],
+  ["M9", 461.53, 59.86], ["M9", 461.53, 65.86], ["M9", 541.53, 53.86], ["M9", 541.53, 59.86],
+  ["M9", 541.53, 65.86], ["M9", 621.53, 53.86], ["M9", 621.53, 59.86], ["M9", 621.53, 65.86],
+  ["M9", 21.53, 93.86], ["M9", 21.53, 99.86], ["M9", 21.53, 105.86], ["M9", 101.53, 93.86],
+  ["M9", 101.53, 99.86], ["M9", 101.53, 105.86], ["M9", 181.53, 93.86], ["M9", 181.53, 99.86],
+  ["M9", 181.53, 105.86], ["M9", 261.53, 93.86], ["M9", 261.53, 99.86], ["M9", 261.53, 105.86],
+  ["M9", 341.53, 93.86], ["M9", 341.53, 99.86], ["M9", 341.53, 105.86], ["M9", 421.53, 93.86],
+  ["M9", 421.53, 99.86], ["M9", 421.53, 105.86], ["M9", 501.53, 93.86], ["M9", 501.53, 99.86],
+  ["M9", 501.53, 105.86], ["M9", 581.53, 93.86], ["M9", 581.53, 99.86], ["M9", 581.53, 105.86],
+  ["M9", 61.53, 133.86], ["M9", 61.53, 139.86], ["M9", 61.53, 145.86], ["M9", 141.53, 133.86],
+  ["M9", 141.53, 139.86], ["M9", 141.53, 145.86], ["M9", 221.53, 133.86], ["M9", 221.53, 139.86],
+  ["M9", 221.53, 145.86], ["M9", 301.53, 133.86], ["M9", 301.53, 139.86], ["M9", 301.53, 145.86],
+  ["M9", 381.53, 133.86], ["M9", 381.53, 139.86], ["M9", 381.53, 145.86], ["M9", 461.53, 133.86],
+  ["M9", 461.53, 139.86], ["M9", 461.53, 145.86], ["M9", 541.53, 133.86], ["M9", 541.53, 139.86],
+  ["M9", 541.53, 145.86], ["M9", 621.53, 133.86], ["M9", 621.53, 139.86], ["M9", 621.53, 145.86],
+  ["M9", 21.53, 173.86], ["M9", 21.53, 179.86], ["M9", 21.53, 185.86], ["M9", 101.53, 173.86],
+  ["M9", 101.53, 179.86], ["M9", 101.53, 185.86], ["M9", 181.53, 173.86], ["M9", 181.53, 179.86],
+  ["M9", 181.53, 185.86], ["M9", 261.53, 173.86], ["M9", 261.53, 179.86], ["M9", 261.53, 185.86],
+  ["M9", 341.53, 173.86], ["M9", 341.53, 179.86], ["M9", 341.53, 185.86], ["M9", 421.53, 173.86],
+  ["M9", 421.53, 179.86], ["M9", 421.53, 185.86], ["M9", 501.53, 173.86], ["M9", 501.53, 179.86],
+  ["M9", 501.53, 185.86], ["M9", 581.53, 173.86], ["M9", 581.53, 179.86], ["M9", 581.53, 185.86],
 ]
 sources.VSS = [
-  ["M9", 68.53, 13.86], ["M9", 68.53, 19.86], ["M9", 68.53, 25.86], ["M9", 148.53, 13.86],
-  ["M9", 148.53, 19.86], ["M9", 148.53, 25.86], ["M9", 228.53, 13.86], ["M9", 228.53, 19.86],
-  ["M9", 228.53, 25.86], ["M9", 308.53, 13.86], ["M9", 308.53, 19.86], ["M9", 308.53, 25.86],
-  ["M9", 388.53, 13.86], ["M9", 388.53, 19.86], ["M9", 388.53, 25.86], ["M9", 468.53, 13.86],
-  ["M9", 468.53, 19.86], ["M9", 468.53, 25.86], ["M9", 548.53, 13.86], ["M9", 548.53, 19.86],
-  ["M9", 548.53, 25.86], ["M9", 628.53, 13.86], ["M9", 628.53, 19.86], ["M9", 628.53, 25.86],
-  ["M9", 28.53, 53.86], ["M9", 28.53, 59.86], ["M9", 28.53, 65.86], ["M9", 108.53, 53.86],
-  ["M9", 108.53, 59.86], ["M9", 108.53, 65.86], ["M9", 188.53, 53.86], ["M9", 188.53, 59.86],
-  ["M9", 188.53, 65.86], ["M9", 268.53, 53.86], ["M9", 268.53, 59.86], ["M9", 268.53, 65.86],
-  ["M9", 348.53, 53.86], ["M9", 348.53, 59.86], ["M9", 348.53, 65.86], ["M9", 428.53, 53.86],
-  ["M9", 428.53, 59.86], ["M9", 428.53, 65.86], ["M9", 508.53, 53.86], ["M9", 508.53, 59.86],
-  ["M9", 508.53, 65.86], ["M9", 588.53, 53.86], ["M9", 588.53, 59.86], ["M9", 588.53, 65.86],
-  ["M9", 68.53, 93.86], ["M9", 68.53, 99.86], ["M9", 68.53, 105.86], ["M9", 148.53, 93.86],
-  ["M9", 148.53, 99.86], ["M9", 148.53, 105.86], ["M9", 228.53, 93.86], ["M9", 228.53, 99.86],
-  ["M9", 228.53, 105.86], ["M9", 308.53, 93.86], ["M9", 308.53, 99.86], ["M9", 308.53, 105.86],
-  ["M9", 388.53, 93.86], ["M9", 388.53, 99.86], ["M9", 388.53, 105.86], ["M9", 468.53, 93.86],
-  ["M9", 468.53, 99.86], ["M9", 468.53, 105.86], ["M9", 548.53, 93.86], ["M9", 548.53, 99.86],
-  ["M9", 548.53, 105.86], ["M9", 628.53, 93.86], ["M9", 628.53, 99.86], ["M9", 628.53, 105.86],
-  ["M9", 28.53, 133.86], ["M9", 28.53, 139.86], ["M9", 28.53, 145.86], ["M9", 108.53, 133.86],
-  ["M9", 108.53, 139.86], ["M9", 108.53, 145.86], ["M9", 188.53, 133.86], ["M9", 188.53, 139.86],
-  ["M9", 188.53, 145.86], ["M9", 268.53, 133.86], ["M9", 268.53, 139.86], ["M9", 268.53, 145.86],
-  ["M9", 348.53, 133.86], ["M9", 348.53, 139.86], ["M9", 348.53, 145.86], ["M9", 428.53, 133.86],
-  ["M9", 428.53, 139.86], ["M9", 428.53, 145.86], ["M9", 508.53, 133.86], ["M9", 508.53, 139.86],
-  ["M9", 508.53, 145.86], ["M9", 588.53, 133.86], ["M9", 588.53, 139.86], ["M9", 588.53, 145.86],
-  ["M9", 68.53, 173.86], ["M9", 68.53, 179.86], ["M9", 68.53, 185.86], ["M9", 148.53, 173.86],
-  ["M9", 148.53, 179.86], ["M9", 148.53, 185.86], ["M9", 228.53, 173.86], ["M9", 228.53, 179.86],
-  ["M9", 228.53, 185.86], ["M9", 308.53, 173.86], ["M9", 308.53, 179.86], ["M9", 308.53, 185.86],
-  ["M9", 388.53, 173.86], ["M9", 388.53, 179.86], ["M9", 388.53, 185.86], ["M9", 468.53, 173.86],
-  ["M9", 468.53, 179.86], ["M9", 468.53, 185.86], ["M9", 548.53, 173.86], ["M9", 548.53, 179.86],
-  ["M9", 548.53, 185.86], ["M9", 628.53, 173.86], ["M9", 628.53, 179.86], ["M9", 628.53, 185.86],
+  ["M9", 67.53, 13.86], ["M9", 67.53, 19.86], ["M9", 67.53, 25.86], ["M9", 147.53, 13.86],
+  ["M9", 147.53, 19.86], ["M9", 147.53, 25.86], ["M9", 227.53, 13.86], ["M9", 227.53, 19.86],
+  ["M9", 227.53, 25.86], ["M9", 307.53, 13.86], ["M9", 307.53, 19.86], ["M9", 307.53, 25.86],
+  ["M9", 387.53, 13.86], ["M9", 387.53, 19.86], ["M9", 387.53, 25.86], ["M9", 467.53, 13.86],
+  ["M9", 467.53, 19.86], ["M9", 467.53, 25.86], ["M9", 547.53, 13.86], ["M9", 547.53, 19.86],
+  ["M9", 547.53, 25.86], ["M9", 627.53, 13.86], ["M9", 627.53, 19.86], ["M9", 627.53, 25.86],
+  ["M9", 27.53, 53.86], ["M9", 27.53, 59.86], ["M9", 27.53, 65.86], ["M9", 107.53, 53.86],
+  ["M9", 107.53, 59.86], ["M9", 107.53, 65.86], ["M9", 187.53, 53.86], ["M9", 187.53, 59.86],
+  ["M9", 187.53, 65.86], ["M9", 267.53, 53.86], ["M9", 267.53, 59.86], ["M9", 267.53, 65.86],
+  ["M9", 347.53, 53.86], ["M9", 347.53, 59.86], ["M9", 347.53, 65.86], ["M9", 427.53, 53.86],
+  ["M9", 427.53, 59.86], ["M9", 427.53, 65.86], ["M9", 507.53, 53.86], ["M9", 507.53, 59.86],
+  ["M9", 507.53, 65.86], ["M9", 587.53, 53.86], ["M9", 587.53, 59.86], ["M9", 587.53, 65.86],
+  ["M9", 67.53, 93.86], ["M9", 67.53, 99.86], ["M9", 67.53, 105.86], ["M9", 147.53, 93.86],
+  ["M9", 147.53, 99.86], ["M9", 147.53, 105.86], ["M9", 227.53, 93.86], ["M9", 227.53, 99.86],
+  ["M9", 227.53, 105.86], ["M9", 307.53, 93.86], ["M9", 307.53, 99.86], ["M9", 307.53, 105.86],
+  ["M9", 387.53, 93.86], ["M9", 387.53, 99.86], ["M9", 387.53, 105.86], ["M9", 467.53, 93.86],
+  ["M9", 467.53, 99.86], ["M9", 467.53, 105.86], ["M9", 547.53, 93.86], ["M9", 547.53, 99.86],
+  ["M9", 547.53, 105.86], ["M9", 627.53, 93.86], ["M9", 627.53, 99.86], ["M9", 627.53, 105.86],
+  ["M9", 27.53, 133.86], ["M9", 27.53, 139.86], ["M9", 27.53, 145.86], ["M9", 107.53, 133.86],
+  ["M9", 107.53, 139.86], ["M9", 107.53, 145.86], ["M9", 187.53, 133.86], ["M9", 187.53, 139.86],
+  ["M9", 187.53, 145.86], ["M9", 267.53, 133.86], ["M9", 267.53, 139.86], ["M9", 267.53, 145.86],
+  ["M9", 347.53, 133.86], ["M9", 347.53, 139.86], ["M9", 347.53, 145.86], ["M9", 427.53, 133.86],
+  ["M9", 427.53, 139.86], ["M9", 427.53, 145.86], ["M9", 507.53, 133.86], ["M9", 507.53, 139.86],
+  ["M9", 507.53, 145.86], ["M9", 587.53, 133.86], ["M9", 587.53, 139.86], ["M9", 587.53, 145.86],
+  ["M9", 67.53, 173.86], ["M9", 67.53, 179.86], ["M9", 67.53, 185.86], ["M9", 147.53, 173.86],
+  ["M9", 147.53, 179.86], ["M9", 147.53, 185.86], ["M9", 227.53, 173.86], ["M9", 227.53, 179.86],
+  ["M9", 227.53, 185.86], ["M9", 307.53, 173.86], ["M9", 307.53, 179.86], ["M9", 307.53, 185.86],
+  ["M9", 387.53, 173.86], ["M9", 387.53, 179.86], ["M9", 387.53, 185.86], ["M9", 467.53, 173.86],
+  ["M9", 467.53, 179.86], ["M9", 467.53, 185.86], ["M9", 547.53, 173.86], ["M9", 547.53, 179.86],
+  ["M9", 547.53, 185.86], ["M9", 627.53, 173.86], ["M9", 627.53, 179.86], ["M9", 627.53, 185.86],
 ]

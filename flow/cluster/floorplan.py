@@ -22,7 +22,7 @@ TRACK_SNAP = 0.1
 # bump array, both rails on one checkerboard
 BUMP_PITCH = 40.0
 BUMP_PAD = 16.0
-STRAP_OFFSET = 4.0
+STRAP_OFFSET = 3.0
 
 
 def lef_size(path, macro):

@@ -19,18 +19,23 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
 # Each bump of the checkerboard sits between the VDD and VSS strap of its
-# column and row, 4 um from each, so both rails have a strap under every pad.
+# column and row, so both rails have a strap under every pad. Two more pairs
+# run between the bumps, 1.2 um apart: M8 and M9 are thin, and with one pair
+# every 20 um the microcode SRAM in the west corner, 37 um from its nearest
+# VSS bump, dropped 3.0% on VSS (2.1% with two pairs).
 set strap 1.6
-set pair [expr {2 * $plan_strap_offset - $strap}]
 set half_pitch [expr {$plan_bump_pitch / 2}]
 set first_column [expr {$bump_x - $plan_strap_offset - $core_left}]
 set first_row [expr {$bump_y - $plan_strap_offset - $core_bottom}]
 set first_column [expr {$first_column - $half_pitch * floor($first_column / $half_pitch)}]
 set first_row [expr {$first_row - $half_pitch * floor($first_row / $half_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $strap -spacing $pair -pitch $half_pitch -offset $first_row \
-  -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $strap -spacing $pair -pitch $half_pitch -offset $first_column \
-  -starts_with POWER
+set pairs [list 0.0 [expr {2 * $plan_strap_offset - $strap}] 8.8 1.2 14.4 1.2]
+foreach {layer offset} [list M8 $first_row M9 $first_column] {
+  foreach {shift spacing} $pairs {
+    add_pdn_stripe -grid top -layer $layer -width $strap -spacing $spacing -pitch $half_pitch \
+      -offset [expr {fmod($offset + $shift, $half_pitch)}] -starts_with POWER
+  }
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
