@@ -22,6 +22,8 @@ T2     tile     sign-off, routed      +36.1     0         +9.7      0         0 
 C2     cluster  clock tree            +111      0         +10.1     n/a       n/a    n/a       `Cluster routing <r05_cluster_route.rst>`_
 G3     cluster  global route          +63.5     0         +10.0     0         n/a    n/a       `Cluster routing <r05_cluster_route.rst>`_
 K1     cluster  sign-off, routed      +104.2    0         -8.3      0         0      4,296     `Cluster sign-off <r06_cluster_signoff.rst>`_
+K2     cluster  sign-off, routed      +99.8     0         +4.2      0         0      4,527     `Cluster IR drop <r07_cluster_ir.rst>`_
+I3     cluster  power and IR trial    n/a       n/a       n/a       0         n/a    n/a       `Cluster IR drop <r07_cluster_ir.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1, T2 and K1 give the sign-off command's own setup and hold on the routed

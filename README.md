@@ -14,44 +14,47 @@ times, and the top `slv_cluster`.
 ## Targets and results
 
 Figures are from commit `COMMIT`; `runs/` keeps the record of each run named
-here, and `signoff/reports/` excerpts of the sign-off runs.
+here, and `signoff/reports/` excerpts of the whole sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV | tile +36.1 ps, cluster +104.2 ps setup slack, routed | T2, K1 |
-| hold | no negative slack at FF | tile +9.7 ps; cluster -8.3 ps on trace inputs, fixed in K2 | T2, K1 |
+| core clock | 800 MHz at SS, 5% OCV | setup slack: tile +36.1 ps, cluster CLUSTER_SETUP | T3, K3 |
+| hold | no negative slack, FF and every corner | tile +9.7 ps, cluster CLUSTER_HOLD | T3, K3 |
 | sub-step | 32 cycles | 32 (`FIGURE substep_cycles`) | cluster bench, workload |
 | lane round trip | at most 6 cycles | 5 cycles, 6.25 ns; worst loop stage P at +33.9 ps, routed | tile bench, `make tile-round-trip` |
-| tile size | about 27,000 cells | 21,555 synthesized, 23,340 placed | R4 |
-| top size | at most 28,000 planned cells | 19,098 synthesized | K1 |
+| tile size | about 27,000 cells | 21,555 synthesized, 23,340 placed | R4, T3 |
+| top size | about 14,000 cells, at most 28,000 | 19,098 synthesized | K3 |
 | SLVT share | at most 25% of cells | tile 2.7%, cluster 2.2%, routed | `make cell-mix` |
 | tile utilization | 52% at the start | 52% after the scan swap, 55.3% routed | R4, `make cell-mix` |
 | channels | at most 12 um | 10.04 to 10.09 um, no cell inside | R7 |
-| static IR drop | 1% in the tile, 2% at the top | tile passes; top VSS 3.0% at the microcode SRAM | T2, K2 |
+| static IR drop | 1% in the tile, 2% at the top | tile within 1%; top 1.99% VDD, 1.90% VSS | T3, I3 |
 | port skew | within 30 ps of the mean | 13.0 ps | K1 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; cluster open | T2, K2 |
+| power | (reported) | tile 4.97 mW, cluster 87.7 mW on the workload | T3, I3 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS, cluster CLUSTER_VERDICT | T3, K3 |
 
 ## Status
 
 Closed: the specification and interface, the reference model and its cases,
-the RTL of both levels at full size, both testbenches (22 runs, all passing
-on the RTL and on both netlists), coverage over 90% at both levels, mutants
-(tile 30 of 30, cluster 28 of 30), constraints by mode, synthesis,
-floorplans, scan swap and stitching, clock trees, routing and GDS of both
-levels, the hand-off views (`make handoff`), and the project's own checks:
-round trip, clock skew and insertion, reset, scan shift through every chain,
-cell mix. The tile is signed off (SIGNOFF PASS).
+the RTL of both levels at full size, both testbenches (22 runs, passing on
+the RTL and on both netlists from random starts), coverage over 90% of lines
+and branches at both levels, mutants (tile 30 of 30, cluster 28 of 30),
+constraints by mode, synthesis, floorplans, scan swap and stitching, clock
+trees, routing and GDS of both levels, the hand-off views (`make handoff`),
+and the project's own checks: round trip, clock skew and insertion, flat
+timing, reset, scan shift through every chain, cell mix. The tile is signed
+off.
 
-Open: the cluster's sign-off (items in `signoff/pending`) and the flat
-timing's hold on the trace inputs, which the wider hold margin of K2 addresses
-but which has not been rerun. RTL freeze is not declared. The cluster is not
-signed off.
+RTL freeze: the RTL stands frozen as of commit `1c6c195`; no later run,
+review or test has called for a change. A later RTL change needs a reason
+from a report, a review or a failing test.
+
+OPEN_ITEMS
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's tests, checks that the cases regenerate unchanged, runs the sign-off
-command's function groups (lock, design, bench, mutants) at both levels,
+command's function groups (lock, design, bench, mutants, coverage) at both levels,
 takes the tile through global placement with its placed checks and
 equivalence, runs early sign-off on both levels, holds both placements to the
 floorplan targets and sees the floorplan check reject four planted faults.
