@@ -327,3 +327,14 @@ signoff: handoff
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# pictures for the documents, drawn from the placed layouts and scaled down
+
+.PHONY: doc-pictures
+doc-pictures: cluster-picture
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEFS)" PICTURE_DEF=$(TILE)/3_3_place_gp.def \
+		PICTURE_FILE=$(TILE)/3_3_place_gp.png openroad -no_splash -exit flow/common/picture.tcl
+	mkdir -p doc/images
+	convert $(CLUSTER)/3_place.png -resize 1200x doc/images/slv_cluster_placed.png
+	convert $(TILE)/3_3_place_gp.png -resize 500x doc/images/slv_tile_placed.png

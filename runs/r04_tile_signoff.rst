@@ -33,4 +33,5 @@ cell area           3,841.6 um2  3,841.5 um2
 
 The IR drop check fed the grid at the tile's own M5 pins, and DRC judged 36 of
 the 81 windows; the markers of the 8 rules that stock blocks also break are
-not judged. The excerpt of T2 stands in ``signoff/reports/slv_tile.txt``.
+not judged. T3 repeated the whole run on commit ``c036b05`` with the same
+figures and verdict; its excerpt stands in ``signoff/reports/slv_tile.txt``.

@@ -28,3 +28,24 @@ passed; the seven that failed each had its own cause.
 
 Two clean results from K1: mutants 26 of 30 and 16 of 20 before the better
 tests of the survivors, and coverage over 90% of lines and branches.
+
+K3, the whole run on commit ``c036b05`` after the fixes of K1 and K2, passed
+every check:
+
+::
+
+   SIGNOFF PASS slv_cluster: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+==================  ===========  ===========
+Figure              K1           K3
+==================  ===========  ===========
+setup slack         +104.2 ps    +134.2 ps
+hold slack          -8.3 ps      +1.6 ps
+failed checks       7            0
+cell area           4,296 um2    4,515 um2
+power (workload)    not known    87.7 mW
+==================  ===========  ===========
+
+The wider hold margin added 219 um2 of hold buffers. The excerpt of K3 stands
+in ``signoff/reports/slv_cluster.txt``.

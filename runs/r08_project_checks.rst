@@ -25,4 +25,12 @@ cell mix               SLVT 2.7% of the tile's cells, 1.2% of the top's;
 The first flat timing run, on the cluster before the wider hold margin, found
 the same hold miss as K1 on ``tr_in_data[241]`` (-7.8 ps on the top's own
 views, -1.4 ps flat in shift mode) and a flat setup slack of +31.0 ps inside a
-tile. FLAT_RESULT
+tile. The hold margin of 25 ps cleared both.
+
+On the final cluster, flat timing passed with every tile's parasitics: setup
++31.0 ps at SS inside ``u_tile_1``'s detector, hold +9.8 ps (functional) and
++8.6 ps (shift) at FF, both on ``scan_in[1]`` into a tile's first scan flop.
+The same script's view of the top alone on the tile's timing views missed hold
+by 0.07 ps on that path into ``u_tile_0/scan_in[1]``, where the sign-off
+command's slack check on the same views passed. The script fails on it, and
+the miss stands in ``signoff/pending``.
