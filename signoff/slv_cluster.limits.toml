@@ -66,3 +66,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_substep_cycles"      # FIGURE substep_cycles from the cluster workload run
 max = 32
+
+[[goal]]
+figure = "die_area_um2"              # outline of the RTL-freeze floorplan, about 649 x 200 um
+max = 130000

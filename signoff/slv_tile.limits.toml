@@ -25,3 +25,7 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_round_trip_cycles"   # FIGURE round_trip_cycles from the tile bench
 max = 6
+
+[[goal]]
+figure = "die_area_um2"              # outline at 52% starting utilization, fixed at RTL freeze (85.8 um square)
+max = 7400
