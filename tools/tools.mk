@@ -3,10 +3,15 @@
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
 SYNTH_VERSION := 0.19.0
 LAYOUT_VERSION := 0.25.0
 EQUIV_VERSION := 0.14.0
+SIM_VERSION := 2026-12-14
 THREADS ?= 4
+
+# timer of the project's own timing checks
+TIMER := $(LAYOUT_TOOL)
 
 # settings of the layout tool itself, sourced by the global-route hooks
 export LAYOUT_SETTINGS_TCL := $(abspath tools/hooks/layout_settings.tcl)
@@ -16,6 +21,7 @@ tools-check:
 	@$(SYNTH_TOOL) --version | grep -q '^$(SYNTH_TOOL) $(SYNTH_VERSION) ' || { echo "tools: $(SYNTH_TOOL) $(SYNTH_VERSION) expected"; exit 1; }
 	@$(LAYOUT_TOOL) -version | grep -q '^$(LAYOUT_VERSION) $(LAYOUT_TOOL) ' || { echo "tools: $(LAYOUT_TOOL) $(LAYOUT_VERSION) expected"; exit 1; }
 	@$(EQUIV_TOOL) --version | grep -q '^$(EQUIV_TOOL) $(EQUIV_VERSION) ' || { echo "tools: $(EQUIV_TOOL) $(EQUIV_VERSION) expected"; exit 1; }
+	@$(SIM_TOOL) --version | grep -q '^$(SIM_TOOL) $(SIM_VERSION) ' || { echo "tools: $(SIM_TOOL) $(SIM_VERSION) expected"; exit 1; }
 
 # synthesis: top, output folder, SDC, file list, black boxes, macro Liberty
 run_synthesis = FLOW_HOME=$(FLOW_HOME) EXTRA_LIBERTY='$(6)' $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(2)/synth.log 2>&1 \
