@@ -6,7 +6,7 @@ work=$1
 report=$2
 tile_spef=$3
 clock_report=$4
-timer=${TIMER:-sta}
+timer=${TIMER:?FLAT TIMING FAIL: TIMER is not set}
 script_dir=$(dirname "$0")
 mkdir -p "$work"
 rm -f "$work"/*.rpt "$work"/*.log

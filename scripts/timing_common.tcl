@@ -124,16 +124,17 @@ proc unannotated_nets {} {
   return $missing
 }
 
-# Register clock pins of a clock with their latency (early and late averaged),
-# as the port budgets measure them.
+# Register clock pins of a clock with their latency, early and late averaged,
+# as the port budgets measure them
 proc register_latencies {clock} {
-  set all [::clock_arrival::latencies]
-  if {![dict exists $all $clock]} {
-    return {}
-  }
   set found {}
-  dict for {pin corners} [dict get $all $clock] {
-    dict set found $pin [expr {[lindex [dict values $corners] 0] * 1e12}]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      error "timing: no clock arrival at [get_full_name $pin]"
+    }
+    dict set found $pin [expr {($late + $early) / 2.0}]
   }
   return $found
 }

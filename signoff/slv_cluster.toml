@@ -3,6 +3,7 @@ include = "signoff/slv_cluster.limits.toml"
 design = "designs/slv_cluster.json"
 
 [vars]
+tile = "build/tile"
 tile_views = "build/tile/orfs/results/asap7/slv_tile/base"
 cluster = "build/cluster"
 
@@ -24,7 +25,7 @@ sdc = ["constraints/slv_cluster.sdc"]
 [[macro]]
 name = "slv_tile"
 lef = "$tile_views/slv_tile.lef"
-gds = "build/tile/6_final.gds"
+gds = "$tile/6_final.gds"
 lib = { slow = "$tile_views/slv_tile_slow.lib", typical = "$tile_views/slv_tile_typ.lib", fast = "$tile_views/slv_tile_fast.lib" }
 
 [[macro]]

@@ -2,10 +2,13 @@
 include = "signoff/slv_tile.limits.toml"
 design = "designs/slv_tile.json"
 
+[vars]
+tile = "build/tile"
+
 [files]
-synth = "build/tile/synth/slv_tile.v"
-def = "build/tile/6_final.def"
-gds = "build/tile/6_final.gds"
+synth = "$tile/synth/slv_tile.v"
+def = "$tile/6_final.def"
+gds = "$tile/6_final.gds"
 
 [[mode]]
 name = "func"

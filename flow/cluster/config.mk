@@ -30,6 +30,7 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 
 # corners
 export ASAP7_USE_VT = RVT LVT SLVT
+export LAYER_PARASITICS_FILE = $(CLUSTER_DIR)/parasitics.tcl
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(SRAM_LIB)
@@ -56,8 +57,9 @@ export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/scan_stitch.tcl
-# Sign-off read the trace inputs' hold 18 ps below the flow's estimate at the
-# channel ends, so the top repairs hold with a wider margin than the tile.
+# The global-route estimate still reads the clock trunk to the channel ends
+# up to 9 ps faster than extraction, which makes the trace inputs' hold look
+# better than it is, so the top repairs hold with a wider margin than the tile.
 export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 

@@ -4,6 +4,12 @@
 # registers' mean clock arrival. Read it again now that the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+
+# The tree was built with the clock's own wire values, so the estimates go
+# back to the layout tool's settings before repair.
+if {[info exists ::env(LAYOUT_SETTINGS_TCL)] && $::env(LAYOUT_SETTINGS_TCL) ne ""} {
+  source $::env(LAYOUT_SETTINGS_TCL)
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

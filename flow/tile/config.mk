@@ -38,6 +38,9 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_enable.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Estimates now foretell extraction, so the repair's setup margin is the
+# margin that sign-off sees. The top reads a tile 4 to 6 ps worse flat.
+export SETUP_SLACK_MARGIN = 40
 
 # routing
 export MIN_ROUTING_LAYER = M2
