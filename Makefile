@@ -44,7 +44,7 @@ TILE_SIZE := $(TILE)/floorplan/size.mk
 # no scan twin.
 TILE_FLOW_VARS := TILE_NETLIST=$(abspath $(TILE_NETLIST)) FLOORPLAN_SIZE=$(abspath $(TILE_SIZE)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
-TILE_FLOW_FILES := $(TILE_CONFIG) flow/tile/parasitics.tcl tools/tools.mk
+TILE_FLOW_FILES := $(TILE_CONFIG) flow/tile/parasitics.tcl tools/tools.mk tools/hooks/layout_settings.tcl
 
 TILE_SYNTH_HASH := $(call file_hash,synth,designs/slv_tile.json $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk)
 TILE_FLOORPLAN_HASH := $(call file_hash,$(TILE_SYNTH_HASH) $(TILE_FLOW_VARS),$(TILE_FLOW_FILES) flow/tile/floorplan_size.py \
@@ -198,7 +198,6 @@ ci:
 # project checks
 
 CHECKS ?= build/checks
-TIMER ?= sta
 TILE_TIMING = TIMING_NETLISTS=$(TILE_RESULTS)/6_final.v TIMING_TOP=slv_tile TIMING_SPEF=$(TILE_RESULTS)/6_final.spef
 CLUSTER_FINAL := $(CLUSTER_RESULTS)/6_final
 timing_script = env $(1) $(TIMER) -no_splash -exit $(2)
@@ -213,26 +212,69 @@ check-libs:
 	$(call tile_flow,print-FAST_LIB_FILES) | sed -n 's/^FAST_LIB_FILES: //p' > $(CHECKS)/libs.fast
 	test -s $(CHECKS)/libs.slow && test -s $(CHECKS)/libs.fast
 
-tile-round-trip: $(TILE_STAMPS)/final.done check-libs
-	$(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.slow)" $(TILE_TIMING) TIMING_SDC=$(TILE_SDC) \
-		ROUND_TRIP_REPORT=$(TILE)/round_trip.rpt,scripts/round_trip.tcl) | tee $(CHECKS)/round_trip.log
+# The document names the commit it was made from, and says so when the tree
+# held uncommitted changes.
+ROUND_TRIP_DOC := doc/tile_round_trip.rst
+ROUND_TRIP_BENCH := $(SIM_DIR)/slv_tile_tb.round_trip.log
 
-# Each bad input must fail: a clock 50 ps faster than the P stage allows, and
-# a netlist whose M2 registers are renamed, so that M1 and M2 find none.
+# corner, timing variables, step, output stem
+round_trip_timing = $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.$(1))" $(2) ROUND_TRIP_STEP=$(3) \
+	ROUND_TRIP_REPORT=$(strip $(4)).rpt ROUND_TRIP_RESULT=$(strip $(4)).result,scripts/round_trip.tcl)
+
+# setup result, hold result, bench log, document
+round_trip_document = $(call timing_script,ROUND_TRIP_STEP=document ROUND_TRIP_SETUP=$(strip $(1)) \
+	ROUND_TRIP_HOLD=$(strip $(2)) ROUND_TRIP_BENCH=$(strip $(3)) ROUND_TRIP_DOC=$(strip $(4)) \
+	ROUND_TRIP_SOURCE="$$source",scripts/round_trip.tcl)
+
+tile-round-trip: $(TILE_STAMPS)/final.done check-libs $(ROUND_TRIP_BENCH)
+	$(call round_trip_timing,slow,$(TILE_TIMING) TIMING_SDC=$(TILE_SDC),setup,$(TILE)/round_trip_setup) \
+		| tee $(CHECKS)/round_trip_setup.log
+	$(call round_trip_timing,fast,$(TILE_TIMING) TIMING_SDC=$(TILE_SDC),hold,$(TILE)/round_trip_hold) \
+		| tee $(CHECKS)/round_trip_hold.log
+	commit=$$(git rev-parse --short HEAD); changes=$$(git status --porcelain); \
+	if [ -z "$$changes" ]; then source="commit $$commit, clean tree"; \
+	else source="commit $$commit with uncommitted changes"; fi; \
+	$(call round_trip_document,$(TILE)/round_trip_setup.result,$(TILE)/round_trip_hold.result,$(ROUND_TRIP_BENCH),\
+		$(ROUND_TRIP_DOC)) | tee $(CHECKS)/round_trip.log
+
+# Each bad input must fail: a clock of 1000 ps, shorter than the P, M2 and A
+# stages need; a hold uncertainty of 300 ps, above every stage's hold slack at
+# FF; a netlist whose M2 registers are renamed, so that M1 and M2 find none;
+# and bench logs without the figure or with a round trip of 6 cycles.
 tile-round-trip-fault: $(TILE_STAMPS)/final.done check-libs
 	mkdir -p $(CHECKS)/fault
-	sed 's/^set period 1250$$/set period 1200/' $(TILE_SDC) > $(CHECKS)/fault/slv_tile_fast_clock.sdc
-	! $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.slow)" $(TILE_TIMING) \
-		TIMING_SDC=$(CHECKS)/fault/slv_tile_fast_clock.sdc ROUND_TRIP_REPORT=$(CHECKS)/fault/round_trip_clock.rpt,\
-		scripts/round_trip.tcl) > $(CHECKS)/fault/round_trip_clock.log
-	grep '^FAIL P: slack' $(CHECKS)/fault/round_trip_clock.log
+	rm -f $(CHECKS)/fault/round_trip_*
+	sed 's/^set period 1250$$/set period 1000/' $(TILE_SDC) > $(CHECKS)/fault/slv_tile_fast_clock.sdc
+	! $(call round_trip_timing,slow,$(TILE_TIMING) TIMING_SDC=$(CHECKS)/fault/slv_tile_fast_clock.sdc,setup,\
+		$(CHECKS)/fault/round_trip_clock) > $(CHECKS)/fault/round_trip_clock.log
+	grep '^FAIL [A-Z][A-Z0-9 ]*: setup slack' $(CHECKS)/fault/round_trip_clock.log
+	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 300 /' $(TILE_SDC) \
+		> $(CHECKS)/fault/slv_tile_hold.sdc
+	! cmp -s $(TILE_SDC) $(CHECKS)/fault/slv_tile_hold.sdc
+	! $(call round_trip_timing,fast,$(TILE_TIMING) TIMING_SDC=$(CHECKS)/fault/slv_tile_hold.sdc,hold,\
+		$(CHECKS)/fault/round_trip_hold) > $(CHECKS)/fault/round_trip_hold.log
+	grep '^FAIL [A-Z][A-Za-z0-9 ]*: hold slack' $(CHECKS)/fault/round_trip_hold.log
 	sed 's/m2_\(direct\|destination\|use_\|write\)/held_\1/g; s/stage_row/held_row/g' $(TILE_RESULTS)/6_final.v > $(CHECKS)/fault/slv_tile_renamed.v
 	sed 's/m2_\(direct\|destination\|use_\|write\)/held_\1/g; s/stage_row/held_row/g' $(TILE_RESULTS)/6_final.spef > $(CHECKS)/fault/slv_tile_renamed.spef
-	! $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.slow)" TIMING_NETLISTS=$(CHECKS)/fault/slv_tile_renamed.v \
-		TIMING_TOP=slv_tile TIMING_SPEF=$(CHECKS)/fault/slv_tile_renamed.spef TIMING_SDC=$(TILE_SDC) \
-		ROUND_TRIP_REPORT=$(CHECKS)/fault/round_trip_renamed.rpt,scripts/round_trip.tcl) > $(CHECKS)/fault/round_trip_renamed.log
+	! $(call round_trip_timing,slow,TIMING_NETLISTS=$(CHECKS)/fault/slv_tile_renamed.v TIMING_TOP=slv_tile \
+		TIMING_SPEF=$(CHECKS)/fault/slv_tile_renamed.spef TIMING_SDC=$(TILE_SDC),setup,\
+		$(CHECKS)/fault/round_trip_renamed) > $(CHECKS)/fault/round_trip_renamed.log
 	grep '^FAIL M1: no registers' $(CHECKS)/fault/round_trip_renamed.log
-	@echo "round trip: both bad inputs rejected"
+	printf 'FIGURE round_trip_cycles\nBENCH PASS\n' > $(CHECKS)/fault/bench_no_figure.log
+	source=fault; ! $(call round_trip_document,$(CHECKS)/fault/round_trip_renamed.result,\
+		$(CHECKS)/fault/round_trip_hold.result,$(CHECKS)/fault/bench_no_figure.log,\
+		$(CHECKS)/fault/round_trip_missing.rst) > $(CHECKS)/fault/round_trip_missing.log
+	grep '^FAIL bench: no round_trip_cycles' $(CHECKS)/fault/round_trip_missing.log
+	grep '^FAIL M2: no setup path' $(CHECKS)/fault/round_trip_missing.log
+	grep '^FAIL [A-Z][A-Za-z0-9 ]*: hold slack' $(CHECKS)/fault/round_trip_missing.log
+	test ! -e $(CHECKS)/fault/round_trip_missing.rst
+	printf 'FIGURE round_trip_cycles 6\nBENCH PASS\n' > $(CHECKS)/fault/bench_six.log
+	source=fault; ! $(call round_trip_document,$(CHECKS)/fault/round_trip_clock.result,\
+		$(CHECKS)/fault/round_trip_hold.result,$(CHECKS)/fault/bench_six.log,\
+		$(CHECKS)/fault/round_trip_six.rst) > $(CHECKS)/fault/round_trip_six.log
+	grep '^FAIL bench: 6 cycles against 5 timed' $(CHECKS)/fault/round_trip_six.log
+	grep '^FAIL [A-Z][A-Z0-9 ]*: setup slack' $(CHECKS)/fault/round_trip_six.log
+	@echo "round trip: every bad input rejected"
 
 # clock insertion delay and skew at the slow and the fast corner
 tile-clock-report: $(TILE_STAMPS)/final.done check-libs
@@ -282,6 +324,13 @@ cell-mix: $(TILE_STAMPS)/final.done $(CLUSTER)/6_final.def
 	$(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(TILE_LEFS)) | tee $(TILE)/cell_mix.rpt
 	$(PYTHON) scripts/cell_mix.py --def $(CLUSTER)/6_final.def $(addprefix --lef ,$(CLUSTER_LEFS)) | tee $(CLUSTER)/cell_mix.rpt
 
+# Coupling of the trace bus, which runs unbuffered through the channels. The
+# router repairs no crosstalk and sign-off measures none, so this is a report
+# for chip integration, not a check.
+.PHONY: coupling-report
+coupling-report: $(CLUSTER_FINAL).spef
+	$(PYTHON) scripts/coupling_report.py --spef $< --nets '^tr_(in|out)_data' --count 12 | tee $(CLUSTER)/coupling.rpt
+
 # without the SLVT cells' LEF the tile must fail
 cell-mix-fault: $(TILE_STAMPS)/final.done
 	mkdir -p $(CHECKS)/fault
@@ -296,30 +345,125 @@ clean:
 # ---------------------------------------------------------------------------
 # hand-off views of both levels, and their sign-off
 
+# make handoff packs the routed results as they stand, and make signoff
+# rebuilds both levels first.
 HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LEVELS := slv_tile slv_cluster
+HANDOFF_MODES := func shift
 
-# level, GDS, views folder, flow results folder
-define handoff_level
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(2) $(HANDOFF)/$(1)/$(1).gds
-	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
-	cp $(4)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(4)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(4)/6_final.sdc $(HANDOFF)/$(1)/$(1).sdc
+# level, GDS, views folder, routed results
+define handoff_copies
+$(HANDOFF)/$(1)/$(1).gds: $(2)
+$(HANDOFF)/$(1)/$(1).lef: $(3)/$(1).lef
+$(HANDOFF)/$(1)/$(1)_slow.lib: $(3)/$(1)_slow.lib
+$(HANDOFF)/$(1)/$(1)_typ.lib: $(3)/$(1)_typ.lib
+$(HANDOFF)/$(1)/$(1)_fast.lib: $(3)/$(1)_fast.lib
+$(HANDOFF)/$(1)/$(1).v: $(4)/6_final.v
+$(HANDOFF)/$(1)/$(1).spef: $(4)/6_final.spef
+HANDOFF_COPIES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typ.lib _fast.lib .v .spef)
+endef
+$(eval $(call handoff_copies,slv_tile,$(TILE)/6_final.gds,$(TILE)/views,$(TILE_RESULTS)))
+$(eval $(call handoff_copies,slv_cluster,$(CLUSTER)/6_final.gds,$(CLUSTER)/views,$(CLUSTER_RESULTS)))
+
+$(HANDOFF_COPIES):
+	mkdir -p $(@D)
+	cp $< $@
+
+# Constraints of each mode, as the timer writes them once the routed level,
+# its parasitics and its clock tree are read, so that every budget stands as
+# a plain value on a reference register. Each corner's libraries are those
+# the level's flow lists, with the macros' views.
+
+# work stem, design config, flow variables
+define handoff_libraries
+	mkdir -p $(HANDOFF_WORK)
+	for corner in SLOW TYP FAST; do \
+		$(call run_flow,$(2),$(HANDOFF_WORK)/flow,print-$${corner}_LIB_FILES,$(3)) \
+			| sed -n "s/^$${corner}_LIB_FILES: //p" > $(1).$${corner}; \
+		test -s $(1).$${corner}; \
+	done
 endef
 
-.PHONY: handoff signoff
-handoff: tile-views cluster-views
-	$(call handoff_level,slv_tile,$(TILE)/6_final.gds,$(TILE)/views,$(TILE_RESULTS))
-	$(call handoff_level,slv_cluster,$(CLUSTER)/6_final.gds,$(CLUSTER)/views,$(CLUSTER_RESULTS))
+# work stem, level, netlist, parasitics
+handoff_timing = SLOW_LIBS="$$(cat $(1).SLOW)" TYP_LIBS="$$(cat $(1).TYP)" FAST_LIBS="$$(cat $(1).FAST)" \
+	TIMING_NETLISTS=$(strip $(3)) TIMING_TOP=$(2) TIMING_SPEF=$(strip $(4))
+TILE_HANDOFF_TIMING = $(call handoff_timing,$(1),slv_tile,$(TILE_RESULTS)/6_final.v,$(TILE_RESULTS)/6_final.spef)
+CLUSTER_HANDOFF_TIMING = $(call handoff_timing,$(1),slv_cluster,$(CLUSTER_RESULTS)/6_final.v,\
+	$(CLUSTER_RESULTS)/6_final.spef) HANDOFF_ASYNC_INPUTS="rst_n presetn"
+
+# timing variables, work stem
+handoff_write = env $(1) HANDOFF_SDC=$(2).sdc HANDOFF_SLACK=$(2).slack $(TIMER) -no_splash -exit \
+	scripts/handoff_sdc.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# timing variables, SDC, slack record of its writing session
+handoff_check = env $(1) HANDOFF_SDC=$(strip $(2)) HANDOFF_SLACK=$(strip $(3)) $(TIMER) -no_splash -exit \
+	scripts/check_handoff_sdc.tcl
+
+HANDOFF_SCRIPTS := scripts/handoff_sdc.tcl scripts/check_handoff_sdc.tcl scripts/handoff_common.tcl \
+	scripts/timing_common.tcl
+
+$(HANDOFF)/slv_tile/slv_tile_%.sdc: constraints/slv_tile_%.sdc $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+		$(HANDOFF_SCRIPTS)
+	$(call handoff_libraries,$(HANDOFF_WORK)/slv_tile_$*,$(TILE_CONFIG),$(TILE_FLOW_VARS))
+	$(call handoff_write,$(call TILE_HANDOFF_TIMING,$(HANDOFF_WORK)/slv_tile_$*) TIMING_SDC=$<,$(HANDOFF_WORK)/slv_tile_$*)
+	$(call handoff_check,$(call TILE_HANDOFF_TIMING,$(HANDOFF_WORK)/slv_tile_$*),$(HANDOFF_WORK)/slv_tile_$*.sdc,\
+		$(HANDOFF_WORK)/slv_tile_$*.slack) | tee $(HANDOFF_WORK)/slv_tile_$*.check
+	mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/slv_tile_$*.sdc $@
+
+$(HANDOFF)/slv_cluster/slv_cluster_%.sdc: $(CLUSTER_SDC) $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.spef \
+		$(CLUSTER_TILE_SLOW_LIB) $(CLUSTER_TILE_RESULTS)/slv_tile_typ.lib $(CLUSTER_TILE_FAST_LIB) $(HANDOFF_SCRIPTS)
+	$(call handoff_libraries,$(HANDOFF_WORK)/slv_cluster_$*,$(CLUSTER_CONFIG),$(CLUSTER_FLOW_VARS))
+	$(call handoff_write,$(call CLUSTER_HANDOFF_TIMING,$(HANDOFF_WORK)/slv_cluster_$*) SIGNOFF_MODE=$* \
+		TIMING_SDC=$(CLUSTER_SDC),$(HANDOFF_WORK)/slv_cluster_$*)
+	$(call handoff_check,$(call CLUSTER_HANDOFF_TIMING,$(HANDOFF_WORK)/slv_cluster_$*),\
+		$(HANDOFF_WORK)/slv_cluster_$*.sdc,$(HANDOFF_WORK)/slv_cluster_$*.slack) | tee $(HANDOFF_WORK)/slv_cluster_$*.check
+	mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/slv_cluster_$*.sdc $@
+
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_SDCS)
+
+# Files of an earlier hand-off that this one no longer carries are removed.
+.PHONY: handoff handoff-fault handoff-clocks signoff
+handoff: $(HANDOFF_FILES)
+	for file in $(addsuffix /*,$(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))); do \
+		case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) rm -v $$file ;; esac; \
+	done
+	scripts/handoff_manifest.sh $(HANDOFF) $(HANDOFF_FILES) > $(HANDOFF)/manifest.txt
+	cat $(HANDOFF)/manifest.txt
+
+# Each bad input must be rejected: a written SDC that sources the sign-off
+# port-budget procedures again, and one without the event inputs' delays.
+handoff-fault: $(HANDOFF)/slv_tile/slv_tile_func.sdc
+	mkdir -p $(HANDOFF)/fault
+	sed '/^current_design/a source /opt/signoff/sdc.tcl' $< > $(HANDOFF)/fault/slv_tile_budgets.sdc
+	! $(call handoff_check,$(call TILE_HANDOFF_TIMING,$(HANDOFF_WORK)/slv_tile_func),$(HANDOFF)/fault/slv_tile_budgets.sdc,\
+		$(HANDOFF_WORK)/slv_tile_func.slack) > $(HANDOFF)/fault/budgets.log 2>&1
+	grep '^FAIL names /opt/signoff' $(HANDOFF)/fault/budgets.log
+	grep -v '^set_input_delay .*get_ports {evt_' $< > $(HANDOFF)/fault/slv_tile_open.sdc
+	! cmp -s $< $(HANDOFF)/fault/slv_tile_open.sdc
+	! $(call handoff_check,$(call TILE_HANDOFF_TIMING,$(HANDOFF_WORK)/slv_tile_func),$(HANDOFF)/fault/slv_tile_open.sdc,\
+		$(HANDOFF_WORK)/slv_tile_func.slack) > $(HANDOFF)/fault/open.log 2>&1
+	grep '^FAIL check_setup' $(HANDOFF)/fault/open.log
+	@echo "handoff: both bad inputs rejected"
+
+# Clock insertion delay of the cluster as its views state it. HANDOFF_RUN
+# names the run in the output, beside the commit and the views' checksums.
+HANDOFF_RUN ?=
+HANDOFF_CLUSTER_VIEWS := $(addprefix $(HANDOFF)/slv_cluster/slv_cluster_,slow.lib typ.lib fast.lib)
+handoff-clocks: $(HANDOFF_CLUSTER_VIEWS)
+	$(PYTHON) scripts/clock_insertion.py --view SS=$(word 1,$^) --view TT=$(word 2,$^) --view FF=$(word 3,$^) \
+		--pin clk --pin pclk --slew 0 --slew 20 --run '$(HANDOFF_RUN)' | tee $(HANDOFF)/clock_insertion.txt
 
 # Both levels are rebuilt to GDS and views first. The top's run reads the
 # tile's verdict, so the tile goes first. Every step runs even when an
 # earlier one fails, and the target fails if any does.
 PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
 	scan-shift-cluster cell-mix
-signoff: handoff
+signoff: tile-views cluster-views
+	$(MAKE) --no-print-directory handoff
 	status=0; \
 	$(SIGNOFF) run signoff/slv_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/slv_cluster.toml || status=1; \
@@ -329,12 +473,28 @@ signoff: handoff
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# pictures for the documents, drawn from the placed layouts and scaled down
+# pictures for the documents, drawn from the placed and routed layouts and scaled down
 
+PICTURES := build/pictures
+
+# LEFs, DEF, picture name, further variables, script
+draw_picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_FILE=$(PICTURES)/$(3).png $(4) \
+	openroad -no_splash -exit $(5) > $(PICTURES)/$(3).log 2>&1 || { tail -5 $(PICTURES)/$(3).log; exit 1; }
+
+# The routed pictures take a palette of 128 colors, which keeps them well under 1 MB.
 .PHONY: doc-pictures
-doc-pictures: cluster-picture
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_LEFS)" PICTURE_DEF=$(TILE)/3_3_place_gp.def \
-		PICTURE_FILE=$(TILE)/3_3_place_gp.png openroad -no_splash -exit flow/common/picture.tcl
-	mkdir -p doc/images
-	convert $(CLUSTER)/3_place.png -resize 1200x doc/images/slv_cluster_placed.png
-	convert $(TILE)/3_3_place_gp.png -resize 500x doc/images/slv_tile_placed.png
+doc-pictures: $(TILE)/3_3_place_gp.def $(TILE)/6_final.def $(CLUSTER)/3_place.def $(CLUSTER)/6_final.def
+	mkdir -p $(PICTURES) doc/images
+	$(call draw_picture,$(CLUSTER_LEFS),$(CLUSTER)/3_place.def,slv_cluster_placed,,flow/common/picture.tcl)
+	$(call draw_picture,$(TILE_LEFS),$(TILE)/3_3_place_gp.def,slv_tile_placed,,flow/common/picture.tcl)
+	$(call draw_picture,$(CLUSTER_LEFS),$(CLUSTER)/6_final.def,slv_cluster_routed,PICTURE_RESOLUTION=0.25,\
+		scripts/routed_picture.tcl)
+	$(call draw_picture,$(TILE_LEFS),$(TILE)/6_final.def,slv_tile_routed,PICTURE_RESOLUTION=0.05,scripts/routed_picture.tcl)
+	$(call draw_picture,$(CLUSTER_LEFS),$(CLUSTER)/6_final.def,slv_cluster_grid,\
+		PICTURE_RESOLUTION=0.25 PICTURE_GRID_LAYERS="M8 V8 M9",scripts/routed_picture.tcl)
+	convert $(PICTURES)/slv_cluster_placed.png -resize 1200x -strip doc/images/slv_cluster_placed.png
+	convert $(PICTURES)/slv_tile_placed.png -resize 500x -strip doc/images/slv_tile_placed.png
+	convert $(PICTURES)/slv_cluster_routed.png -resize 1600x -colors 128 -strip PNG8:doc/images/slv_cluster_routed.png
+	convert $(PICTURES)/slv_tile_routed.png -resize 800x -colors 128 -strip PNG8:doc/images/slv_tile_routed.png
+	convert $(PICTURES)/slv_cluster_grid.png -resize 1600x -colors 128 -strip PNG8:doc/images/slv_cluster_grid.png
+	ls -l doc/images/*.png

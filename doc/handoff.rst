@@ -1,0 +1,221 @@
+Hand-off views
+==============
+
+The cluster goes to the chip team as the hard macro ``slv_cluster``. The
+views of ``slv_tile`` go with it, so that the cluster can be timed flat with
+each tile's own netlist and parasitics, or a tile checked on its own.
+``make handoff`` collects both levels from their routed results into
+``build/handoff/slv_tile/`` and ``build/handoff/slv_cluster/``, writes the
+constraints of each mode and lists every file with its SHA-256 in
+``build/handoff/manifest.txt``. It takes the results as they stand and
+rebuilds no stage, so a hand-off of a stale layout is possible. ``make
+signoff`` rebuilds both levels to GDS and views first and then hands off.
+
+Files
+-----
+
+Each file is built by the stage target named in the table and copied or
+written by ``make handoff``.
+
+=============================  ===========  ==============  ==================
+File                           Level        Corner or mode  Built by
+=============================  ===========  ==============  ==================
+``slv_cluster.gds``            cluster      all             ``cluster-final``
+``slv_cluster.lef``            cluster      all             ``cluster-views``
+``slv_cluster_slow.lib``       cluster      SS              ``cluster-views``
+``slv_cluster_typ.lib``        cluster      TT              ``cluster-views``
+``slv_cluster_fast.lib``       cluster      FF              ``cluster-views``
+``slv_cluster.v``              cluster      all             ``cluster-final``
+``slv_cluster.spef``           cluster      all             ``cluster-final``
+``slv_cluster_func.sdc``       cluster      func            ``handoff``
+``slv_cluster_shift.sdc``      cluster      shift           ``handoff``
+``slv_tile.gds``               tile         all             ``tile-final``
+``slv_tile.lef``               tile         all             ``tile-views``
+``slv_tile_slow.lib``          tile         SS              ``tile-views``
+``slv_tile_typ.lib``           tile         TT              ``tile-views``
+``slv_tile_fast.lib``          tile         FF              ``tile-views``
+``slv_tile.v``                 tile         all             ``tile-final``
+``slv_tile.spef``              tile         all             ``tile-final``
+``slv_tile_func.sdc``          tile         func            ``handoff``
+``slv_tile_shift.sdc``         tile         shift           ``handoff``
+``manifest.txt``               both         all             ``handoff``
+``clock_insertion.txt``        cluster      SS, TT, FF      ``handoff-clocks``
+=============================  ===========  ==============  ==================
+
+The cluster's GDS already holds the tile's layout, and its netlist
+instantiates ``slv_tile`` and ``fakeram_256x64`` as cells. The Liberty views
+state these nominal conditions:
+
+======  ============  ===========  ======
+Corner  Kit cells     Temperature  Supply
+======  ============  ===========  ======
+SS      ``*_SS_*``    100 C        0.63 V
+TT      ``*_TT_*``    25 C         0.70 V
+FF      ``*_FF_*``    0 C          0.77 V
+======  ============  ===========  ======
+
+Constraints
+-----------
+
+The constraints of the tile are ``constraints/slv_tile_func.sdc`` and
+``constraints/slv_tile_shift.sdc``. The cluster has one file,
+``constraints/slv_cluster.sdc``, read with ``SIGNOFF_MODE=func`` or
+``SIGNOFF_MODE=shift``. These sources place every port budget against the
+mean clock arrival at the level's registers through the port-budget procedures
+that the sign-off installation provides, which only a session with the routed layout and a built tree
+can answer. The hand-off SDC is therefore what the timer writes back after
+reading the routed netlist, its SPEF and the libraries of all three corners,
+with the tree marked as built. Every value in it is a plain number, and each
+port delay carries ``-reference_pin`` on the one register whose arrival stays
+nearest the mean at all three corners. The files read without those procedures.
+
+Read a hand-off SDC after the netlist and before the SPEF. Read after the
+SPEF, its ``set_load`` on the output ports is lost until the SPEF is read
+again. The SRAM's derate stands three times in the cluster's files, once for
+each corner's copy of its single view.
+
+``make handoff`` reads every written SDC back in a fresh session without those
+procedures and fails the hand-off unless
+
+* the file holds only commands that ``write_sdc`` writes, and names neither
+  the procedures nor their file,
+* every port delay has a reference pin,
+* ``check_setup`` is clean, apart from ``rst_n`` and ``presetn`` at the
+  cluster, which are bounded by ``set_max_delay`` and carry no input delay,
+  and
+* the worst setup and hold slack at each corner agree with the writing
+  session within 0.01 ps.
+
+Messages that the timer logs on its own during ``check_setup`` are shown and
+not judged. At the cluster they name the tiles' ``ld_id`` pins, which the top
+ties to each tile's number and which the tile's timing view cannot see
+through. ``make handoff-fault`` shows the check reject a written SDC that
+sources the procedures again, and one without the delays of the event inputs. The
+sessions' logs and checks stay in ``build/handoff/work/``.
+
+..
+   Release figures: reference registers and read-back slacks, from the
+   release run's build/handoff/work/*.check.
+
+.. note::
+
+   The reference registers and slacks below come from the layouts of runs T3
+   and K3. They are to be replaced with those of the release run.
+
+========  ==========  ================================================
+Level     Clock       Reference register (both modes)
+========  ==========  ================================================
+tile      ``clk``     ``regfile.g_entry[7].value[20]$_DFF_P_/CLK``
+cluster   ``clk``     ``u_probe_merge.head[257]$_DFFE_PP_/CLK``
+cluster   ``pclk``    ``u_apb_bank.hold_write_data[6]$_DFFE_PP_/CLK``
+========  ==========  ================================================
+
+Worst slack in ps, the cluster with the tile by its Liberty views:
+
+==========  =====  ========  =======  ========  =======  ========  =======
+Level       Mode   SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+==========  =====  ========  =======  ========  =======  ========  =======
+tile        func   +30.7     +15.7    +212.6    +16.9    +272.4    +9.8
+tile        shift  +2862.7   +15.7    +3084.7   +16.9    +3207.1   +9.8
+cluster     func   +112.3    +26.7    +240.1    +12.3    +295.8    +0.4
+cluster     shift  +498.0    +26.7    +740.1    +12.3    +795.8    +0.4
+==========  =====  ========  =======  ========  =======  ========  =======
+
+The FF hold at the cluster is on ``scan_in[1]`` into ``u_tile_0`` in both
+modes. Sign-off passes the same path with +1.6 ps, and the flat-timing
+script's view of the top alone misses it by 0.07 ps (run record "Project
+checks"). OpenSTA 3.1, reading the same files and the same functional SDC,
+puts it at -1.4 ps and the worst setup slack 23 to 37 ps higher than the
+table. The difference lies in the timers, since both read the same SDC. A chip
+team that times the cluster at FF should expect this path within a few
+picoseconds of zero either way.
+
+What the views leave out or estimate
+------------------------------------
+
+The SRAM ``fakeram_256x64`` has a typical view only. The constraints derate
+its delays by 10% each way, and the cluster's SS and FF views take its arcs
+from that same view. Every figure that rests on it is an estimate. These are
+the timing of each path through the three SRAMs at every corner, the
+cluster's power and IR drop (3 mW counted for each SRAM), and the areas that
+include the macros.
+
+ASAP7 has one set of RC rules, so one SPEF a level serves every corner. The SS
+and FF views differ in their cells only, not in their wires.
+
+Crosstalk is not analysed. The SPEF files hold coupling capacitors, which the
+timing here counts as capacitance to ground, and neither the views nor the
+constraints carry a delay or noise margin for crosstalk.
+
+ASAP7 has no LVS deck. Sign-off holds each cell's layout to its library's and
+traces the GDS's metal and vias to every pin, supplies included, and extracts
+no device. The SRAMs are black boxes taken as their LEF pins, and at the top
+the tiles are traced to their pins and not inside.
+
+DRC runs the flow's deck on a sample of the die's 10 um windows and does not
+judge the markers of rules that the kit's stock blocks break as well. Those
+markers stay in the GDS.
+
+=======  ==============  =========================================
+Level    Windows judged  Markers in rules that stock blocks break
+=======  ==============  =========================================
+tile     36 of 81        10,583 in 7 rules (T3)
+cluster  260 of 1,300    160,908 in 16 rules (K3)
+=======  ==============  =========================================
+
+The Liberty views are abstracts of each level at one corner a session,
+written from the final constraints without ``set_driving_cell``, because a
+driving cell on the clock port would be counted into every arc. The
+cluster's views time each tile by the tile's own views, not flat.
+
+Clock insertion delay
+---------------------
+
+The cluster's Liberty views state the insertion delay of ``clk`` and ``pclk``
+as a minimum and a maximum clock tree path, each a table over the port's input
+transition. The minimum is the earliest register's early arrival and the
+maximum the latest register's late arrival, so the spread holds the skew and
+the 5% early and late derates of the constraints. ``make handoff-clocks``
+reads the three handed-off views, and ``make handoff-clocks HANDOFF_RUN=K3``
+also names the run. Its output ``build/handoff/clock_insertion.txt`` gives the
+commit and the SHA-256 of each view, which match the manifest, and the delays
+at 0 and 20 ps of input transition for both edges.
+
+..
+   Release figures: clock insertion delay, from the release run's
+   make handoff-clocks HANDOFF_RUN=NAME.
+
+.. note::
+
+   The figures below come from the views built with the layout of run K3.
+   They are to be replaced with those of the release run.
+
+Rising edge at the port with an ideal input transition, in ps:
+
+========  ======  =======  =======
+Clock     Corner  Minimum  Maximum
+========  ======  =======  =======
+``clk``   SS      457.9    546.4
+``clk``   TT      339.2    408.2
+``clk``   FF      267.2    328.3
+``pclk``  SS      62.0     68.8
+``pclk``  TT      44.2     49.2
+``pclk``  FF      34.1     38.1
+========  ======  =======  =======
+
+Each 10 ps of input transition adds between 2.7 and 3.7 ps to either clock.
+
+Layout pictures
+---------------
+
+``make doc-pictures`` draws these from the routed DEF of each level. The tile
+shows its cells and signal wires, the cluster its own cells and wires over the
+tiles' abstracts, and the last picture the top's power straps on M8 and M9
+alone.
+
+.. image:: images/slv_tile_routed.png
+   :width: 400
+
+.. image:: images/slv_cluster_routed.png
+
+.. image:: images/slv_cluster_grid.png
