@@ -30,3 +30,9 @@ I3     three pairs per 20 um                   1.99%       1.90%
 
 The margin left at the top is small, so a later change that adds current at
 the west end, or moves the SRAMs away from the bumps, needs this check again.
+
+Correction: the routed grid of I3 and K3 did not hold the three pairs that
+the table names. The layout tool kept one VDD and two VSS straps every 20 um
+on each of M8 and M9 and dropped the rest without a message, as the record
+`Cluster power grid <r10_cluster_grid.rst>`_ shows. I2's layout is no longer
+at hand, and the same behaviour will have thinned its grid too.

@@ -59,6 +59,7 @@ step floorplan_fault make floorplan-fault
 
 # cluster through placement on the tile's views
 step cluster_flow make cluster-check
+step cluster_sources make sources-check sources-fault
 step cluster_early make cluster-early
 
 wait $cluster_function

@@ -149,72 +149,134 @@ names = ["scan_lockup_*"]
 reason = "lockup latches behind each tile's scan output"
 
 # power, fed at the bump array of the power plan (40 um checkerboard, 16 um pads)
+# on the M9 straps of each bump's net under its pad; the feed points are the
+# output of flow/cluster/floorplan.py --sources
 [power]
 mode = "func"
 workload = "test=workload +apb_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-  ["M9", 21.53, 13.86], ["M9", 21.53, 19.86], ["M9", 21.53, 25.86], ["M9", 101.53, 13.86],
-  ["M9", 101.53, 19.86], ["M9", 101.53, 25.86], ["M9", 181.53, 13.86], ["M9", 181.53, 19.86],
-  ["M9", 181.53, 25.86], ["M9", 261.53, 13.86], ["M9", 261.53, 19.86], ["M9", 261.53, 25.86],
-  ["M9", 341.53, 13.86], ["M9", 341.53, 19.86], ["M9", 341.53, 25.86], ["M9", 421.53, 13.86],
-  ["M9", 421.53, 19.86], ["M9", 421.53, 25.86], ["M9", 501.53, 13.86], ["M9", 501.53, 19.86],
-  ["M9", 501.53, 25.86], ["M9", 581.53, 13.86], ["M9", 581.53, 19.86], ["M9", 581.53, 25.86],
-  ["M9", 61.53, 53.86], ["M9", 61.53, 59.86], ["M9", 61.53, 65.86], ["M9", 141.53, 53.86],
-  ["M9", 141.53, 59.86], ["M9", 141.53, 65.86], ["M9", 221.53, 53.86], ["M9", 221.53, 59.86],
-  ["M9", 221.53, 65.86], ["M9", 301.53, 53.86], ["M9", 301.53, 59.86], ["M9", 301.53, 65.86],
-  ["M9", 381.53, 53.86], ["M9", 381.53, 59.86], ["M9", 381.53, 65.86], ["M9", 461.53, 53.86],
-  ["M9", 461.53, 59.86], ["M9", 461.53, 65.86], ["M9", 541.53, 53.86], ["M9", 541.53, 59.86],
-  ["M9", 541.53, 65.86], ["M9", 621.53, 53.86], ["M9", 621.53, 59.86], ["M9", 621.53, 65.86],
-  ["M9", 21.53, 93.86], ["M9", 21.53, 99.86], ["M9", 21.53, 105.86], ["M9", 101.53, 93.86],
-  ["M9", 101.53, 99.86], ["M9", 101.53, 105.86], ["M9", 181.53, 93.86], ["M9", 181.53, 99.86],
-  ["M9", 181.53, 105.86], ["M9", 261.53, 93.86], ["M9", 261.53, 99.86], ["M9", 261.53, 105.86],
-  ["M9", 341.53, 93.86], ["M9", 341.53, 99.86], ["M9", 341.53, 105.86], ["M9", 421.53, 93.86],
-  ["M9", 421.53, 99.86], ["M9", 421.53, 105.86], ["M9", 501.53, 93.86], ["M9", 501.53, 99.86],
-  ["M9", 501.53, 105.86], ["M9", 581.53, 93.86], ["M9", 581.53, 99.86], ["M9", 581.53, 105.86],
-  ["M9", 61.53, 133.86], ["M9", 61.53, 139.86], ["M9", 61.53, 145.86], ["M9", 141.53, 133.86],
-  ["M9", 141.53, 139.86], ["M9", 141.53, 145.86], ["M9", 221.53, 133.86], ["M9", 221.53, 139.86],
-  ["M9", 221.53, 145.86], ["M9", 301.53, 133.86], ["M9", 301.53, 139.86], ["M9", 301.53, 145.86],
-  ["M9", 381.53, 133.86], ["M9", 381.53, 139.86], ["M9", 381.53, 145.86], ["M9", 461.53, 133.86],
-  ["M9", 461.53, 139.86], ["M9", 461.53, 145.86], ["M9", 541.53, 133.86], ["M9", 541.53, 139.86],
-  ["M9", 541.53, 145.86], ["M9", 621.53, 133.86], ["M9", 621.53, 139.86], ["M9", 621.53, 145.86],
-  ["M9", 21.53, 173.86], ["M9", 21.53, 179.86], ["M9", 21.53, 185.86], ["M9", 101.53, 173.86],
-  ["M9", 101.53, 179.86], ["M9", 101.53, 185.86], ["M9", 181.53, 173.86], ["M9", 181.53, 179.86],
-  ["M9", 181.53, 185.86], ["M9", 261.53, 173.86], ["M9", 261.53, 179.86], ["M9", 261.53, 185.86],
-  ["M9", 341.53, 173.86], ["M9", 341.53, 179.86], ["M9", 341.53, 185.86], ["M9", 421.53, 173.86],
-  ["M9", 421.53, 179.86], ["M9", 421.53, 185.86], ["M9", 501.53, 173.86], ["M9", 501.53, 179.86],
-  ["M9", 501.53, 185.86], ["M9", 581.53, 173.86], ["M9", 581.53, 179.86], ["M9", 581.53, 185.86],
+  ["M9", 22.53, 13.86], ["M9", 22.53, 19.86], ["M9", 22.53, 25.86], ["M9", 30.53, 13.86],
+  ["M9", 30.53, 19.86], ["M9", 30.53, 25.86], ["M9", 102.53, 13.86], ["M9", 102.53, 19.86],
+  ["M9", 102.53, 25.86], ["M9", 110.53, 13.86], ["M9", 110.53, 19.86], ["M9", 110.53, 25.86],
+  ["M9", 182.53, 13.86], ["M9", 182.53, 19.86], ["M9", 182.53, 25.86], ["M9", 190.53, 13.86],
+  ["M9", 190.53, 19.86], ["M9", 190.53, 25.86], ["M9", 262.53, 13.86], ["M9", 262.53, 19.86],
+  ["M9", 262.53, 25.86], ["M9", 270.53, 13.86], ["M9", 270.53, 19.86], ["M9", 270.53, 25.86],
+  ["M9", 342.53, 13.86], ["M9", 342.53, 19.86], ["M9", 342.53, 25.86], ["M9", 350.53, 13.86],
+  ["M9", 350.53, 19.86], ["M9", 350.53, 25.86], ["M9", 422.53, 13.86], ["M9", 422.53, 19.86],
+  ["M9", 422.53, 25.86], ["M9", 430.53, 13.86], ["M9", 430.53, 19.86], ["M9", 430.53, 25.86],
+  ["M9", 502.53, 13.86], ["M9", 502.53, 19.86], ["M9", 502.53, 25.86], ["M9", 510.53, 13.86],
+  ["M9", 510.53, 19.86], ["M9", 510.53, 25.86], ["M9", 582.53, 13.86], ["M9", 582.53, 19.86],
+  ["M9", 582.53, 25.86], ["M9", 590.53, 13.86], ["M9", 590.53, 19.86], ["M9", 590.53, 25.86],
+  ["M9", 62.53, 53.86], ["M9", 62.53, 59.86], ["M9", 62.53, 65.86], ["M9", 70.53, 53.86],
+  ["M9", 70.53, 59.86], ["M9", 70.53, 65.86], ["M9", 142.53, 53.86], ["M9", 142.53, 59.86],
+  ["M9", 142.53, 65.86], ["M9", 150.53, 53.86], ["M9", 150.53, 59.86], ["M9", 150.53, 65.86],
+  ["M9", 222.53, 53.86], ["M9", 222.53, 59.86], ["M9", 222.53, 65.86], ["M9", 230.53, 53.86],
+  ["M9", 230.53, 59.86], ["M9", 230.53, 65.86], ["M9", 302.53, 53.86], ["M9", 302.53, 59.86],
+  ["M9", 302.53, 65.86], ["M9", 310.53, 53.86], ["M9", 310.53, 59.86], ["M9", 310.53, 65.86],
+  ["M9", 382.53, 53.86], ["M9", 382.53, 59.86], ["M9", 382.53, 65.86], ["M9", 390.53, 53.86],
+  ["M9", 390.53, 59.86], ["M9", 390.53, 65.86], ["M9", 462.53, 53.86], ["M9", 462.53, 59.86],
+  ["M9", 462.53, 65.86], ["M9", 470.53, 53.86], ["M9", 470.53, 59.86], ["M9", 470.53, 65.86],
+  ["M9", 542.53, 53.86], ["M9", 542.53, 59.86], ["M9", 542.53, 65.86], ["M9", 550.53, 53.86],
+  ["M9", 550.53, 59.86], ["M9", 550.53, 65.86], ["M9", 622.53, 53.86], ["M9", 622.53, 59.86],
+  ["M9", 622.53, 65.86], ["M9", 630.53, 53.86], ["M9", 630.53, 59.86], ["M9", 630.53, 65.86],
+  ["M9", 22.53, 93.86], ["M9", 22.53, 99.86], ["M9", 22.53, 105.86], ["M9", 30.53, 93.86],
+  ["M9", 30.53, 99.86], ["M9", 30.53, 105.86], ["M9", 102.53, 93.86], ["M9", 102.53, 99.86],
+  ["M9", 102.53, 105.86], ["M9", 110.53, 93.86], ["M9", 110.53, 99.86], ["M9", 110.53, 105.86],
+  ["M9", 182.53, 93.86], ["M9", 182.53, 99.86], ["M9", 182.53, 105.86], ["M9", 190.53, 93.86],
+  ["M9", 190.53, 99.86], ["M9", 190.53, 105.86], ["M9", 262.53, 93.86], ["M9", 262.53, 99.86],
+  ["M9", 262.53, 105.86], ["M9", 270.53, 93.86], ["M9", 270.53, 99.86], ["M9", 270.53, 105.86],
+  ["M9", 342.53, 93.86], ["M9", 342.53, 99.86], ["M9", 342.53, 105.86], ["M9", 350.53, 93.86],
+  ["M9", 350.53, 99.86], ["M9", 350.53, 105.86], ["M9", 422.53, 93.86], ["M9", 422.53, 99.86],
+  ["M9", 422.53, 105.86], ["M9", 430.53, 93.86], ["M9", 430.53, 99.86], ["M9", 430.53, 105.86],
+  ["M9", 502.53, 93.86], ["M9", 502.53, 99.86], ["M9", 502.53, 105.86], ["M9", 510.53, 93.86],
+  ["M9", 510.53, 99.86], ["M9", 510.53, 105.86], ["M9", 582.53, 93.86], ["M9", 582.53, 99.86],
+  ["M9", 582.53, 105.86], ["M9", 590.53, 93.86], ["M9", 590.53, 99.86], ["M9", 590.53, 105.86],
+  ["M9", 62.53, 133.86], ["M9", 62.53, 139.86], ["M9", 62.53, 145.86], ["M9", 70.53, 133.86],
+  ["M9", 70.53, 139.86], ["M9", 70.53, 145.86], ["M9", 142.53, 133.86], ["M9", 142.53, 139.86],
+  ["M9", 142.53, 145.86], ["M9", 150.53, 133.86], ["M9", 150.53, 139.86], ["M9", 150.53, 145.86],
+  ["M9", 222.53, 133.86], ["M9", 222.53, 139.86], ["M9", 222.53, 145.86], ["M9", 230.53, 133.86],
+  ["M9", 230.53, 139.86], ["M9", 230.53, 145.86], ["M9", 302.53, 133.86], ["M9", 302.53, 139.86],
+  ["M9", 302.53, 145.86], ["M9", 310.53, 133.86], ["M9", 310.53, 139.86], ["M9", 310.53, 145.86],
+  ["M9", 382.53, 133.86], ["M9", 382.53, 139.86], ["M9", 382.53, 145.86], ["M9", 390.53, 133.86],
+  ["M9", 390.53, 139.86], ["M9", 390.53, 145.86], ["M9", 462.53, 133.86], ["M9", 462.53, 139.86],
+  ["M9", 462.53, 145.86], ["M9", 470.53, 133.86], ["M9", 470.53, 139.86], ["M9", 470.53, 145.86],
+  ["M9", 542.53, 133.86], ["M9", 542.53, 139.86], ["M9", 542.53, 145.86], ["M9", 550.53, 133.86],
+  ["M9", 550.53, 139.86], ["M9", 550.53, 145.86], ["M9", 622.53, 133.86], ["M9", 622.53, 139.86],
+  ["M9", 622.53, 145.86], ["M9", 630.53, 133.86], ["M9", 630.53, 139.86], ["M9", 630.53, 145.86],
+  ["M9", 22.53, 173.86], ["M9", 22.53, 179.86], ["M9", 22.53, 185.86], ["M9", 30.53, 173.86],
+  ["M9", 30.53, 179.86], ["M9", 30.53, 185.86], ["M9", 102.53, 173.86], ["M9", 102.53, 179.86],
+  ["M9", 102.53, 185.86], ["M9", 110.53, 173.86], ["M9", 110.53, 179.86], ["M9", 110.53, 185.86],
+  ["M9", 182.53, 173.86], ["M9", 182.53, 179.86], ["M9", 182.53, 185.86], ["M9", 190.53, 173.86],
+  ["M9", 190.53, 179.86], ["M9", 190.53, 185.86], ["M9", 262.53, 173.86], ["M9", 262.53, 179.86],
+  ["M9", 262.53, 185.86], ["M9", 270.53, 173.86], ["M9", 270.53, 179.86], ["M9", 270.53, 185.86],
+  ["M9", 342.53, 173.86], ["M9", 342.53, 179.86], ["M9", 342.53, 185.86], ["M9", 350.53, 173.86],
+  ["M9", 350.53, 179.86], ["M9", 350.53, 185.86], ["M9", 422.53, 173.86], ["M9", 422.53, 179.86],
+  ["M9", 422.53, 185.86], ["M9", 430.53, 173.86], ["M9", 430.53, 179.86], ["M9", 430.53, 185.86],
+  ["M9", 502.53, 173.86], ["M9", 502.53, 179.86], ["M9", 502.53, 185.86], ["M9", 510.53, 173.86],
+  ["M9", 510.53, 179.86], ["M9", 510.53, 185.86], ["M9", 582.53, 173.86], ["M9", 582.53, 179.86],
+  ["M9", 582.53, 185.86], ["M9", 590.53, 173.86], ["M9", 590.53, 179.86], ["M9", 590.53, 185.86],
 ]
 sources.VSS = [
-  ["M9", 67.53, 13.86], ["M9", 67.53, 19.86], ["M9", 67.53, 25.86], ["M9", 147.53, 13.86],
-  ["M9", 147.53, 19.86], ["M9", 147.53, 25.86], ["M9", 227.53, 13.86], ["M9", 227.53, 19.86],
-  ["M9", 227.53, 25.86], ["M9", 307.53, 13.86], ["M9", 307.53, 19.86], ["M9", 307.53, 25.86],
-  ["M9", 387.53, 13.86], ["M9", 387.53, 19.86], ["M9", 387.53, 25.86], ["M9", 467.53, 13.86],
-  ["M9", 467.53, 19.86], ["M9", 467.53, 25.86], ["M9", 547.53, 13.86], ["M9", 547.53, 19.86],
-  ["M9", 547.53, 25.86], ["M9", 627.53, 13.86], ["M9", 627.53, 19.86], ["M9", 627.53, 25.86],
-  ["M9", 27.53, 53.86], ["M9", 27.53, 59.86], ["M9", 27.53, 65.86], ["M9", 107.53, 53.86],
-  ["M9", 107.53, 59.86], ["M9", 107.53, 65.86], ["M9", 187.53, 53.86], ["M9", 187.53, 59.86],
-  ["M9", 187.53, 65.86], ["M9", 267.53, 53.86], ["M9", 267.53, 59.86], ["M9", 267.53, 65.86],
-  ["M9", 347.53, 53.86], ["M9", 347.53, 59.86], ["M9", 347.53, 65.86], ["M9", 427.53, 53.86],
-  ["M9", 427.53, 59.86], ["M9", 427.53, 65.86], ["M9", 507.53, 53.86], ["M9", 507.53, 59.86],
-  ["M9", 507.53, 65.86], ["M9", 587.53, 53.86], ["M9", 587.53, 59.86], ["M9", 587.53, 65.86],
-  ["M9", 67.53, 93.86], ["M9", 67.53, 99.86], ["M9", 67.53, 105.86], ["M9", 147.53, 93.86],
-  ["M9", 147.53, 99.86], ["M9", 147.53, 105.86], ["M9", 227.53, 93.86], ["M9", 227.53, 99.86],
-  ["M9", 227.53, 105.86], ["M9", 307.53, 93.86], ["M9", 307.53, 99.86], ["M9", 307.53, 105.86],
-  ["M9", 387.53, 93.86], ["M9", 387.53, 99.86], ["M9", 387.53, 105.86], ["M9", 467.53, 93.86],
-  ["M9", 467.53, 99.86], ["M9", 467.53, 105.86], ["M9", 547.53, 93.86], ["M9", 547.53, 99.86],
-  ["M9", 547.53, 105.86], ["M9", 627.53, 93.86], ["M9", 627.53, 99.86], ["M9", 627.53, 105.86],
-  ["M9", 27.53, 133.86], ["M9", 27.53, 139.86], ["M9", 27.53, 145.86], ["M9", 107.53, 133.86],
-  ["M9", 107.53, 139.86], ["M9", 107.53, 145.86], ["M9", 187.53, 133.86], ["M9", 187.53, 139.86],
-  ["M9", 187.53, 145.86], ["M9", 267.53, 133.86], ["M9", 267.53, 139.86], ["M9", 267.53, 145.86],
-  ["M9", 347.53, 133.86], ["M9", 347.53, 139.86], ["M9", 347.53, 145.86], ["M9", 427.53, 133.86],
-  ["M9", 427.53, 139.86], ["M9", 427.53, 145.86], ["M9", 507.53, 133.86], ["M9", 507.53, 139.86],
-  ["M9", 507.53, 145.86], ["M9", 587.53, 133.86], ["M9", 587.53, 139.86], ["M9", 587.53, 145.86],
-  ["M9", 67.53, 173.86], ["M9", 67.53, 179.86], ["M9", 67.53, 185.86], ["M9", 147.53, 173.86],
-  ["M9", 147.53, 179.86], ["M9", 147.53, 185.86], ["M9", 227.53, 173.86], ["M9", 227.53, 179.86],
-  ["M9", 227.53, 185.86], ["M9", 307.53, 173.86], ["M9", 307.53, 179.86], ["M9", 307.53, 185.86],
-  ["M9", 387.53, 173.86], ["M9", 387.53, 179.86], ["M9", 387.53, 185.86], ["M9", 467.53, 173.86],
-  ["M9", 467.53, 179.86], ["M9", 467.53, 185.86], ["M9", 547.53, 173.86], ["M9", 547.53, 179.86],
-  ["M9", 547.53, 185.86], ["M9", 627.53, 173.86], ["M9", 627.53, 179.86], ["M9", 627.53, 185.86],
+  ["M9", 58.53, 13.86], ["M9", 58.53, 19.86], ["M9", 58.53, 25.86], ["M9", 66.53, 13.86],
+  ["M9", 66.53, 19.86], ["M9", 66.53, 25.86], ["M9", 138.53, 13.86], ["M9", 138.53, 19.86],
+  ["M9", 138.53, 25.86], ["M9", 146.53, 13.86], ["M9", 146.53, 19.86], ["M9", 146.53, 25.86],
+  ["M9", 218.53, 13.86], ["M9", 218.53, 19.86], ["M9", 218.53, 25.86], ["M9", 226.53, 13.86],
+  ["M9", 226.53, 19.86], ["M9", 226.53, 25.86], ["M9", 298.53, 13.86], ["M9", 298.53, 19.86],
+  ["M9", 298.53, 25.86], ["M9", 306.53, 13.86], ["M9", 306.53, 19.86], ["M9", 306.53, 25.86],
+  ["M9", 378.53, 13.86], ["M9", 378.53, 19.86], ["M9", 378.53, 25.86], ["M9", 386.53, 13.86],
+  ["M9", 386.53, 19.86], ["M9", 386.53, 25.86], ["M9", 458.53, 13.86], ["M9", 458.53, 19.86],
+  ["M9", 458.53, 25.86], ["M9", 466.53, 13.86], ["M9", 466.53, 19.86], ["M9", 466.53, 25.86],
+  ["M9", 538.53, 13.86], ["M9", 538.53, 19.86], ["M9", 538.53, 25.86], ["M9", 546.53, 13.86],
+  ["M9", 546.53, 19.86], ["M9", 546.53, 25.86], ["M9", 618.53, 13.86], ["M9", 618.53, 19.86],
+  ["M9", 618.53, 25.86], ["M9", 626.53, 13.86], ["M9", 626.53, 19.86], ["M9", 626.53, 25.86],
+  ["M9", 18.53, 53.86], ["M9", 18.53, 59.86], ["M9", 18.53, 65.86], ["M9", 26.53, 53.86],
+  ["M9", 26.53, 59.86], ["M9", 26.53, 65.86], ["M9", 98.53, 53.86], ["M9", 98.53, 59.86],
+  ["M9", 98.53, 65.86], ["M9", 106.53, 53.86], ["M9", 106.53, 59.86], ["M9", 106.53, 65.86],
+  ["M9", 178.53, 53.86], ["M9", 178.53, 59.86], ["M9", 178.53, 65.86], ["M9", 186.53, 53.86],
+  ["M9", 186.53, 59.86], ["M9", 186.53, 65.86], ["M9", 258.53, 53.86], ["M9", 258.53, 59.86],
+  ["M9", 258.53, 65.86], ["M9", 266.53, 53.86], ["M9", 266.53, 59.86], ["M9", 266.53, 65.86],
+  ["M9", 338.53, 53.86], ["M9", 338.53, 59.86], ["M9", 338.53, 65.86], ["M9", 346.53, 53.86],
+  ["M9", 346.53, 59.86], ["M9", 346.53, 65.86], ["M9", 418.53, 53.86], ["M9", 418.53, 59.86],
+  ["M9", 418.53, 65.86], ["M9", 426.53, 53.86], ["M9", 426.53, 59.86], ["M9", 426.53, 65.86],
+  ["M9", 498.53, 53.86], ["M9", 498.53, 59.86], ["M9", 498.53, 65.86], ["M9", 506.53, 53.86],
+  ["M9", 506.53, 59.86], ["M9", 506.53, 65.86], ["M9", 578.53, 53.86], ["M9", 578.53, 59.86],
+  ["M9", 578.53, 65.86], ["M9", 586.53, 53.86], ["M9", 586.53, 59.86], ["M9", 586.53, 65.86],
+  ["M9", 58.53, 93.86], ["M9", 58.53, 99.86], ["M9", 58.53, 105.86], ["M9", 66.53, 93.86],
+  ["M9", 66.53, 99.86], ["M9", 66.53, 105.86], ["M9", 138.53, 93.86], ["M9", 138.53, 99.86],
+  ["M9", 138.53, 105.86], ["M9", 146.53, 93.86], ["M9", 146.53, 99.86], ["M9", 146.53, 105.86],
+  ["M9", 218.53, 93.86], ["M9", 218.53, 99.86], ["M9", 218.53, 105.86], ["M9", 226.53, 93.86],
+  ["M9", 226.53, 99.86], ["M9", 226.53, 105.86], ["M9", 298.53, 93.86], ["M9", 298.53, 99.86],
+  ["M9", 298.53, 105.86], ["M9", 306.53, 93.86], ["M9", 306.53, 99.86], ["M9", 306.53, 105.86],
+  ["M9", 378.53, 93.86], ["M9", 378.53, 99.86], ["M9", 378.53, 105.86], ["M9", 386.53, 93.86],
+  ["M9", 386.53, 99.86], ["M9", 386.53, 105.86], ["M9", 458.53, 93.86], ["M9", 458.53, 99.86],
+  ["M9", 458.53, 105.86], ["M9", 466.53, 93.86], ["M9", 466.53, 99.86], ["M9", 466.53, 105.86],
+  ["M9", 538.53, 93.86], ["M9", 538.53, 99.86], ["M9", 538.53, 105.86], ["M9", 546.53, 93.86],
+  ["M9", 546.53, 99.86], ["M9", 546.53, 105.86], ["M9", 618.53, 93.86], ["M9", 618.53, 99.86],
+  ["M9", 618.53, 105.86], ["M9", 626.53, 93.86], ["M9", 626.53, 99.86], ["M9", 626.53, 105.86],
+  ["M9", 18.53, 133.86], ["M9", 18.53, 139.86], ["M9", 18.53, 145.86], ["M9", 26.53, 133.86],
+  ["M9", 26.53, 139.86], ["M9", 26.53, 145.86], ["M9", 98.53, 133.86], ["M9", 98.53, 139.86],
+  ["M9", 98.53, 145.86], ["M9", 106.53, 133.86], ["M9", 106.53, 139.86], ["M9", 106.53, 145.86],
+  ["M9", 178.53, 133.86], ["M9", 178.53, 139.86], ["M9", 178.53, 145.86], ["M9", 186.53, 133.86],
+  ["M9", 186.53, 139.86], ["M9", 186.53, 145.86], ["M9", 258.53, 133.86], ["M9", 258.53, 139.86],
+  ["M9", 258.53, 145.86], ["M9", 266.53, 133.86], ["M9", 266.53, 139.86], ["M9", 266.53, 145.86],
+  ["M9", 338.53, 133.86], ["M9", 338.53, 139.86], ["M9", 338.53, 145.86], ["M9", 346.53, 133.86],
+  ["M9", 346.53, 139.86], ["M9", 346.53, 145.86], ["M9", 418.53, 133.86], ["M9", 418.53, 139.86],
+  ["M9", 418.53, 145.86], ["M9", 426.53, 133.86], ["M9", 426.53, 139.86], ["M9", 426.53, 145.86],
+  ["M9", 498.53, 133.86], ["M9", 498.53, 139.86], ["M9", 498.53, 145.86], ["M9", 506.53, 133.86],
+  ["M9", 506.53, 139.86], ["M9", 506.53, 145.86], ["M9", 578.53, 133.86], ["M9", 578.53, 139.86],
+  ["M9", 578.53, 145.86], ["M9", 586.53, 133.86], ["M9", 586.53, 139.86], ["M9", 586.53, 145.86],
+  ["M9", 58.53, 173.86], ["M9", 58.53, 179.86], ["M9", 58.53, 185.86], ["M9", 66.53, 173.86],
+  ["M9", 66.53, 179.86], ["M9", 66.53, 185.86], ["M9", 138.53, 173.86], ["M9", 138.53, 179.86],
+  ["M9", 138.53, 185.86], ["M9", 146.53, 173.86], ["M9", 146.53, 179.86], ["M9", 146.53, 185.86],
+  ["M9", 218.53, 173.86], ["M9", 218.53, 179.86], ["M9", 218.53, 185.86], ["M9", 226.53, 173.86],
+  ["M9", 226.53, 179.86], ["M9", 226.53, 185.86], ["M9", 298.53, 173.86], ["M9", 298.53, 179.86],
+  ["M9", 298.53, 185.86], ["M9", 306.53, 173.86], ["M9", 306.53, 179.86], ["M9", 306.53, 185.86],
+  ["M9", 378.53, 173.86], ["M9", 378.53, 179.86], ["M9", 378.53, 185.86], ["M9", 386.53, 173.86],
+  ["M9", 386.53, 179.86], ["M9", 386.53, 185.86], ["M9", 458.53, 173.86], ["M9", 458.53, 179.86],
+  ["M9", 458.53, 185.86], ["M9", 466.53, 173.86], ["M9", 466.53, 179.86], ["M9", 466.53, 185.86],
+  ["M9", 538.53, 173.86], ["M9", 538.53, 179.86], ["M9", 538.53, 185.86], ["M9", 546.53, 173.86],
+  ["M9", 546.53, 179.86], ["M9", 546.53, 185.86], ["M9", 618.53, 173.86], ["M9", 618.53, 179.86],
+  ["M9", 618.53, 185.86], ["M9", 626.53, 173.86], ["M9", 626.53, 179.86], ["M9", 626.53, 185.86],
 ]

@@ -192,6 +192,21 @@ cluster-picture: $(CLUSTER_STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CLUSTER_LEFS)" PICTURE_DEF=$(CLUSTER)/3_place.def \
 		PICTURE_FILE=$(CLUSTER)/3_place.png openroad -no_splash -exit flow/common/picture.tcl
 
+# The sign-off configuration's bump feed points must be the plan's.
+CLUSTER_PLAN_ARGS = --tile-lef $(CLUSTER_TILE_LEF) --sram-lef $(CLUSTER_SRAM_LEF) --out $(CLUSTER_PLAN)
+.PHONY: sources-check sources-fault
+sources-check:
+	$(CLUSTER_PYTHON) flow/cluster/floorplan.py $(CLUSTER_PLAN_ARGS) --check-sources signoff/slv_cluster.toml
+
+# a configuration with one feed point moved must fail
+sources-fault:
+	mkdir -p $(CLUSTER)/fault
+	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1\1, /' signoff/slv_cluster.toml > $(CLUSTER)/fault/sources.toml
+	! cmp -s signoff/slv_cluster.toml $(CLUSTER)/fault/sources.toml
+	! $(CLUSTER_PYTHON) flow/cluster/floorplan.py $(CLUSTER_PLAN_ARGS) --check-sources $(CLUSTER)/fault/sources.toml \
+		> $(CLUSTER)/fault/sources.log 2>&1
+	grep '^SOURCES FAIL' $(CLUSTER)/fault/sources.log
+
 # each planted floorplan fault must be rejected by the floorplan check
 floorplan-fault: $(CLUSTER_STAMPS)/place.done
 	$(CLUSTER_PYTHON) scripts/floorplan_fault.py --def $(CLUSTER)/3_place.def \

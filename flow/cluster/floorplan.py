@@ -6,6 +6,7 @@ import math
 import pathlib
 import re
 import sys
+import tomllib
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -22,7 +23,9 @@ TRACK_SNAP = 0.1
 # bump array, both rails on one checkerboard
 BUMP_PITCH = 40.0
 BUMP_PAD = 16.0
-STRAP_OFFSET = 3.0
+STRAP_PITCH = BUMP_PITCH / 5
+STRAP_OFFSET = STRAP_PITCH / 4
+STRAP_WIDTH = 1.9
 
 
 def lef_size(path, macro):
@@ -138,7 +141,9 @@ def write_plan_tcl(result, path):
         "set plan_channels {" + " ".join("{%s}" % box(c) for c in result["channels"]) + "}",
         f"set plan_bump_pitch {fmt(BUMP_PITCH)}",
         f"set plan_bump_origin {{{box(result['bump_origin'])}}}",
+        f"set plan_strap_pitch {fmt(STRAP_PITCH)}",
         f"set plan_strap_offset {fmt(STRAP_OFFSET)}",
+        f"set plan_strap_width {fmt(STRAP_WIDTH)}",
     ]
     path.write_text("\n".join(lines) + "\n")
 
@@ -202,13 +207,17 @@ def write_macro_tcl(result, path):
 
 
 def sources_toml(result, points=3):
+    """Feed points on the M9 straps of each bump's net that lie wholly under its pad"""
     entries = {"VDD": [], "VSS": []}
     half = BUMP_PAD / 2 - 2.0
+    reach = BUMP_PAD / 2 - STRAP_WIDTH / 2
     for net, x, y in result["bumps"]:
-        strap = x - STRAP_OFFSET if net == "VDD" else x + STRAP_OFFSET
-        for step in range(points):
-            offset = -half + 2 * half * step / (points - 1)
-            entries[net].append(f'["M9", {strap:.2f}, {y + offset:.2f}]')
+        first = x - STRAP_OFFSET if net == "VDD" else x + STRAP_OFFSET
+        straps = [first + step * STRAP_PITCH for step in range(-3, 4)]
+        for strap in [value for value in straps if abs(value - x) <= reach + 1e-6]:
+            for step in range(points):
+                offset = -half + 2 * half * step / (points - 1)
+                entries[net].append(f'["M9", {strap:.2f}, {y + offset:.2f}]')
     lines = []
     for net, items in entries.items():
         lines.append(f"sources.{net} = [")
@@ -224,11 +233,21 @@ def main():
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--out", required=True, help="folder for plan.mk, plan.tcl and macros.tcl")
     parser.add_argument("--sources", action="store_true", help="print the bump feed points as TOML")
+    parser.add_argument("--check-sources", metavar="TOML", help="compare the feed points of a sign-off configuration")
     args = parser.parse_args()
 
     result = plan(lef_size(args.tile_lef, "slv_tile"), lef_size(args.sram_lef, "fakeram_256x64"))
     if args.sources:
         print(sources_toml(result))
+        return
+    if args.check_sources:
+        with open(args.check_sources, "rb") as config:
+            given = tomllib.load(config).get("power", {}).get("sources", {})
+        wanted = tomllib.loads("[power]\n" + sources_toml(result))["power"]["sources"]
+        for net in wanted:
+            if given.get(net) != wanted[net]:
+                sys.exit(f"SOURCES FAIL: {net} feed points in {args.check_sources} differ from the plan's")
+        print(f"SOURCES PASS: {sum(len(points) for points in wanted.values())} feed points match the plan")
         return
 
     out = pathlib.Path(args.out)

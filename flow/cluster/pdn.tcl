@@ -18,23 +18,20 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
-# Each bump of the checkerboard sits between the VDD and VSS strap of its
-# column and row, so both rails have a strap under every pad. Two more pairs
-# run between the bumps, 0.8 um apart. M8 and M9 are thin, and the SRAMs at
-# the west end draw their current over them from bumps up to 37 um away: one
-# 1.6 um pair every 20 um dropped 3.0%, three 1.99%, and three 2.0 um pairs
-# leave most of the layer's width to the supply.
-set strap 2.0
-set half_pitch [expr {$plan_bump_pitch / 2}]
-set first_column [expr {$bump_x - $plan_strap_offset - $core_left}]
-set first_row [expr {$bump_y - $plan_strap_offset - $core_bottom}]
-set first_column [expr {$first_column - $half_pitch * floor($first_column / $half_pitch)}]
-set first_row [expr {$first_row - $half_pitch * floor($first_row / $half_pitch)}]
-set pairs [list 0.0 [expr {2 * $plan_strap_offset - $strap}] 8.8 0.8 14.4 0.8]
-foreach {layer offset} [list M8 $first_row M9 $first_column] {
-  foreach {shift spacing} $pairs {
-    add_pdn_stripe -grid top -layer $layer -width $strap -spacing $spacing -pitch $half_pitch \
-      -offset [expr {fmod($offset + $shift, $half_pitch)}] -starts_with POWER
+# M8 and M9 carry five VDD and five VSS straps every 40 um, alternating 4 um
+# apart, with one of each net either side of every bump's centre. M8 and M9
+# are thin, and the SRAMs at the west end draw their current over them from
+# bumps up to 37 um away. Each net has one strap set a layer. With several
+# sets of a net on a layer that also carries the other net, the layout tool
+# kept only the first, which left K3 with one VDD and two VSS straps every
+# 20 um in place of three pairs, and it drops a strap that comes within 2 um
+# of the other net's, which sets the width.
+foreach {layer bump core_edge} [list M8 $bump_y $core_bottom M9 $bump_x $core_left] {
+  foreach {net side} {VDD -1 VSS 1} {
+    set offset [expr {$bump + $side * $plan_strap_offset - $core_edge}]
+    set offset [expr {$offset - $plan_strap_pitch * floor($offset / $plan_strap_pitch)}]
+    add_pdn_stripe -grid top -layer $layer -width $plan_strap_width -pitch $plan_strap_pitch -offset $offset \
+      -nets $net
   }
 }
 

@@ -24,8 +24,8 @@ proc constrain {names edge from to} {
 }
 set ::placed_ports {}
 
-# core clock at the west end of the spine
-place_pin -pin_name clk -layer M4 -location [list 0 $spine_middle] -pin_size {0.3 0.024}
+# core clock at the west end of the spine, its west end on the die's edge
+place_pin -pin_name clk -layer M4 -location [list 0.15 $spine_middle] -pin_size {0.3 0.024}
 lappend ::placed_ports clk
 
 # west edge, between the SRAM corners, scan lowest and events by the spine
