@@ -33,6 +33,36 @@ edge time           6 bit, 1/64 of a sub-step   gate-event resolution
 Two lanes (48 cycles a sub-step) are also accepted. The choice follows the
 cell count of the first synthesis, recorded in ``runs/``.
 
+Size
+----
+
+The plan estimated about 27,000 cells a tile and 338,000 in all, of which
+about 14,000 (at most 28,000) at the top. The built design has fewer in all.
+Counts leave out taps and fill, and the top's leave out its tiles and SRAMs.
+
+=================  ============  ===========  =======  ==========================
+Level              Planned       Synthesized  Placed   Runs
+=================  ============  ===========  =======  ==========================
+tile               about 27,000  21,555       23,340   R4
+top                about 14,000  19,098       26,112   K3 (synthesized), R7
+12 tiles and top   338,000       277,758      306,192
+=================  ============  ===========  =======  ==========================
+
+The first synthesis (R1) counted 21,378 cells a tile at three lanes and 16,056
+at two, and the timing changes to the RTL that followed it brought the tile to
+21,555. The tile stays under its estimate because of the flops. ASAP7's flops
+give only QN, and the estimate counted an inverter behind each of them, about
+one cell in five. Placement adds the scan-enable tree (198 buffers) and the
+repair's buffers. The top comes out above its estimate but inside its limit.
+Its placement buffers wide fanouts such as ``pr_ready``, and the run records
+give no further breakdown of the difference.
+
+``LANES`` = 3 is the largest value accepted. A fourth lane would need bits 60
+to 79 of the microword, which has 64 bits and marks the host slot in bit 60,
+and its sub-step of 96 / 4 = 24 cycles could not hold the 25 issue cycles of
+the longest dependent chain. Of the two accepted values, three lanes come
+nearest the estimate, so ``LANES`` stays 3.
+
 Tile
 ----
 
