@@ -462,11 +462,13 @@ handoff-clocks: $(HANDOFF_CLUSTER_VIEWS)
 # earlier one fails, and the target fails if any does.
 PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
 	scan-shift-cluster cell-mix
+SIGNOFF_JOBS ?= 10
 signoff: tile-views cluster-views
 	$(MAKE) --no-print-directory handoff
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/slv_tile.toml || status=1; \
-	$(SIGNOFF) run signoff/slv_cluster.toml || status=1; \
+	$(SIGNOFF) run signoff/slv_tile.toml -j $(SIGNOFF_JOBS) | tee build/signoff/slv_tile.txt || status=1; \
+	$(SIGNOFF) run signoff/slv_cluster.toml -j $(SIGNOFF_JOBS) | tee build/signoff/slv_cluster.txt || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

@@ -2,29 +2,29 @@ name,figure,value
 slv_cluster,bench_substep_cycles,32
 slv_cluster,bench_workload_end_ns,36279
 slv_cluster,bench_workload_start_ns,28114
-slv_cluster,cell_area_um2,4514.78
+slv_cluster,cell_area_um2,4243.19
 slv_cluster,core_area_um2,126080
 slv_cluster,die_area_um2,129629
 slv_cluster,excepted_endpoints,372
 slv_cluster,exceptions,7
-slv_cluster,hold_slack_ns,0.00162
+slv_cluster,hold_slack_ns,0.012696
 slv_cluster,max_delays_ns,1.25
 slv_cluster,period_ns,1.25
-slv_cluster,power_mw,87.6943
-slv_cluster,setup_slack_ns,0.134238
-slv_cluster,synth_cells,19098
+slv_cluster,power_mw,87.5043
+slv_cluster,setup_slack_ns,0.109321
+slv_cluster,synth_cells,19089
 slv_cluster,timed_endpoints,30218
-slv_cluster,wire_length_um,554505
+slv_cluster,wire_length_um,552042
 slv_tile,bench_round_trip_cycles,5
-slv_tile,cell_area_um2,3841.49
+slv_tile,cell_area_um2,3857.82
 slv_tile,core_area_um2,7001.17
 slv_tile,die_area_um2,7367.3
 slv_tile,excepted_endpoints,0
 slv_tile,exceptions,1
-slv_tile,hold_slack_ns,0.009673
+slv_tile,hold_slack_ns,0.010729
 slv_tile,period_ns,1.25
-slv_tile,power_mw,4.96993
-slv_tile,setup_slack_ns,0.036143
+slv_tile,power_mw,4.99256
+slv_tile,setup_slack_ns,0.065216
 slv_tile,synth_cells,21555
 slv_tile,timed_endpoints,20994
-slv_tile,wire_length_um,163882
+slv_tile,wire_length_um,161961
