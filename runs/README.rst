@@ -26,10 +26,13 @@ K2     cluster  sign-off, routed      +99.8     0         +4.2      0         0 
 I3     cluster  power and IR trial    n/a       n/a       n/a       0         n/a    n/a       `Cluster IR drop <r07_cluster_ir.rst>`_
 T3     tile     sign-off, routed      +36.1     0         +9.7      0         0      3,842     `Tile sign-off <r04_tile_signoff.rst>`_
 K3     cluster  sign-off, routed      +134.2    0         +1.6      0         0      4,515     `Cluster sign-off <r06_cluster_signoff.rst>`_
+T4     tile     sign-off, routed      +65.2     0         +10.7     0         0      3,858     `Top hold <r09_top_hold.rst>`_
+K4     cluster  sign-off, routed      +109.3    0         +12.7     0         0      4,243     `Cluster power grid <r10_cluster_grid.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
-R5, T1 to T3 and K1 to K3 give the sign-off command's own setup and hold on the routed
-layout, not the flow's. G3's overflow counts edges over their real track
+R5, T1 to T4 and K1 to K4 give the sign-off command's own setup and hold on the routed
+layout, not the flow's. T4 and K4 recorded the figures in ``signoff.csv`` that
+the release run is held to. G3's overflow counts edges over their real track
 count; 24 edges ran one track into the routing reserve. R6's area includes the three SRAMs and
 R7's the macros' area too (twelve tiles and three SRAMs), so both rest on the
 typical-only SRAM view and are estimates.

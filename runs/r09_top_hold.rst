@@ -45,31 +45,34 @@ The remaining gap sits in the top's clock trunk. On ``out_word[20]`` of the
 south trace stage the data arrived within 0.3 ps of the estimate, but the
 upper tree levels (``clkbuf_1`` to ``clkbuf_3``) took 15 ps longer extracted,
 which delays the capture clock at the channel ends. The 25 ps hold margin of
-the top stays, and now stands for that trunk error (at most 9 ps on the
-candidate) with the rest left as slack.
+the top stays, and now stands for that trunk error (at most 13 ps on the
+layouts measured) with the rest left as slack.
 
-=============================  ==========  ===============  =================
-Top hold at FF, func           Estimate    Extracted        Largest gap at
-                               (ps)        (ps)             one endpoint (ps)
-=============================  ==========  ===============  =================
-K3 layout, per-layer wire RC   +15.1       +0.07            20.3
-candidate, extraction rules    +24.8       +17.8            8.7
-=============================  ==========  ===============  =================
+=================================  ========  =========  =================  ========
+Top hold at FF, func               Estimate  Extracted  Largest gap at     Sign-off
+                                   (ps)      (ps)       one endpoint (ps)  (ps)
+=================================  ========  =========  =================  ========
+K3, per-layer wire values          +15.1     +0.07      20.3               +1.6
+first trial, extraction rules      +24.8     +17.8      8.7                n/a
+K4, extraction rules and new grid  +24.2     +15.2      12.6               +12.7
+=================================  ========  =========  =================  ========
 
-Both columns come from the flow's own databases: the estimate from the global
-route, the extracted value from the routed SPEF, each read in the layout
-tool's timer at FF with the functional constraints.
+The first three columns come from the flow's own databases: the estimate from
+the global route, the extracted value from the routed SPEF, each read in the
+layout tool's timer at FF with the functional constraints. On K4 the largest
+gap sits on ``ev_data[3]``, whose capture register is clocked from the same
+trunk at the west end.
 
-Flat timing on the candidate (the script ``make flat-timing`` runs, now in the
-layout tool's timer, which took 74 s against 29 minutes before):
+Flat timing on the layout of K4 (the script ``make flat-timing`` runs, now in
+the layout tool's timer, which took 74 s against 29 minutes before):
 
 ======  ======  ===  ==========  ===================
 mode    check   cnr  flat (ps)   top on views (ps)
 ======  ======  ===  ==========  ===================
-func    setup   SS   +44.2       +46.6
-func    hold    FF   +10.8       +17.8
-shift   setup   SS   +603.0      +607.2
-shift   hold    FF   +10.8       +17.8
+func    setup   SS   +57.0       +111.7
+func    hold    FF   +10.8       +15.2
+shift   setup   SS   +463.2      +463.2
+shift   hold    FF   +10.8       +15.2
 ======  ======  ===  ==========  ===================
 
 The flat hold now binds inside a tile (``zcd.divisor`` on its scan path,

@@ -58,7 +58,7 @@ export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/scan_stitch.tcl
 # The global-route estimate still reads the clock trunk to the channel ends
-# up to 9 ps faster than extraction, which makes the trace inputs' hold look
+# up to 13 ps faster than extraction, which makes the port inputs' hold look
 # better than it is, so the top repairs hold with a wider margin than the tile.
 export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
