@@ -1,36 +1,207 @@
 Integration notes
 =================
 
-The cluster is delivered as a hard macro ``slv_cluster`` with its GDS, LEF,
-Liberty views at SS, TT and FF, the routed netlist, SPEF and the constraints
-by mode. The chip carries two clusters for 24 converter channels. This page
-says what the chip must provide and in which order software brings a cluster
-up.
+``slv_cluster`` is the solver cluster hardened as one macro. It holds twelve
+``slv_tile`` macros in two rows of six on either side of a spine, the
+sequencer, APB bank, table loader and three ``fakeram_256x64`` SRAMs at the
+west end, and the two trace stages in the spine. The chip places two clusters
+for 24 converter channels. We deliver the cluster with its GDS, LEF, routed
+netlist, SPEF, the constraints of the functional and the shift mode, and
+Liberty views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The files are listed in the Hand-off views document.
+
+Figures marked run K4 are measured on the cluster layout of that run or taken
+from its sign-off report, and those marked run T4 come in the same way from
+the tile. The release run must reproduce both.
+
+Outline and pins
+----------------
+
+The outline is 649.056 um by 199.720 um (129,629 um2), with its origin at the
+south-west corner. Signal pins are 0.024 um by 0.084 um, on M4 at the west and
+east edges and on M5 at the south and north edges, mostly 0.096 um apart
+within a group. The supply pins are the M9 straps described below. The table
+gives the span of pin centres along each edge in run K4, and the LEF gives
+each pin.
+
+======================================  =====  =====  ================  ====
+Ports                                   Edge   Layer  Span um           Pins
+======================================  =====  =====  ================  ====
+``scan_in[5:3]``                        west   M4     45.2 to 45.4      3
+``scan_out[5:0]``                       west   M4     51.9 to 52.3      6
+``scan_in[2:0]``, ``scan_en``           west   M4     56.3 to 57.1      4
+``presetn``, ``pclk``, ``apb_*``        west   M4     86.0 to 93.9      83
+``rst_n``                               west   M4     97.8              1
+``clk``                                 west   M4     99.9              1
+``ev_*``                                west   M4     102.0 to 105.1    34
+``pr_*``                                east   M4     92.2 to 107.6     66
+``tr_in_*``                             south  M5     168.7 to 558.4    257
+``tr_out_*``                            north  M5     170.4 to 560.1    257
+``VDD``, ``VSS``                        area   M9     whole outline     2
+======================================  =====  =====  ================  ====
+
+``clk`` enters at the middle of the spine, where the core clock tree starts.
+Its pin is 0.3 um long and lies inside the outline, from x 0 to 0.3 um.
+
+The trace bus crosses the edges at the ends of the five channels between tile
+columns, 52 bits to a channel and 48 with the valid bit in the last. A
+channel carries the same bits at its south and its north end, and the north
+pin of a bit lies within 2.21 um in x of its south pin (run K4).
+
+=======  ================  =====================  ================  ================
+Channel  Channel x um      Bits                   ``tr_in_*`` x um  ``tr_out_*`` x um
+=======  ================  =====================  ================  ================
+0        167.7 to 177.7    0 to 51                168.7 to 174.8    170.4 to 176.7
+1        263.5 to 273.6    52 to 103              264.6 to 271.6    266.5 to 272.6
+2        359.4 to 369.4    104 to 155             360.4 to 365.3    360.7 to 366.3
+3        455.2 to 465.3    156 to 207             456.3 to 462.5    457.9 to 464.2
+4        551.1 to 561.1    208 to 255 and valid   552.1 to 558.4    553.8 to 560.1
+=======  ================  =====================  ================  ================
+
+Power grid and keep-outs
+------------------------
+
+The cluster routes its signals on M1 to M7 and its top power grid on M8 and
+M9. The LEF obstructs M1 to M9 over the whole outline, so the chip routes
+nothing across the cluster on any metal layer. The gaps between the M8 and M9
+straps lie under the same obstruction and are not free for chip wiring
+either. The chip reaches the cluster's supply only through its bumps, which
+land on the M9 straps from above.
+
+The top grid has 1.9 um straps, north to south on M9 and east to west on M8.
+On each layer a net has one strap set at a pitch of 8 um, and the VDD and VSS
+straps alternate 4 um apart, so every 40 um carries five straps of each net.
+A VDD strap runs 2 um west of every bump column's centre on M9 and 2 um south
+of every bump row's centre on M8, and a VSS strap 2 um east and north of them.
+Only the M9 straps are pins. Strap centres in cluster coordinates (run K4),
+with k counting straps:
+
+=====  ====  =========================  ==============
+Layer  Net   Centres um                 Extent um
+=====  ====  =========================  ==============
+M9     VDD   6.53 + 8k for k = 0 to 80  y 2.2 to 197.6
+M9     VSS   2.53 + 8k for k = 0 to 80  y 2.2 to 197.6
+M8     VDD   9.86 + 8k for k = 0 to 23  x 5.6 to 647.5
+M8     VSS   5.86 + 8k for k = 0 to 23  x 1.6 to 643.5
+=====  ====  =========================  ==============
+
+The IR drop figure assumes the chip's bumps straight over the cluster, on a
+checkerboard of 16 um pads that is centred on the outline. Each pad covers
+two straps of each net and lands on the two of its own net. The cluster must
+therefore be placed on the chip's bump grid with this origin and these nets.
+
+====================  ==========================================================
+Bumps                 Value
+====================  ==========================================================
+pitch                 40 um in x and in y
+first bump centre     (24.53, 19.86) um
+array                 16 columns by 5 rows, 40 bumps of each net
+nets                  VDD where column plus row is even (the south-west bump),
+                      VSS at the others
+landing straps        M9, 2 um west and 6 um east of the bump centre for VDD,
+                      2 um east and 6 um west for VSS
+====================  ==========================================================
+
+The sign-off IR check fed each pad as three ideal sources 6 um apart on each
+of its two straps, 240 for each net. The cluster's static drop budget is 2% of
+the supply at the top plus 1% inside each tile, and the chip grid above M9 is
+budgeted separately. In run K4 the top's drop at a tile is at most 0.70% on
+VDD (``u_tile_0``) and 0.65% on VSS (``u_tile_9``). A tile adds 0.46% of its
+own on either rail (run T4), so the cells of a tile see at most 1.17% against
+the 3% of the whole budget.
+
+Power
+-----
+
+The sign-off power run replays the cluster bench's workload at TT, with the
+sequencer running and APB on the 10 ns ``pclk``, and averages over the 8,166
+ns between the workload's start and end. Each tile counts with the power of
+its own workload run, and each SRAM with its Liberty power plus the 3 mW that
+the top counts for each SRAM macro (Mapusar-SLV specification, Power).
+
+==========================================  ==============
+Figure (TT, workload)                       Run K4
+==========================================  ==============
+total                                       87.5 mW
+twelve tiles at 4.99 mW (run T4)            59.9 mW
+three SRAMs                                 15.9 mW
+top standard cells                          11.7 mW
+of which the clock network                  3.0 mW
+energy over the window                      715 nJ
+leakage, top cells and SRAMs                0.39 mW
+leakage, one tile (run T4)                  0.017 mW
+static drop on VDD (limit 2%)               0.90%, 6.3 mV
+static drop on VSS (limit 2%)               1.04%, 7.3 mV
+==========================================  ==============
+
+Nearly all of the top's leakage (0.387 mW) is in the SRAMs. The cluster's
+Liberty views carry no leakage at any corner, so TT is the only corner with a
+leakage figure. The worst VDD drop is at the inductor SRAM and the worst VSS
+drop at the magnetizing SRAM, both at the west end and about one point under
+the limit. The grid was laid out for these SRAMs (run record Cluster power
+grid), and any change to the bumps over the west end needs the check again.
 
 Clocks and resets
 -----------------
 
-``clk`` is the 800 MHz core clock and ``pclk`` the 100 MHz APB clock; they are
-asynchronous, and the cluster synchronizes everything that crosses. In scan
-shift both run at 100 MHz. ``rst_n`` and ``presetn`` are active low and may be
-asserted and released at any time, alone or together. The cluster
+``clk`` is the 800 MHz core clock and ``pclk`` the 100 MHz APB clock. They
+are asynchronous, and the cluster synchronizes everything that crosses. In
+scan shift both run at 100 MHz. ``rst_n`` and ``presetn`` are active low and
+may be asserted and released at any time, alone or together. The cluster
 synchronizes both into both domains, so the chip needs no reset sequencing of
-its own. Keep ``tr_in_valid`` low while the host interface is in reset.
+its own. The wire from each reset pin to its synchronizers is bounded inside
+the cluster to one core period (1,250 ps), so the chip times no reset path
+into the cluster. Keep ``tr_in_valid`` low while the host interface is in
+reset.
 
-The constraints assume the chip drives every input through a ``BUFx2`` and
-loads every output with 10 fF, with the budgets of the specification counted
-from the mean clock arrival at the cluster's port registers.
+The port budgets count from the mean arrival of each clock at the cluster's
+port registers, so the cluster's insertion delay does not use them up
+(Mapusar-SLV specification, Timing budget). The chip balances the flops that
+talk to the cluster to these arrivals, measured from the clock pin in run K4:
 
-Placement and power
--------------------
+=======  ========  ======  ======  ======
+Clock    Pin       SS ps   TT ps   FF ps
+=======  ========  ======  ======  ======
+core     ``clk``   512     376     297
+APB      ``pclk``  76      53      40
+=======  ========  ======  ======  ======
 
-The trace bus enters on the south edge and leaves on the north edge at the
-ends of the channels between tile columns. The event input and APB sit on the
-west edge and the probe output on the east edge. The cluster routes signals
-on M1 to M7 and carries its power straps on M8 and M9; the chip's bumps feed
-those straps at the pitch stated in the power plan. The cluster's own static
-drop budget is 2% of the supply at the top plus 1% inside each tile; the chip
-grid above M9 is budgeted separately.
+In run K4 the port registers of each clock lie within 17.4 ps of its mean at
+SS and within 19.5 ps at every corner.
+
+Port budgets
+------------
+
+An input budget is the latest time after the reference edge at which the chip
+may change the pin. An output budget is the time that the chip may spend from
+the pin to its capturing flop, setup included, before the next edge. Every
+minimum is 0 ps. The chip's inputs must not change before the edge, and the
+cluster's outputs do not change before it, so the chip's capturing flops meet
+hold on the chip's wires. The budgets in ps, in the functional mode and
+against the 10 ns shift clocks:
+
+===============================================  ========  ====  ==========  =====
+Ports                                            Clock     Dir   Functional  Shift
+===============================================  ========  ====  ==========  =====
+``ev_valid``, ``ev_data``                        ``clk``   in    560         560
+``ev_ready``                                     ``clk``   out   560         560
+``pr_ready``                                     ``clk``   in    625         625
+``pr_valid``, ``pr_data``                        ``clk``   out   625         625
+``tr_in_valid``, ``tr_in_data``                  ``clk``   in    500         500
+``tr_out_valid``, ``tr_out_data``                ``clk``   out   500         500
+``apb_psel``, ``apb_penable``, ``apb_pwrite``    ``pclk``  in    4,000       4,000
+``apb_paddr``, ``apb_pwdata``                    ``pclk``  in    4,000       4,000
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``  ``pclk``  out   4,000       4,000
+``scan_in[4:0]``, ``scan_out[4:0]``              ``clk``   both  125         4,000
+``scan_in[5]``, ``scan_out[5]``                  ``pclk``  both  1,000       4,000
+===============================================  ========  ====  ==========  =====
+
+The constraints assume that the chip drives every input, clocks and resets
+included, from a ``BUFx2_ASAP7_75t_R`` and loads every output with 10 fF. The
+hand-off constraints of each mode give the same budgets as plain delays
+against the clock pin of one reference register (Hand-off views,
+Constraints). The Liberty views carry the real timing of each pin, and the
+chip's analysis should use them at the boundary.
 
 Bring-up sequence
 -----------------
@@ -50,3 +221,107 @@ Bring-up sequence
 
 The register file and the tables have no reset, so after a core reset the
 whole of steps 2 and 3 must be repeated before the next start.
+
+Scan
+----
+
+The cluster has six scan chains, stitched after placement. Chain n, for n
+from 0 to 3, runs through chain n of every tile, the lower row west to east
+and then the upper row east to west. A lockup latch (``DLLx1_ASAP7_75t_R``
+on the tile's clock) stands behind each tile's scan output and holds its bit
+through the high phase, so the next tile's first flop, which is clocked later
+than the top, cannot take it a cycle early. Chain 4 holds the top's core
+flops and chain 5 its ``pclk`` flops. Lengths traced through the routed
+netlists of runs K4 and T4:
+
+=======  ========  ======  ==============  ==============
+Chains   Clock     Flops   Lockup latches  ``scan_out``
+=======  ========  ======  ==============  ==============
+0 to 3   ``clk``   12,456  12              as shifted in
+4        ``clk``   6,113   0               inverted
+5        ``pclk``  87      0               inverted
+=======  ========  ======  ==============  ==============
+
+A tile chain holds 1,038 flops. The kit's scan flops give only QN, so a chain
+with an odd number of flops returns its data inverted.
+
+Shift runs both clocks at 100 MHz (10 ns) with ``scan_en`` high and both
+resets held high. The reset synchronizers are not scanned. A full load of the
+tile chains takes 12,456 shift cycles, about 125 us. In the functional mode
+the scan ports keep only a tenth of the period outside the cluster, because
+the last lockup latch of a chain opens at the falling edge.
+
+``scan_en`` goes straight to the scan flops and to the test enables of the
+clock gates, with no flop on the way. Sign-off holds it constant in each mode
+(low in the functional mode, high in shift), so its switching is not timed.
+The flow timed ``scan_en`` at 250 ps after the mean core clock arrival while
+it built the layout. The chip should switch ``scan_en`` with the clocks
+stopped, or time the switch itself with the cluster's netlist and SPEF.
+
+Second cluster
+--------------
+
+The second cluster is the same macro with no change. It has a separate APB
+select, event port and probe port. Both clusters read the same ``ID``, so
+software tells them apart by address, and an event word names one of the
+twelve tiles of the cluster that receives it.
+
+The trace bus enters on the south edge and leaves on the north edge. Placed in
+R0 directly north of the first, the second cluster's ``tr_in_*`` pins face the
+first one's ``tr_out_*`` pins channel for channel, so the chip joins the two
+buses with short wires in the gap between the outlines. Other orientations
+change the edges:
+
+===========  ===============================  ==========================================
+Orientation  Pin edges                        Bumps
+===========  ===============================  ==========================================
+R0           as above                         as above
+MX           trace in on the north edge and   same positions and nets, so the same IR
+             out on the south, west and east  figure holds
+             pins in reverse order along
+             their edges
+MY           clock, APB, events and scan on   VDD and VSS exchanged at every position,
+             the east edge, probes on the     so the chip's checkerboard must be one
+             west, channels moved in x        pitch out of phase over it compared with
+                                              an R0 copy
+R180         as MX and MY together            as MY
+===========  ===============================  ==========================================
+
+An MY copy moves channel 0 to 471.3 to 481.4 um, where no channel of an R0
+copy lies, so its trace pins do not line up with a neighbour in R0.
+
+If the chip feeds one cluster's ``tr_out_*`` straight into the other's
+``tr_in_*``, both ends of the path are cluster logic and the budgets do not
+cover it. An output is promised by 750 ps after the edge (1,250 less 500),
+while an input is wanted by 500 ps. The chip times that path with both
+clusters' Liberty views, or registers the bus between them.
+
+Known limits
+------------
+
+Hand-off views (What the views leave out or estimate) gives these in more
+detail.
+
+* The SRAM macro has a typical view only. Sign-off derates its delays by 10%
+  each way at all corners and counts its power as its Liberty figure plus
+  3 mW, so the SRAM paths at SS and FF, the power and the IR drop are
+  estimates.
+* Crosstalk was not analysed. The router's crosstalk repair was turned off,
+  because it added 13,568 buffers that no limit asked for (run record Cluster
+  clock tree and routing). The trace bits run about 90 um from the edge to the
+  trace stages in the spine, through the 10 um channels, in parallel and
+  unbuffered. In the extracted parasitics of run K4, coupling makes up a
+  median 27.6% and at most 81.6% of a trace port net's capacitance, and 99% of
+  it is to other trace bits. The chip should run crosstalk-aware timing and a
+  noise check on ``tr_in_data`` and ``tr_out_data`` with the cluster's SPEF.
+* One set of RC rules serves the slow and the fast corner, so the SPEF has one
+  wire capacitance (94.7 pF in run K4) and the corners differ only in their
+  cells.
+* LVS traced the GDS's metal and vias to the cells' pins only. ASAP7 has no
+  LVS deck, so no device was extracted, the tiles were traced to their pins
+  and not inside, and the SRAMs were taken as their LEF pins.
+* DRC ran on 260 of the die's 1,300 windows in run K4. Its 208,651 markers in
+  the 16 rules that stock blocks also break were not judged, and the chip's
+  DRC will show them.
+* The power run's activity comes from a simulation without cell delays, so
+  glitch power is left out.

@@ -50,3 +50,23 @@ straps run at 1.08 um. The bump array stays as the power plan states it
 each pad at the two straps of its net that lie under it, three points on
 each. ``flow/cluster/floorplan.py --sources`` writes the feed points, and
 ``make sources-check`` holds the configuration to them.
+
+Result
+------
+
+=====================================  ==========  ==========  ============
+Static drop, sign-off, workload at TT   VDD         VSS         Limit
+=====================================  ==========  ==========  ============
+top, K3                                1.99%       1.90%       2%
+top, K4                                0.90%       1.04%       2%
+tile alone, T4                         0.46%       0.46%       1%
+top at the worst tile, K4              0.70%       0.65%
+top and tile together, worst tile      1.17%       1.11%       3% a rail
+=====================================  ==========  ==========  ============
+
+The top's worst points stay at the inductor (VDD) and magnetizing (VSS)
+SRAMs. The top's drop at a tile is read at the tile's centre, where the
+sign-off solver attaches its current (``u_tile_0`` on VDD, ``u_tile_9`` on
+VSS), and the tile's own worst drop is added to it. The solver reports the
+top's drop at that one point a tile, not along the tile's M5 supply pins. DRC passed on the new grid (260 of the
+1,300 windows, K4).
