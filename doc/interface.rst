@@ -264,6 +264,7 @@ whose level differs from the leg's level adds ``64 - t`` to ``H`` for a rising
 edge and subtracts it for a falling one, and sets the level. An event with
 the leg's own level changes nothing. At the window's end,
 ``v = (H_A - H_B) << 16``, a value from -1.0 to +1.0.
+Edges of a leg sent out of time order leave ``v`` undefined.
 
 While the sequencer is stopped, every event for a tile sets its leg's level at
 once, nothing is buffered, and the buffers are empty.
@@ -375,6 +376,11 @@ table rows and configuration. Read data is zero-extended to 32 bits. The read da
 with ``rb_valid`` for one cycle; a write returns ``rb_valid`` with zero data
 when it is done.
 
+A tile holds one pending register access, so the next one for the same tile
+is sent only after the ``rb_valid`` of the last. The core registers keep to
+this, because TILE_WDATA and TILE_READ complete only when the tile has
+answered.
+
 After a probe or detector item is written, each watched value is reloaded
 from the register file once the sequencer is stopped, or is 0 if its entry
 has not been written since reset, so it always equals the last value written
@@ -473,7 +479,14 @@ SUBSTEP reads the sub-step being fetched, or the next one while idle or
 stopped. HOST_STEP records the sub-step of the host slot that performed the
 access, and an access performed while stopped records the sub-step counter.
 An access that spans the start or the stop of a run is left undefined, and
-software waits for STATUS to settle before it makes one.
+software waits for STATUS to settle before it makes one. Such an access may be
+refused or performed, HOST_STEP is undefined after it, and a probe or detector
+item that it writes may keep its old watched values. A register access in a
+program without a host slot waits for the stop, so HOST_STEP is undefined
+after it too. To let STATUS settle, software makes no register access between
+the handover of a start word and the grid origin, and no TILE_WDATA, TILE_READ
+or TILE_CONFIG access between a stop word or CTRL stop and the STATUS read
+that shows the sequencer stopped.
 A register write in a run takes effect in the host slot of the next sub-step,
 and HOST_STEP records that sub-step.
 

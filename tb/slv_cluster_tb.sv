@@ -161,6 +161,7 @@ module slv_cluster_tb;
   always @(negedge rst_n) begin
     core_up = 0;
     offered_waiting = 1'b0;
+    reset_stimulus_state();
   end
 
   // event port: monitor first, then drive the next cycle
@@ -180,6 +181,7 @@ module slv_cluster_tb;
       if (ev_valid && ev_ready === 1'b1) begin
         handover_cycle.push_back(cycle);
         handover_word.push_back(ev_data);
+        check_event_word(ev_data);
         if (event_hold) event_hold = 1'b0;
         if (verbose) $display("event %h handed over in cycle %0d", ev_data, cycle);
       end
@@ -201,6 +203,55 @@ module slv_cluster_tb;
     if (rst_n) core_up <= core_up + 1;
     else core_up <= 0;
   end
+
+  // Stimulus rules of the interface that the bench must keep itself: a leg's
+  // edges for one window in time order, one APB transfer at a time, no tile
+  // register access across the start of a run and no tile access across its
+  // stop. A stop stays open from its word or CTRL write until STATUS reads
+  // stopped.
+  int program_length = 32;
+  bit sent_level[TILES][2];
+  bit edge_seen[TILES][2];
+  int edge_cycle[TILES][2];
+  logic [1:0] edge_window[TILES][2];
+  logic [5:0] edge_time[TILES][2];
+  int start_cycles[$];
+  bit stop_open = 1'b0;
+  int stop_count = 0;
+  bit apb_in_flight = 1'b0;
+
+  function automatic void reset_stimulus_state();
+    program_length = 32;
+    stop_open = 1'b0;
+    foreach (sent_level[t, l]) begin
+      sent_level[t][l] = 1'b0;
+      edge_seen[t][l] = 1'b0;
+    end
+  endfunction
+
+  // Edges for windows n and n+4 are handed over more than two program lengths
+  // apart, so two edges with one window number that are closer share a window.
+  function automatic void check_event_word(input logic [31:0] word);
+    int tile;
+    int leg;
+    tile = int'(word[31:28]);
+    leg = int'(word[27]);
+    if (word[31:28] == EV_CONTROL_ID && word[27:24] == CMD_START) start_cycles.push_back(cycle);
+    if (word[31:28] == EV_CONTROL_ID && word[27:24] == CMD_STOP) begin
+      stop_open = 1'b1;
+      stop_count++;
+    end
+    if (tile >= TILES || word[26] == sent_level[tile][leg]) return;
+    if (edge_seen[tile][leg] && edge_window[tile][leg] == word[19:18] && cycle - edge_cycle[tile][leg] <= 2 * program_length
+        && word[25:20] < edge_time[tile][leg])
+      fail($sformatf("bench stimulus: edge %h of tile %0d leg %0d comes after one at time %0d of its window", word,
+                     tile, leg, edge_time[tile][leg]));
+    sent_level[tile][leg] = word[26];
+    edge_seen[tile][leg] = 1'b1;
+    edge_cycle[tile][leg] = cycle;
+    edge_window[tile][leg] = word[19:18];
+    edge_time[tile][leg] = word[25:20];
+  endfunction
 
   // probe port
   int pr_mode = 1;
@@ -335,7 +386,23 @@ module slv_cluster_tb;
                             output logic [31:0] read_data, output bit error, output bit abandoned);
     int waited;
     logic ready;
+    bit tile_access;
+    bit register_access;
+    int first_cycle;
+    int stops_before;
+    tile_access = write && address inside {REG_TILE_WDATA, REG_TILE_READ, REG_TILE_CONFIG};
+    register_access = write && (address == REG_TILE_WDATA || (address == REG_TILE_READ && data == 32'd1));
+    if (apb_in_flight) fail($sformatf("bench stimulus: APB transfer to %h while another is under way", address));
+    apb_in_flight = 1'b1;
     if ($realtime != apb_done_time) @(negedge pclk);
+    first_cycle = cycle;
+    stops_before = stop_count;
+    if (tile_access && stop_open)
+      fail($sformatf("bench stimulus: tile access to %h before STATUS showed the last stop", address));
+    if (write && address == REG_CTRL && data[0]) begin
+      stop_open = 1'b1;
+      stop_count++;
+    end
     apb_reset_seen = 1'b0;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -364,6 +431,20 @@ module slv_cluster_tb;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_done_time = $realtime;
+    apb_in_flight = 1'b0;
+
+    // stimulus rules
+    if (tile_access && stop_count != stops_before)
+      fail($sformatf("bench stimulus: a stop during the tile access to %h", address));
+    if (register_access) begin
+      foreach (start_cycles[i]) begin
+        if (start_cycles[i] <= cycle && start_cycles[i] + START_DELAY >= first_cycle)
+          fail($sformatf("bench stimulus: register access to %h across the start word of cycle %0d", address,
+                         start_cycles[i]));
+      end
+    end
+    if (!write && address == REG_STATUS && !abandoned && !error && read_data[1:0] == 2'b00) stop_open = 1'b0;
+    if (write && address == REG_PROG_LEN && !abandoned && !error) program_length = int'(data[7:0]) + 1;
     if (verbose)
       $display("APB %s %h data %h read %h error %b abandoned %b at cycle %0d", write ? "write" : "read", address,
                data, read_data, error, abandoned, cycle);

@@ -1,0 +1,198 @@
+Mapusar-SLV verification plan
+=============================
+
+Two testbenches check the RTL against the Mapusar-SLV interface document and
+the reference model. The tile bench drives one ``slv_tile`` at its own ports,
+cycle by cycle, and the cluster bench drives the whole ``slv_cluster`` at its
+pins. Both play the model's cases in ``tests/cases`` and compare probe words,
+status words, drop counters and final register files with the model, and both
+check the timing rules of the interface document that they can see at their
+ports. Expected values come from the model or from a rule of the interface
+document, never from the RTL. The sign-off command runs both benches in
+Verilator, measures their coverage and grades them on mutants drawn from the
+RTL.
+
+Two smaller benches serve the project's own checks: a four-state reset check
+of the cluster, and a scan shift through every chain of the routed netlists.
+
+Benches
+-------
+
+=========================  ===============  ==============================================================
+Bench                      Top              Stimulus and checks
+=========================  ===============  ==============================================================
+``tb/slv_tile_tb.sv``      ``slv_tile``     microwords, events and load-bus words at the tile pins; probe
+                                            and read-back words, status and register file against the
+                                            model and the tile timing rules
+``tb/slv_cluster_tb.sv``   ``slv_cluster``  APB transfers, event and control words on the window grid,
+                                            random ``pr_ready`` and trace words; probe words, registers,
+                                            tile status and register files against the model
+``tb/slv_reset_check_tb``  ``slv_cluster``  every control output known under reset and after it
+``tb/slv_scan_shift_tb``   netlists         a pattern through every scan chain of the tile and cluster
+=========================  ===============  ==============================================================
+
+The cluster bench runs ``pclk`` at 1.613 ns for bulk loads and read-backs, to
+keep the runs short. Every solver run, reset and handshake check uses a 9.973
+ns ``pclk``, slightly off 10 ns so that its phase to ``clk`` drifts. A
+watchdog ends every run, and a run passes when its last line is
+``BENCH PASS``.
+
+Tile runs
+---------
+
+==============  ======================================================================
+Run             What it checks
+==============  ======================================================================
+``round_trip``  the smallest issue distance at which a dependent operation sees its
+                producer, printed as ``round_trip_cycles``
+``collision``   several write ports on one entry, highest lane wins, sticky bit
+``load``        register and status accesses with ``op_run`` low and their latencies,
+                accesses around a stop waiting for the drain
+``detector``    first W boundary, mode changes and fraction timing against a detector
+                model, small magnitudes and turn-off exactly at zero
+``reset``       reset in mid-traffic, quiet write ports, register file kept, a load
+                word in the first cycle after reset
+``workload``    the converter case, played at the pins of one of its tiles
+``ops``         every operation on every lane
+``events``      window edges, early, late and stale events, a full buffer
+``host``        coefficient writes in mid-run
+``dcm``         discontinuous conduction
+==============  ======================================================================
+
+Cluster runs
+------------
+
+Runs are named by their ``+test=`` value, ``make build/sim/slv_cluster_tb.NAME.log``
+runs one, and ``make sim-cluster`` runs all.
+
+================  ====================================================================
+Run               What it checks
+================  ====================================================================
+``workload``      the converter case through the whole cluster, with ``pr_ready``
+                  high, so that it gives ``substep_cycles`` and the power activity
+``ops``           every operation on every lane, both PWL tables, table loads
+``events``        window edges, early, late and stale events, a full tile buffer, a
+                  realign, cluster-level drops
+``host``          coefficient writes in mid-run and HOST_STEP after each
+``dcm``           discontinuous conduction through all four mode changes
+``readback``      every row of the three SRAMs, holding registers, register file
+                  read-back, SRAM 3 and unlisted addresses refused
+``busy``          each refused access while a start is pending and while running, a
+                  table load racing a start word
+``apb_reset``     ``presetn`` in mid-transfer and short pulses, transfers after it, a
+                  tile write abandoned while it waits for its host slot
+``core_reset``    ``rst_n`` during a run and a transfer, refusals in reset,
+                  ``ev_ready`` and the first cycle after reset, leftover requests
+``backpressure``  probe FIFO full with ``pr_ready`` low, ``PR_DROP``, oldest words kept
+``event_stall``   events for one tile streaming across a stop, drop counts, a start
+                  while one is pending
+``realign``       realign in mid-program, probe timing on the new grid, PWL on every
+                  segment and lane, detector with ``u`` exactly 0 and below 0
+================  ====================================================================
+
+Stimulus rules
+--------------
+
+Some behaviour is left undefined by the interface document, and the bench
+must not stray into it, or it would test the RTL's answer instead of the
+specification. The cluster bench therefore checks its own stimulus against
+these rules and fails the run on a breach. Each check was seen to fail once on
+a stimulus written to break it.
+
+=====================================================  ===============================================
+Rule (interface document, section)                     Bench check
+=====================================================  ===============================================
+a leg's edges are sent in time order (Window grid)     each edge of a leg against its last edge with
+                                                       the same window number, if handed over within
+                                                       two program lengths
+one APB transfer at a time, so a tile holds one        no APB transfer starts while another is under
+pending register access (Load bus and read-back)       way
+no register access from a start word to the grid       every TILE_WDATA and register TILE_READ against
+origin (Refused accesses)                              the start words handed over
+no tile access from a stop until STATUS shows the      no TILE_WDATA, TILE_READ or TILE_CONFIG while a
+sequencer stopped (Refused accesses)                   stop is open or when one arrives
+=====================================================  ===============================================
+
+A stop counts as open from its stop word or CTRL write until the bench reads
+STATUS with the sequencer stopped, or until a core reset.
+
+Results
+-------
+
+Measured with the sign-off command's ``bench``, ``coverage`` and ``mutants``
+groups on the cluster, with the default mutant draw. The tile figures are from
+the tile's sign-off run T3, and the tile bench has not changed since.
+
+===============================  =====================  =====================
+Figure                           Tile                   Cluster
+===============================  =====================  =====================
+runs passing in Verilator        10 of 10               12 of 12
+simulation time, all runs        not measured           19.4 s (limit 40 s)
+line coverage                    99.6% (531 of 533)     98.6% (1,083 of 1,098)
+branch coverage                  99.0% (195 of 197)     97.7% (427 of 437)
+mutants, all modules             30 of 30               28 of 30 (bar 26)
+mutants, control logic           20 of 20               18 of 20 (bar 14)
+proved equivalent                2                      3
+===============================  =====================  =====================
+
+The cluster's simulation time was 19.4 s with the runs one after the other on
+a quiet machine. The sign-off command recorded 19.7 s and 21.1 s in its two
+runs, and the bench before its stimulus checks took 19.9 s under the same
+conditions.
+
+Surviving mutants
+-----------------
+
+No traffic that the interface document allows tells these four apart from
+the design, so they stay as survivors, and the rule behind each is stated in
+the interface document. Mutants 3, 4 and 105 were told apart on a copy of the
+bench that broke the rule on purpose. Nothing at the cluster pins reaches
+mutant 110.
+
+======  ====================================  ==============================================================
+Number  Place                                 Reason
+======  ====================================  ==============================================================
+3       core registers, ``tile_in_run``,      It changes HOST_STEP only after a register access that is
+        EXECUTE match stuck at 1              under way when the sequencer starts or stops, where HOST_STEP
+                                              is undefined. A write in a program without a host slot,
+                                              waiting for the stop, read HOST_STEP 0 on the design and 4
+                                              with the mutant.
+4       tile 6 load port,                     It loses the reload of the detector's current value only if
+        ``refresh_pending[2]`` stuck at 0     item 1 reaches the tile within the drain after ``op_run``
+                                              falls. With a 10 ns ``pclk`` that needs a TILE_CONFIG transfer
+                                              begun about 14 cycles before STATUS shows the stop, so one
+                                              that spans the stop. Transfers begun 14 and 15 cycles before
+                                              told the mutant apart, none from 6 cycles before on, and
+                                              those from 22 cycles before were refused.
+105     tile 11 averager, bit 7 of leg B's    Bit 7 of a high time is only set when a falling edge takes
+        high time                             more than ``H``, which needs edges out of time order. Two such
+                                              edges in one window changed ``v``, and the design's own ``v``
+                                              then differs from the model's too.
+110     tile 2 load port, ``write_address``   The address only matters if the pending access changes
+        loaded in every cycle                 between the host slot and the write four cycles later. The
+                                              core registers send a tile's next register access only after
+                                              its ``rb_valid``, so no input at the cluster pins reaches it.
+======  ====================================  ==============================================================
+
+Known misses and weaknesses
+---------------------------
+
+* ``event_stall`` fails in the simulator at the default seed (``SIM_SEED=1``)
+  on its restart probe-timing check, with the first probe word of sub-step 1
+  one cycle later than that of sub-step 0. The run passes at seeds 2 and 3 and
+  in Verilator. Random ``pr_ready`` can hold a sub-step's first word behind
+  the previous sub-step's words in the FIFO, while the check expects a fixed
+  latency. The bench is at fault, and the run stays as it is until its check
+  holds ``pr_ready`` high.
+* The cluster bench never sends TILE_WDATA or TILE_READ to tiles 12 to 15,
+  so their refusal is untested there. No cluster run saturates ``EV_DROP``,
+  ``PR_DROP`` or a tile's drop count, clears the collision bit or enables
+  probe slot 1 alone. These are the uncovered lines and branches, with the
+  core registers' default arms, which the APB bank's decode makes
+  unreachable.
+* No run checks the data of a register access that waits for the stop in a
+  program without a host slot.
+* The edge-order check pairs edges by window number and handover time, so it
+  can miss a breach in a window that a realign has stretched.
+* The gate-level runs and the tile's sign-off groups were not repeated for
+  this plan.
