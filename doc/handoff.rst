@@ -93,21 +93,15 @@ through. ``make handoff-fault`` shows the check reject a written SDC that
 sources the procedures again, and one without the delays of the event inputs. The
 sessions' logs and checks stay in ``build/handoff/work/``.
 
-..
-   Release figures: reference registers and read-back slacks, from the
-   release run's build/handoff/work/*.check.
-
-.. note::
-
-   The reference registers and slacks below come from the layouts of runs T3
-   and K3. They are to be replaced with those of the release run.
+The reference registers and slacks below come from the hand-off of the
+release run (layouts of T5 and K5), in ``build/handoff/work/*.check``.
 
 ========  ==========  ================================================
 Level     Clock       Reference register (both modes)
 ========  ==========  ================================================
-tile      ``clk``     ``regfile.g_entry[7].value[20]$_DFF_P_/CLK``
-cluster   ``clk``     ``u_probe_merge.head[257]$_DFFE_PP_/CLK``
-cluster   ``pclk``    ``u_apb_bank.hold_write_data[6]$_DFFE_PP_/CLK``
+tile      ``clk``     ``g_lane[2].lane.m1_direct[23]$_DFF_P_/CLK``
+cluster   ``clk``     ``u_probe_merge.head[673]$_DFFE_PP_/CLK``
+cluster   ``pclk``    ``u_apb_bank.hold_write_data[14]$_DFFE_PP_/CLK``
 ========  ==========  ================================================
 
 Worst slack in ps, the cluster with the tile by its Liberty views:
@@ -115,20 +109,17 @@ Worst slack in ps, the cluster with the tile by its Liberty views:
 ==========  =====  ========  =======  ========  =======  ========  =======
 Level       Mode   SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 ==========  =====  ========  =======  ========  =======  ========  =======
-tile        func   +30.7     +15.7    +212.6    +16.9    +272.4    +9.8
-tile        shift  +2862.7   +15.7    +3084.7   +16.9    +3207.1   +9.8
-cluster     func   +112.3    +26.7    +240.1    +12.3    +295.8    +0.4
-cluster     shift  +498.0    +26.7    +740.1    +12.3    +795.8    +0.4
+tile        func   +57.0     +19.0    +218.3    +18.4    +275.9    +10.8
+tile        shift  +3138.7   +19.0    +3272.0   +18.4    +3347.3   +10.8
+cluster     func   +112.2    +52.9    +224.7    +34.2    +284.6    +15.3
+cluster     shift  +463.2    +52.9    +721.1    +34.2    +784.6    +15.3
 ==========  =====  ========  =======  ========  =======  ========  =======
 
-The FF hold at the cluster is on ``scan_in[1]`` into ``u_tile_0`` in both
-modes. Sign-off passes the same path with +1.6 ps, and the flat-timing
-script's view of the top alone misses it by 0.07 ps (run record "Project
-checks"). OpenSTA 3.1, reading the same files and the same functional SDC,
-puts it at -1.4 ps and the worst setup slack 23 to 37 ps higher than the
-table. The difference lies in the timers, since both read the same SDC. A chip
-team that times the cluster at FF should expect this path within a few
-picoseconds of zero either way.
+The FF hold at the cluster is on ``ev_data[3]`` into the event distributor in
+both modes, and the tile's on a scan hop inside its zero-crossing detector.
+These sessions time the routed netlists with the flow's own extraction. The
+sign-off command extracts again and reads the tile at +65.2 ps setup and
++10.7 ps hold, and the cluster at +109.3 ps and +12.7 ps (T5 and K5).
 
 What the views leave out or estimate
 ------------------------------------
@@ -159,7 +150,7 @@ markers stay in the GDS.
 =======  ==============  =========================================
 Level    Windows judged  Markers in rules that stock blocks break
 =======  ==============  =========================================
-tile     36 of 81        10,583 in 7 rules (T3)
+tile     36 of 81        10,788 in 7 rules (T5)
 cluster  260 of 1,300    160,908 in 16 rules (K3)
 =======  ==============  =========================================
 
@@ -176,34 +167,27 @@ as a minimum and a maximum clock tree path, each a table over the port's input
 transition. The minimum is the earliest register's early arrival and the
 maximum the latest register's late arrival, so the spread holds the skew and
 the 5% early and late derates of the constraints. ``make handoff-clocks``
-reads the three handed-off views, and ``make handoff-clocks HANDOFF_RUN=K3``
+reads the three handed-off views, and ``make handoff-clocks HANDOFF_RUN=K5``
 also names the run. Its output ``build/handoff/clock_insertion.txt`` gives the
 commit and the SHA-256 of each view, which match the manifest, and the delays
 at 0 and 20 ps of input transition for both edges.
 
-..
-   Release figures: clock insertion delay, from the release run's
-   make handoff-clocks HANDOFF_RUN=NAME.
-
-.. note::
-
-   The figures below come from the views built with the layout of run K3.
-   They are to be replaced with those of the release run.
+The figures below come from the views of the release run (K5).
 
 Rising edge at the port with an ideal input transition, in ps:
 
 ========  ======  =======  =======
 Clock     Corner  Minimum  Maximum
 ========  ======  =======  =======
-``clk``   SS      457.9    546.4
-``clk``   TT      339.2    408.2
-``clk``   FF      267.2    328.3
-``pclk``  SS      62.0     68.8
-``pclk``  TT      44.2     49.2
-``pclk``  FF      34.1     38.1
+``clk``   SS      455.6    542.3
+``clk``   TT      334.5    407.2
+``clk``   FF      259.4    327.6
+``pclk``  SS      53.7     60.4
+``pclk``  TT      37.9     42.9
+``pclk``  FF      29.2     33.1
 ========  ======  =======  =======
 
-Each 10 ps of input transition adds between 2.7 and 3.7 ps to either clock.
+Each 10 ps of input transition adds between 2.8 and 3.7 ps to either clock.
 
 Layout pictures
 ---------------

@@ -12,7 +12,8 @@ The files are listed in the Hand-off views document.
 
 Figures marked run K4 are measured on the cluster layout of that run or taken
 from its sign-off report, and those marked run T4 come in the same way from
-the tile. The release run must reproduce both.
+the tile. The release run (K5 and T5) reproduced both layouts byte for
+byte.
 
 Outline and pins
 ----------------

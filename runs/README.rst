@@ -28,11 +28,14 @@ T3     tile     sign-off, routed      +36.1     0         +9.7      0         0 
 K3     cluster  sign-off, routed      +134.2    0         +1.6      0         0      4,515     `Cluster sign-off <r06_cluster_signoff.rst>`_
 T4     tile     sign-off, routed      +65.2     0         +10.7     0         0      3,858     `Top hold <r09_top_hold.rst>`_
 K4     cluster  sign-off, routed      +109.3    0         +12.7     0         0      4,243     `Cluster power grid <r10_cluster_grid.rst>`_
+T5     tile     release, sign-off     +65.2     0         +10.7     0         0      3,858     `Release run <r11_release.rst>`_
+K5     cluster  release, sign-off     +109.3    0         +12.7     0         0      4,243     `Release run <r11_release.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4 and K1 to K4 give the sign-off command's own setup and hold on the routed
 layout, not the flow's. T4 and K4 recorded the figures in ``signoff.csv`` that
-the release run is held to. G3's overflow counts edges over their real track
+the release run (T5, K5, from a clean checkout of commit ``435782f``) was held
+to, and reproduced byte for byte. G3's overflow counts edges over their real track
 count; 24 edges ran one track into the routing reserve. R6's area includes the three SRAMs and
 R7's the macros' area too (twelve tiles and three SRAMs), so both rest on the
 typical-only SRAM view and are estimates.

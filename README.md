@@ -9,71 +9,101 @@ own SRAM, two curve-library SRAMs, an APB register bank, gate-event input and
 probe output. It is hardened on ASAP7 in two levels: `slv_tile`, placed twelve
 times, and the top `slv_cluster`.
 
-![Placed cluster: three SRAMs at the west end, twelve tiles on the spine](doc/images/slv_cluster_placed.png)
+![Routed cluster: three SRAMs at the west end, twelve tiles either side of the spine, trace bus through the channels](doc/images/slv_cluster_routed.png)
+
+This is release 1.0, commit `435782f`, described in the [release note](doc/release.rst).
 
 ## Targets and results
 
-Figures are from commit `c036b05`, the last change to the RTL, constraints or flow; `runs/` keeps the record of each run named
-here, and `signoff/reports/` excerpts of the whole sign-off runs.
+Every figure comes from the release run, a `make signoff` from a clean
+checkout of commit `435782f` (runs T5 and K5 in `runs/`, which
+reproduced the recorded runs T4 and K4). `signoff/reports/` holds excerpts of
+both sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV | setup slack: tile +36.1 ps, cluster +134.2 ps, routed | T3, K3 |
-| hold | no negative slack, FF and every corner | tile +9.7 ps, cluster +1.6 ps | T3, K3 |
+| core clock | 800 MHz at SS, 5% OCV | setup slack: tile +65.2 ps, cluster +109.3 ps, routed | T5, K5 |
+| hold | no negative slack at any corner | tile +10.7 ps, cluster +12.7 ps, at FF | T5, K5 |
 | sub-step | 32 cycles | 32 (`FIGURE substep_cycles`) | cluster bench, workload |
-| lane round trip | at most 6 cycles | 5 cycles, 6.25 ns; worst loop stage P at +33.9 ps, routed | tile bench, `make tile-round-trip` |
-| tile size | about 27,000 cells | 21,555 synthesized, 23,340 placed | R4, T3 |
-| top size | about 14,000 cells, at most 28,000 | 19,098 synthesized | K3 |
-| SLVT share | at most 25% of cells | tile 2.7%, cluster 1.2%, routed | `make cell-mix` |
-| tile utilization | 52% at the start | 52% after the scan swap, 55.3% routed | R4, `make cell-mix` |
-| channels | at most 12 um | 10.04 to 10.09 um, no cell inside | R7 |
-| static IR drop | 1% in the tile, 2% at the top | tile within 1%; top 1.99% VDD, 1.90% VSS | T3, K3 |
-| port skew | within 30 ps of the mean | 13.0 ps | K1 |
-| power | no limit | tile 4.97 mW, cluster 87.7 mW on the workload | T3, K3 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | T3, K3 |
+| lane round trip | at most 6 cycles | 5 cycles, 6.25 ns; worst loop stage M2 at +68.8 ps setup and +15.5 ps hold, routed | tile bench, [round-trip report](doc/tile_round_trip.rst) |
+| tile size | about 27,000 cells | 21,555 synthesized, 23,909 placed | T5 |
+| top size | about 14,000 cells, at most 28,000 | 19,089 synthesized; 19,081 logic cells as sign-off counts them (buffers and ties aside); 29,434 placed with the clock tree, repair and 4,164 hold buffers | K5 |
+| die area | tile at most 7,400 um2, cluster at most 130,000 um2 | 7,367 um2 and 129,629 um2 | T5, K5 |
+| SLVT share | at most 25% of cells | tile 4.1%, cluster 0.1%, routed | `make cell-mix` |
+| tile utilization | 52% at the start | 52% after the scan swap, 55.6% routed | `make cell-mix` |
+| channels | at most 12 um | 10.04 to 10.09 um, no cell inside | floorplan check |
+| static IR drop | 1% in the tile, 2% at the top, 3% a rail in all | tile 0.46% on each rail; top 0.90% VDD, 1.04% VSS; both at the worst tile 1.17% VDD, 1.11% VSS | T5, K5 |
+| port skew | within 30 ps of the mean | 19.5 ps at the worst corner | K5 |
+| power | no limit | tile 4.99 mW, cluster 87.5 mW on the workload at TT | T5, K5 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passing | T5, K5 |
 
 ## Status
 
 Closed: the specification and interface, the reference model and its cases,
-the RTL of both levels at full size, both testbenches (22 runs, passing on
-the RTL and on both netlists from random starts), coverage over 90% of lines
-and branches at both levels, mutants (tile 30 of 30, cluster 28 of 30),
+the RTL of both levels at full size, both testbenches, coverage over 97% of
+lines and branches at both levels, mutants (tile 30 of 30 and 20 of 20 in
+control logic, cluster 28 of 30 and 18 of 20; the [verification
+plan](doc/verification.rst) shows why no traffic that the interface allows
+tells the four survivors apart),
 constraints by mode, synthesis, floorplans, scan swap and stitching, clock
-trees, routing and GDS of both levels, the hand-off views (`make handoff`),
-and the project's own checks: round trip, clock skew and insertion, reset,
-scan shift through every chain, cell mix. The sign-off command gives SIGNOFF
-PASS at both levels (runs T3 and K3).
+trees, routing and GDS of both levels, the hand-off views, and the project's
+own checks: round trip, clock skew and insertion, flat timing, reset, scan
+shift through every chain, cell mix. The sign-off command gives SIGNOFF PASS
+at both levels from a clean checkout, and `signoff/pending` holds no row.
 
 RTL freeze: the RTL stands frozen as of commit `1c6c195`; no later run,
-review or test has called for a change. A later RTL change needs a reason
-from a report, a review or a failing test.
+review or test has called for a change.
 
-Open: one miss of the project's own flat-timing script, listed in
-`signoff/pending`. The flat run with every tile's parasitics passes (hold
-+9.8 ps, setup +31.0 ps), but the script's view of the top alone on the
-tile's timing views misses hold by 0.07 ps at `scan_in[1]` into the first
-tile. Until that script passes, `make signoff` fails on it. Weak points: the
-top's IR drop leaves little margin (1.99% against 2%), hold at the top has
-1.6 ps of slack, and two cluster mutants survive that need a directed test
-(a tile access across a run's start or stop, and a configuration write in the
-cycles right after a stop).
+Open points and weak margins:
+
+- Crosstalk is not analysed. The router's crosstalk repair is off, and no
+  sign-off check measures coupling. The nets at most risk are the trace bus
+  (`tr_in_data`, `tr_out_data`), which runs about 90 um through the 10 um
+  channels between tile columns, in parallel and unbuffered: in the routed
+  top, coupling is a median 28% and at most 82% of a trace net's capacitance,
+  almost all of it to other trace bits (`make coupling-report`). Chip
+  integration should run crosstalk-aware timing (delta delay at SS and FF)
+  and a noise check on these nets with the cluster's SPEF, which holds the
+  coupling capacitors.
+- The top's hold repair keeps a 25 ps margin, because the global-route
+  estimate still reads the top's clock trunk up to 13 ps faster than the
+  routed extraction (run record "Hold at the top and flat timing"). Hold at the
+  top is +12.7 ps at FF.
+- The SRAM has a typical view only. Timing through the SRAMs, power and the
+  IR drop rest on it with a 10% derate (see the [hand-off views](doc/handoff.rst)).
+- DRC runs on a sample of 260 of the top's 1,300 windows, and markers of the
+  rules that the kit's stock blocks break too are not judged. LVS traces
+  metal to the pins and extracts no device.
+- The cluster bench's `event_stall` run fails in the simulator at its default
+  seed, on its own probe-timing check with random `pr_ready`; it passes in
+  Verilator, which sign-off uses. It stays in as a listed miss in the
+  verification plan.
+
+## Hand-off views
+
+`make handoff` collects, for each level, the GDS, LEF, Liberty at SS, TT and
+FF, the routed netlist, SPEF and the SDC of the `func` and `shift` modes as
+the timer writes them, into `build/handoff/` with a manifest. The
+[hand-off views](doc/handoff.rst) list every file with what it leaves out,
+and the [integration notes](doc/integration.rst) give the outline, pins,
+grid, bumps, budgets, scan chains and bring-up order.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's tests, checks that the cases regenerate unchanged, runs the sign-off
-command's function groups (lock, design, bench, mutants, coverage) at both levels,
-takes the tile through global placement with its placed checks and
+command's function groups (lock, design, bench, mutants, coverage) at both
+levels, takes the tile through global placement with its placed checks and
 equivalence, runs early sign-off on both levels, holds both placements to the
-floorplan targets and sees the floorplan check reject four planted faults.
+floorplan targets, holds the sign-off feed points to the bump plan and sees
+the floorplan and feed-point checks reject planted faults.
 
-`make signoff` rebuilds both levels to GDS and their hand-off views, runs the
-sign-off command on the tile and then the cluster, and runs the project's own
-checks (round trip, clocks, flat timing, reset, scan shift, cell mix).
-
-`make tile-final`, `make cluster-place` and the other stage targets rebuild
-each stage when the content of its inputs changes. `build/` holds every
-result and is not committed.
+`make signoff` rebuilds both levels to GDS and their views, hands them off,
+runs the sign-off command on the tile and then the cluster, and runs the
+project's own checks. From an empty `build/` it took 44 minutes on 15
+cores. `make tile-final`, `make cluster-place` and the other stage targets
+rebuild each stage when the content of its inputs changes. `build/` holds
+every result and is not committed.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -91,7 +121,7 @@ OpenROAD-flow-scripts with its ASAP7 platform, and Python 3 with pytest.
 | `constraints/` | SDC of both levels by mode |
 | `flow/` | layout settings and scripts of each level |
 | `tools/` | everything that names the tools, and their versions |
-| `signoff/` | sign-off configurations, locked limits, open items |
-| `scripts/` | CI and the project's own checks |
-| `doc/` | specification, interface, design review, integration notes |
+| `signoff/` | sign-off configurations, locked limits, report excerpts |
+| `scripts/` | CI, the project's own checks and the hand-off |
+| `doc/` | specification, interface, verification plan, design review, hand-off views, integration notes, release note |
 | `runs/` | table and records of the runs |
