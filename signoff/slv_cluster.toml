@@ -21,6 +21,12 @@ sdc = ["constraints/slv_cluster.sdc"]
 name = "shift"
 sdc = ["constraints/slv_cluster.sdc"]
 
+# The cluster is placed twice on the chip, so its outline is held below the
+# specification's bound.
+[[goal]]
+figure = "die_area_um2"
+max = 120000
+
 # macros
 [[macro]]
 name = "slv_tile"
@@ -97,6 +103,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The trace stages and the event input register are clocked one tree level
+# ahead of the other registers, so that the inputs' hold check does not need
+# delay cells for the derates of two clock paths. Their port paths are still
+# timed against their own arrivals.
+[[timing.offset]]
+name = ["u_trace_south.*", "u_trace_north.*", "u_event_dist.in_data*", "u_event_dist.in_valid*"]
+reason = "port stages clocked one clock-tree level early for the hold of the trace and event inputs"
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -157,126 +171,119 @@ workload = "test=workload +apb_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-  ["M9", 22.53, 13.86], ["M9", 22.53, 19.86], ["M9", 22.53, 25.86], ["M9", 30.53, 13.86],
-  ["M9", 30.53, 19.86], ["M9", 30.53, 25.86], ["M9", 102.53, 13.86], ["M9", 102.53, 19.86],
-  ["M9", 102.53, 25.86], ["M9", 110.53, 13.86], ["M9", 110.53, 19.86], ["M9", 110.53, 25.86],
-  ["M9", 182.53, 13.86], ["M9", 182.53, 19.86], ["M9", 182.53, 25.86], ["M9", 190.53, 13.86],
-  ["M9", 190.53, 19.86], ["M9", 190.53, 25.86], ["M9", 262.53, 13.86], ["M9", 262.53, 19.86],
-  ["M9", 262.53, 25.86], ["M9", 270.53, 13.86], ["M9", 270.53, 19.86], ["M9", 270.53, 25.86],
-  ["M9", 342.53, 13.86], ["M9", 342.53, 19.86], ["M9", 342.53, 25.86], ["M9", 350.53, 13.86],
-  ["M9", 350.53, 19.86], ["M9", 350.53, 25.86], ["M9", 422.53, 13.86], ["M9", 422.53, 19.86],
-  ["M9", 422.53, 25.86], ["M9", 430.53, 13.86], ["M9", 430.53, 19.86], ["M9", 430.53, 25.86],
-  ["M9", 502.53, 13.86], ["M9", 502.53, 19.86], ["M9", 502.53, 25.86], ["M9", 510.53, 13.86],
-  ["M9", 510.53, 19.86], ["M9", 510.53, 25.86], ["M9", 582.53, 13.86], ["M9", 582.53, 19.86],
-  ["M9", 582.53, 25.86], ["M9", 590.53, 13.86], ["M9", 590.53, 19.86], ["M9", 590.53, 25.86],
-  ["M9", 62.53, 53.86], ["M9", 62.53, 59.86], ["M9", 62.53, 65.86], ["M9", 70.53, 53.86],
-  ["M9", 70.53, 59.86], ["M9", 70.53, 65.86], ["M9", 142.53, 53.86], ["M9", 142.53, 59.86],
-  ["M9", 142.53, 65.86], ["M9", 150.53, 53.86], ["M9", 150.53, 59.86], ["M9", 150.53, 65.86],
-  ["M9", 222.53, 53.86], ["M9", 222.53, 59.86], ["M9", 222.53, 65.86], ["M9", 230.53, 53.86],
-  ["M9", 230.53, 59.86], ["M9", 230.53, 65.86], ["M9", 302.53, 53.86], ["M9", 302.53, 59.86],
-  ["M9", 302.53, 65.86], ["M9", 310.53, 53.86], ["M9", 310.53, 59.86], ["M9", 310.53, 65.86],
-  ["M9", 382.53, 53.86], ["M9", 382.53, 59.86], ["M9", 382.53, 65.86], ["M9", 390.53, 53.86],
-  ["M9", 390.53, 59.86], ["M9", 390.53, 65.86], ["M9", 462.53, 53.86], ["M9", 462.53, 59.86],
-  ["M9", 462.53, 65.86], ["M9", 470.53, 53.86], ["M9", 470.53, 59.86], ["M9", 470.53, 65.86],
-  ["M9", 542.53, 53.86], ["M9", 542.53, 59.86], ["M9", 542.53, 65.86], ["M9", 550.53, 53.86],
-  ["M9", 550.53, 59.86], ["M9", 550.53, 65.86], ["M9", 622.53, 53.86], ["M9", 622.53, 59.86],
-  ["M9", 622.53, 65.86], ["M9", 630.53, 53.86], ["M9", 630.53, 59.86], ["M9", 630.53, 65.86],
-  ["M9", 22.53, 93.86], ["M9", 22.53, 99.86], ["M9", 22.53, 105.86], ["M9", 30.53, 93.86],
-  ["M9", 30.53, 99.86], ["M9", 30.53, 105.86], ["M9", 102.53, 93.86], ["M9", 102.53, 99.86],
-  ["M9", 102.53, 105.86], ["M9", 110.53, 93.86], ["M9", 110.53, 99.86], ["M9", 110.53, 105.86],
-  ["M9", 182.53, 93.86], ["M9", 182.53, 99.86], ["M9", 182.53, 105.86], ["M9", 190.53, 93.86],
-  ["M9", 190.53, 99.86], ["M9", 190.53, 105.86], ["M9", 262.53, 93.86], ["M9", 262.53, 99.86],
-  ["M9", 262.53, 105.86], ["M9", 270.53, 93.86], ["M9", 270.53, 99.86], ["M9", 270.53, 105.86],
-  ["M9", 342.53, 93.86], ["M9", 342.53, 99.86], ["M9", 342.53, 105.86], ["M9", 350.53, 93.86],
-  ["M9", 350.53, 99.86], ["M9", 350.53, 105.86], ["M9", 422.53, 93.86], ["M9", 422.53, 99.86],
-  ["M9", 422.53, 105.86], ["M9", 430.53, 93.86], ["M9", 430.53, 99.86], ["M9", 430.53, 105.86],
-  ["M9", 502.53, 93.86], ["M9", 502.53, 99.86], ["M9", 502.53, 105.86], ["M9", 510.53, 93.86],
-  ["M9", 510.53, 99.86], ["M9", 510.53, 105.86], ["M9", 582.53, 93.86], ["M9", 582.53, 99.86],
-  ["M9", 582.53, 105.86], ["M9", 590.53, 93.86], ["M9", 590.53, 99.86], ["M9", 590.53, 105.86],
-  ["M9", 62.53, 133.86], ["M9", 62.53, 139.86], ["M9", 62.53, 145.86], ["M9", 70.53, 133.86],
-  ["M9", 70.53, 139.86], ["M9", 70.53, 145.86], ["M9", 142.53, 133.86], ["M9", 142.53, 139.86],
-  ["M9", 142.53, 145.86], ["M9", 150.53, 133.86], ["M9", 150.53, 139.86], ["M9", 150.53, 145.86],
-  ["M9", 222.53, 133.86], ["M9", 222.53, 139.86], ["M9", 222.53, 145.86], ["M9", 230.53, 133.86],
-  ["M9", 230.53, 139.86], ["M9", 230.53, 145.86], ["M9", 302.53, 133.86], ["M9", 302.53, 139.86],
-  ["M9", 302.53, 145.86], ["M9", 310.53, 133.86], ["M9", 310.53, 139.86], ["M9", 310.53, 145.86],
-  ["M9", 382.53, 133.86], ["M9", 382.53, 139.86], ["M9", 382.53, 145.86], ["M9", 390.53, 133.86],
-  ["M9", 390.53, 139.86], ["M9", 390.53, 145.86], ["M9", 462.53, 133.86], ["M9", 462.53, 139.86],
-  ["M9", 462.53, 145.86], ["M9", 470.53, 133.86], ["M9", 470.53, 139.86], ["M9", 470.53, 145.86],
-  ["M9", 542.53, 133.86], ["M9", 542.53, 139.86], ["M9", 542.53, 145.86], ["M9", 550.53, 133.86],
-  ["M9", 550.53, 139.86], ["M9", 550.53, 145.86], ["M9", 622.53, 133.86], ["M9", 622.53, 139.86],
-  ["M9", 622.53, 145.86], ["M9", 630.53, 133.86], ["M9", 630.53, 139.86], ["M9", 630.53, 145.86],
-  ["M9", 22.53, 173.86], ["M9", 22.53, 179.86], ["M9", 22.53, 185.86], ["M9", 30.53, 173.86],
-  ["M9", 30.53, 179.86], ["M9", 30.53, 185.86], ["M9", 102.53, 173.86], ["M9", 102.53, 179.86],
-  ["M9", 102.53, 185.86], ["M9", 110.53, 173.86], ["M9", 110.53, 179.86], ["M9", 110.53, 185.86],
-  ["M9", 182.53, 173.86], ["M9", 182.53, 179.86], ["M9", 182.53, 185.86], ["M9", 190.53, 173.86],
-  ["M9", 190.53, 179.86], ["M9", 190.53, 185.86], ["M9", 262.53, 173.86], ["M9", 262.53, 179.86],
-  ["M9", 262.53, 185.86], ["M9", 270.53, 173.86], ["M9", 270.53, 179.86], ["M9", 270.53, 185.86],
-  ["M9", 342.53, 173.86], ["M9", 342.53, 179.86], ["M9", 342.53, 185.86], ["M9", 350.53, 173.86],
-  ["M9", 350.53, 179.86], ["M9", 350.53, 185.86], ["M9", 422.53, 173.86], ["M9", 422.53, 179.86],
-  ["M9", 422.53, 185.86], ["M9", 430.53, 173.86], ["M9", 430.53, 179.86], ["M9", 430.53, 185.86],
-  ["M9", 502.53, 173.86], ["M9", 502.53, 179.86], ["M9", 502.53, 185.86], ["M9", 510.53, 173.86],
-  ["M9", 510.53, 179.86], ["M9", 510.53, 185.86], ["M9", 582.53, 173.86], ["M9", 582.53, 179.86],
-  ["M9", 582.53, 185.86], ["M9", 590.53, 173.86], ["M9", 590.53, 179.86], ["M9", 590.53, 185.86],
+  ["M9", 22.23, 8.61], ["M9", 22.23, 14.61], ["M9", 22.23, 20.61], ["M9", 30.23, 8.61],
+  ["M9", 30.23, 14.61], ["M9", 30.23, 20.61], ["M9", 102.23, 8.61], ["M9", 102.23, 14.61],
+  ["M9", 102.23, 20.61], ["M9", 110.23, 8.61], ["M9", 110.23, 14.61], ["M9", 110.23, 20.61],
+  ["M9", 182.23, 8.61], ["M9", 182.23, 14.61], ["M9", 182.23, 20.61], ["M9", 190.23, 8.61],
+  ["M9", 190.23, 14.61], ["M9", 190.23, 20.61], ["M9", 262.23, 8.61], ["M9", 262.23, 14.61],
+  ["M9", 262.23, 20.61], ["M9", 270.23, 8.61], ["M9", 270.23, 14.61], ["M9", 270.23, 20.61],
+  ["M9", 342.23, 8.61], ["M9", 342.23, 14.61], ["M9", 342.23, 20.61], ["M9", 350.23, 8.61],
+  ["M9", 350.23, 14.61], ["M9", 350.23, 20.61], ["M9", 422.23, 8.61], ["M9", 422.23, 14.61],
+  ["M9", 422.23, 20.61], ["M9", 430.23, 8.61], ["M9", 430.23, 14.61], ["M9", 430.23, 20.61],
+  ["M9", 502.23, 8.61], ["M9", 502.23, 14.61], ["M9", 502.23, 20.61], ["M9", 510.23, 8.61],
+  ["M9", 510.23, 14.61], ["M9", 510.23, 20.61], ["M9", 582.23, 8.61], ["M9", 582.23, 14.61],
+  ["M9", 582.23, 20.61], ["M9", 590.23, 8.61], ["M9", 590.23, 14.61], ["M9", 590.23, 20.61],
+  ["M9", 62.23, 48.61], ["M9", 62.23, 54.61], ["M9", 62.23, 60.61], ["M9", 70.23, 48.61],
+  ["M9", 70.23, 54.61], ["M9", 70.23, 60.61], ["M9", 142.23, 48.61], ["M9", 142.23, 54.61],
+  ["M9", 142.23, 60.61], ["M9", 150.23, 48.61], ["M9", 150.23, 54.61], ["M9", 150.23, 60.61],
+  ["M9", 222.23, 48.61], ["M9", 222.23, 54.61], ["M9", 222.23, 60.61], ["M9", 230.23, 48.61],
+  ["M9", 230.23, 54.61], ["M9", 230.23, 60.61], ["M9", 302.23, 48.61], ["M9", 302.23, 54.61],
+  ["M9", 302.23, 60.61], ["M9", 310.23, 48.61], ["M9", 310.23, 54.61], ["M9", 310.23, 60.61],
+  ["M9", 382.23, 48.61], ["M9", 382.23, 54.61], ["M9", 382.23, 60.61], ["M9", 390.23, 48.61],
+  ["M9", 390.23, 54.61], ["M9", 390.23, 60.61], ["M9", 462.23, 48.61], ["M9", 462.23, 54.61],
+  ["M9", 462.23, 60.61], ["M9", 470.23, 48.61], ["M9", 470.23, 54.61], ["M9", 470.23, 60.61],
+  ["M9", 542.23, 48.61], ["M9", 542.23, 54.61], ["M9", 542.23, 60.61], ["M9", 550.23, 48.61],
+  ["M9", 550.23, 54.61], ["M9", 550.23, 60.61], ["M9", 22.23, 88.61], ["M9", 22.23, 94.61],
+  ["M9", 22.23, 100.61], ["M9", 30.23, 88.61], ["M9", 30.23, 94.61], ["M9", 30.23, 100.61],
+  ["M9", 102.23, 88.61], ["M9", 102.23, 94.61], ["M9", 102.23, 100.61], ["M9", 110.23, 88.61],
+  ["M9", 110.23, 94.61], ["M9", 110.23, 100.61], ["M9", 182.23, 88.61], ["M9", 182.23, 94.61],
+  ["M9", 182.23, 100.61], ["M9", 190.23, 88.61], ["M9", 190.23, 94.61], ["M9", 190.23, 100.61],
+  ["M9", 262.23, 88.61], ["M9", 262.23, 94.61], ["M9", 262.23, 100.61], ["M9", 270.23, 88.61],
+  ["M9", 270.23, 94.61], ["M9", 270.23, 100.61], ["M9", 342.23, 88.61], ["M9", 342.23, 94.61],
+  ["M9", 342.23, 100.61], ["M9", 350.23, 88.61], ["M9", 350.23, 94.61], ["M9", 350.23, 100.61],
+  ["M9", 422.23, 88.61], ["M9", 422.23, 94.61], ["M9", 422.23, 100.61], ["M9", 430.23, 88.61],
+  ["M9", 430.23, 94.61], ["M9", 430.23, 100.61], ["M9", 502.23, 88.61], ["M9", 502.23, 94.61],
+  ["M9", 502.23, 100.61], ["M9", 510.23, 88.61], ["M9", 510.23, 94.61], ["M9", 510.23, 100.61],
+  ["M9", 582.23, 88.61], ["M9", 582.23, 94.61], ["M9", 582.23, 100.61], ["M9", 590.23, 88.61],
+  ["M9", 590.23, 94.61], ["M9", 590.23, 100.61], ["M9", 62.23, 128.61], ["M9", 62.23, 134.61],
+  ["M9", 62.23, 140.61], ["M9", 70.23, 128.61], ["M9", 70.23, 134.61], ["M9", 70.23, 140.61],
+  ["M9", 142.23, 128.61], ["M9", 142.23, 134.61], ["M9", 142.23, 140.61], ["M9", 150.23, 128.61],
+  ["M9", 150.23, 134.61], ["M9", 150.23, 140.61], ["M9", 222.23, 128.61], ["M9", 222.23, 134.61],
+  ["M9", 222.23, 140.61], ["M9", 230.23, 128.61], ["M9", 230.23, 134.61], ["M9", 230.23, 140.61],
+  ["M9", 302.23, 128.61], ["M9", 302.23, 134.61], ["M9", 302.23, 140.61], ["M9", 310.23, 128.61],
+  ["M9", 310.23, 134.61], ["M9", 310.23, 140.61], ["M9", 382.23, 128.61], ["M9", 382.23, 134.61],
+  ["M9", 382.23, 140.61], ["M9", 390.23, 128.61], ["M9", 390.23, 134.61], ["M9", 390.23, 140.61],
+  ["M9", 462.23, 128.61], ["M9", 462.23, 134.61], ["M9", 462.23, 140.61], ["M9", 470.23, 128.61],
+  ["M9", 470.23, 134.61], ["M9", 470.23, 140.61], ["M9", 542.23, 128.61], ["M9", 542.23, 134.61],
+  ["M9", 542.23, 140.61], ["M9", 550.23, 128.61], ["M9", 550.23, 134.61], ["M9", 550.23, 140.61],
+  ["M9", 22.23, 168.61], ["M9", 22.23, 174.61], ["M9", 22.23, 180.61], ["M9", 30.23, 168.61],
+  ["M9", 30.23, 174.61], ["M9", 30.23, 180.61], ["M9", 102.23, 168.61], ["M9", 102.23, 174.61],
+  ["M9", 102.23, 180.61], ["M9", 110.23, 168.61], ["M9", 110.23, 174.61], ["M9", 110.23, 180.61],
+  ["M9", 182.23, 168.61], ["M9", 182.23, 174.61], ["M9", 182.23, 180.61], ["M9", 190.23, 168.61],
+  ["M9", 190.23, 174.61], ["M9", 190.23, 180.61], ["M9", 262.23, 168.61], ["M9", 262.23, 174.61],
+  ["M9", 262.23, 180.61], ["M9", 270.23, 168.61], ["M9", 270.23, 174.61], ["M9", 270.23, 180.61],
+  ["M9", 342.23, 168.61], ["M9", 342.23, 174.61], ["M9", 342.23, 180.61], ["M9", 350.23, 168.61],
+  ["M9", 350.23, 174.61], ["M9", 350.23, 180.61], ["M9", 422.23, 168.61], ["M9", 422.23, 174.61],
+  ["M9", 422.23, 180.61], ["M9", 430.23, 168.61], ["M9", 430.23, 174.61], ["M9", 430.23, 180.61],
+  ["M9", 502.23, 168.61], ["M9", 502.23, 174.61], ["M9", 502.23, 180.61], ["M9", 510.23, 168.61],
+  ["M9", 510.23, 174.61], ["M9", 510.23, 180.61], ["M9", 582.23, 168.61], ["M9", 582.23, 174.61],
+  ["M9", 582.23, 180.61], ["M9", 590.23, 168.61], ["M9", 590.23, 174.61], ["M9", 590.23, 180.61],
 ]
 sources.VSS = [
-  ["M9", 58.53, 13.86], ["M9", 58.53, 19.86], ["M9", 58.53, 25.86], ["M9", 66.53, 13.86],
-  ["M9", 66.53, 19.86], ["M9", 66.53, 25.86], ["M9", 138.53, 13.86], ["M9", 138.53, 19.86],
-  ["M9", 138.53, 25.86], ["M9", 146.53, 13.86], ["M9", 146.53, 19.86], ["M9", 146.53, 25.86],
-  ["M9", 218.53, 13.86], ["M9", 218.53, 19.86], ["M9", 218.53, 25.86], ["M9", 226.53, 13.86],
-  ["M9", 226.53, 19.86], ["M9", 226.53, 25.86], ["M9", 298.53, 13.86], ["M9", 298.53, 19.86],
-  ["M9", 298.53, 25.86], ["M9", 306.53, 13.86], ["M9", 306.53, 19.86], ["M9", 306.53, 25.86],
-  ["M9", 378.53, 13.86], ["M9", 378.53, 19.86], ["M9", 378.53, 25.86], ["M9", 386.53, 13.86],
-  ["M9", 386.53, 19.86], ["M9", 386.53, 25.86], ["M9", 458.53, 13.86], ["M9", 458.53, 19.86],
-  ["M9", 458.53, 25.86], ["M9", 466.53, 13.86], ["M9", 466.53, 19.86], ["M9", 466.53, 25.86],
-  ["M9", 538.53, 13.86], ["M9", 538.53, 19.86], ["M9", 538.53, 25.86], ["M9", 546.53, 13.86],
-  ["M9", 546.53, 19.86], ["M9", 546.53, 25.86], ["M9", 618.53, 13.86], ["M9", 618.53, 19.86],
-  ["M9", 618.53, 25.86], ["M9", 626.53, 13.86], ["M9", 626.53, 19.86], ["M9", 626.53, 25.86],
-  ["M9", 18.53, 53.86], ["M9", 18.53, 59.86], ["M9", 18.53, 65.86], ["M9", 26.53, 53.86],
-  ["M9", 26.53, 59.86], ["M9", 26.53, 65.86], ["M9", 98.53, 53.86], ["M9", 98.53, 59.86],
-  ["M9", 98.53, 65.86], ["M9", 106.53, 53.86], ["M9", 106.53, 59.86], ["M9", 106.53, 65.86],
-  ["M9", 178.53, 53.86], ["M9", 178.53, 59.86], ["M9", 178.53, 65.86], ["M9", 186.53, 53.86],
-  ["M9", 186.53, 59.86], ["M9", 186.53, 65.86], ["M9", 258.53, 53.86], ["M9", 258.53, 59.86],
-  ["M9", 258.53, 65.86], ["M9", 266.53, 53.86], ["M9", 266.53, 59.86], ["M9", 266.53, 65.86],
-  ["M9", 338.53, 53.86], ["M9", 338.53, 59.86], ["M9", 338.53, 65.86], ["M9", 346.53, 53.86],
-  ["M9", 346.53, 59.86], ["M9", 346.53, 65.86], ["M9", 418.53, 53.86], ["M9", 418.53, 59.86],
-  ["M9", 418.53, 65.86], ["M9", 426.53, 53.86], ["M9", 426.53, 59.86], ["M9", 426.53, 65.86],
-  ["M9", 498.53, 53.86], ["M9", 498.53, 59.86], ["M9", 498.53, 65.86], ["M9", 506.53, 53.86],
-  ["M9", 506.53, 59.86], ["M9", 506.53, 65.86], ["M9", 578.53, 53.86], ["M9", 578.53, 59.86],
-  ["M9", 578.53, 65.86], ["M9", 586.53, 53.86], ["M9", 586.53, 59.86], ["M9", 586.53, 65.86],
-  ["M9", 58.53, 93.86], ["M9", 58.53, 99.86], ["M9", 58.53, 105.86], ["M9", 66.53, 93.86],
-  ["M9", 66.53, 99.86], ["M9", 66.53, 105.86], ["M9", 138.53, 93.86], ["M9", 138.53, 99.86],
-  ["M9", 138.53, 105.86], ["M9", 146.53, 93.86], ["M9", 146.53, 99.86], ["M9", 146.53, 105.86],
-  ["M9", 218.53, 93.86], ["M9", 218.53, 99.86], ["M9", 218.53, 105.86], ["M9", 226.53, 93.86],
-  ["M9", 226.53, 99.86], ["M9", 226.53, 105.86], ["M9", 298.53, 93.86], ["M9", 298.53, 99.86],
-  ["M9", 298.53, 105.86], ["M9", 306.53, 93.86], ["M9", 306.53, 99.86], ["M9", 306.53, 105.86],
-  ["M9", 378.53, 93.86], ["M9", 378.53, 99.86], ["M9", 378.53, 105.86], ["M9", 386.53, 93.86],
-  ["M9", 386.53, 99.86], ["M9", 386.53, 105.86], ["M9", 458.53, 93.86], ["M9", 458.53, 99.86],
-  ["M9", 458.53, 105.86], ["M9", 466.53, 93.86], ["M9", 466.53, 99.86], ["M9", 466.53, 105.86],
-  ["M9", 538.53, 93.86], ["M9", 538.53, 99.86], ["M9", 538.53, 105.86], ["M9", 546.53, 93.86],
-  ["M9", 546.53, 99.86], ["M9", 546.53, 105.86], ["M9", 618.53, 93.86], ["M9", 618.53, 99.86],
-  ["M9", 618.53, 105.86], ["M9", 626.53, 93.86], ["M9", 626.53, 99.86], ["M9", 626.53, 105.86],
-  ["M9", 18.53, 133.86], ["M9", 18.53, 139.86], ["M9", 18.53, 145.86], ["M9", 26.53, 133.86],
-  ["M9", 26.53, 139.86], ["M9", 26.53, 145.86], ["M9", 98.53, 133.86], ["M9", 98.53, 139.86],
-  ["M9", 98.53, 145.86], ["M9", 106.53, 133.86], ["M9", 106.53, 139.86], ["M9", 106.53, 145.86],
-  ["M9", 178.53, 133.86], ["M9", 178.53, 139.86], ["M9", 178.53, 145.86], ["M9", 186.53, 133.86],
-  ["M9", 186.53, 139.86], ["M9", 186.53, 145.86], ["M9", 258.53, 133.86], ["M9", 258.53, 139.86],
-  ["M9", 258.53, 145.86], ["M9", 266.53, 133.86], ["M9", 266.53, 139.86], ["M9", 266.53, 145.86],
-  ["M9", 338.53, 133.86], ["M9", 338.53, 139.86], ["M9", 338.53, 145.86], ["M9", 346.53, 133.86],
-  ["M9", 346.53, 139.86], ["M9", 346.53, 145.86], ["M9", 418.53, 133.86], ["M9", 418.53, 139.86],
-  ["M9", 418.53, 145.86], ["M9", 426.53, 133.86], ["M9", 426.53, 139.86], ["M9", 426.53, 145.86],
-  ["M9", 498.53, 133.86], ["M9", 498.53, 139.86], ["M9", 498.53, 145.86], ["M9", 506.53, 133.86],
-  ["M9", 506.53, 139.86], ["M9", 506.53, 145.86], ["M9", 578.53, 133.86], ["M9", 578.53, 139.86],
-  ["M9", 578.53, 145.86], ["M9", 586.53, 133.86], ["M9", 586.53, 139.86], ["M9", 586.53, 145.86],
-  ["M9", 58.53, 173.86], ["M9", 58.53, 179.86], ["M9", 58.53, 185.86], ["M9", 66.53, 173.86],
-  ["M9", 66.53, 179.86], ["M9", 66.53, 185.86], ["M9", 138.53, 173.86], ["M9", 138.53, 179.86],
-  ["M9", 138.53, 185.86], ["M9", 146.53, 173.86], ["M9", 146.53, 179.86], ["M9", 146.53, 185.86],
-  ["M9", 218.53, 173.86], ["M9", 218.53, 179.86], ["M9", 218.53, 185.86], ["M9", 226.53, 173.86],
-  ["M9", 226.53, 179.86], ["M9", 226.53, 185.86], ["M9", 298.53, 173.86], ["M9", 298.53, 179.86],
-  ["M9", 298.53, 185.86], ["M9", 306.53, 173.86], ["M9", 306.53, 179.86], ["M9", 306.53, 185.86],
-  ["M9", 378.53, 173.86], ["M9", 378.53, 179.86], ["M9", 378.53, 185.86], ["M9", 386.53, 173.86],
-  ["M9", 386.53, 179.86], ["M9", 386.53, 185.86], ["M9", 458.53, 173.86], ["M9", 458.53, 179.86],
-  ["M9", 458.53, 185.86], ["M9", 466.53, 173.86], ["M9", 466.53, 179.86], ["M9", 466.53, 185.86],
-  ["M9", 538.53, 173.86], ["M9", 538.53, 179.86], ["M9", 538.53, 185.86], ["M9", 546.53, 173.86],
-  ["M9", 546.53, 179.86], ["M9", 546.53, 185.86], ["M9", 618.53, 173.86], ["M9", 618.53, 179.86],
-  ["M9", 618.53, 185.86], ["M9", 626.53, 173.86], ["M9", 626.53, 179.86], ["M9", 626.53, 185.86],
+  ["M9", 58.23, 8.61], ["M9", 58.23, 14.61], ["M9", 58.23, 20.61], ["M9", 66.23, 8.61],
+  ["M9", 66.23, 14.61], ["M9", 66.23, 20.61], ["M9", 138.23, 8.61], ["M9", 138.23, 14.61],
+  ["M9", 138.23, 20.61], ["M9", 146.23, 8.61], ["M9", 146.23, 14.61], ["M9", 146.23, 20.61],
+  ["M9", 218.23, 8.61], ["M9", 218.23, 14.61], ["M9", 218.23, 20.61], ["M9", 226.23, 8.61],
+  ["M9", 226.23, 14.61], ["M9", 226.23, 20.61], ["M9", 298.23, 8.61], ["M9", 298.23, 14.61],
+  ["M9", 298.23, 20.61], ["M9", 306.23, 8.61], ["M9", 306.23, 14.61], ["M9", 306.23, 20.61],
+  ["M9", 378.23, 8.61], ["M9", 378.23, 14.61], ["M9", 378.23, 20.61], ["M9", 386.23, 8.61],
+  ["M9", 386.23, 14.61], ["M9", 386.23, 20.61], ["M9", 458.23, 8.61], ["M9", 458.23, 14.61],
+  ["M9", 458.23, 20.61], ["M9", 466.23, 8.61], ["M9", 466.23, 14.61], ["M9", 466.23, 20.61],
+  ["M9", 538.23, 8.61], ["M9", 538.23, 14.61], ["M9", 538.23, 20.61], ["M9", 546.23, 8.61],
+  ["M9", 546.23, 14.61], ["M9", 546.23, 20.61], ["M9", 18.23, 48.61], ["M9", 18.23, 54.61],
+  ["M9", 18.23, 60.61], ["M9", 26.23, 48.61], ["M9", 26.23, 54.61], ["M9", 26.23, 60.61],
+  ["M9", 98.23, 48.61], ["M9", 98.23, 54.61], ["M9", 98.23, 60.61], ["M9", 106.23, 48.61],
+  ["M9", 106.23, 54.61], ["M9", 106.23, 60.61], ["M9", 178.23, 48.61], ["M9", 178.23, 54.61],
+  ["M9", 178.23, 60.61], ["M9", 186.23, 48.61], ["M9", 186.23, 54.61], ["M9", 186.23, 60.61],
+  ["M9", 258.23, 48.61], ["M9", 258.23, 54.61], ["M9", 258.23, 60.61], ["M9", 266.23, 48.61],
+  ["M9", 266.23, 54.61], ["M9", 266.23, 60.61], ["M9", 338.23, 48.61], ["M9", 338.23, 54.61],
+  ["M9", 338.23, 60.61], ["M9", 346.23, 48.61], ["M9", 346.23, 54.61], ["M9", 346.23, 60.61],
+  ["M9", 418.23, 48.61], ["M9", 418.23, 54.61], ["M9", 418.23, 60.61], ["M9", 426.23, 48.61],
+  ["M9", 426.23, 54.61], ["M9", 426.23, 60.61], ["M9", 498.23, 48.61], ["M9", 498.23, 54.61],
+  ["M9", 498.23, 60.61], ["M9", 506.23, 48.61], ["M9", 506.23, 54.61], ["M9", 506.23, 60.61],
+  ["M9", 578.23, 48.61], ["M9", 578.23, 54.61], ["M9", 578.23, 60.61], ["M9", 586.23, 48.61],
+  ["M9", 586.23, 54.61], ["M9", 586.23, 60.61], ["M9", 58.23, 88.61], ["M9", 58.23, 94.61],
+  ["M9", 58.23, 100.61], ["M9", 66.23, 88.61], ["M9", 66.23, 94.61], ["M9", 66.23, 100.61],
+  ["M9", 138.23, 88.61], ["M9", 138.23, 94.61], ["M9", 138.23, 100.61], ["M9", 146.23, 88.61],
+  ["M9", 146.23, 94.61], ["M9", 146.23, 100.61], ["M9", 218.23, 88.61], ["M9", 218.23, 94.61],
+  ["M9", 218.23, 100.61], ["M9", 226.23, 88.61], ["M9", 226.23, 94.61], ["M9", 226.23, 100.61],
+  ["M9", 298.23, 88.61], ["M9", 298.23, 94.61], ["M9", 298.23, 100.61], ["M9", 306.23, 88.61],
+  ["M9", 306.23, 94.61], ["M9", 306.23, 100.61], ["M9", 378.23, 88.61], ["M9", 378.23, 94.61],
+  ["M9", 378.23, 100.61], ["M9", 386.23, 88.61], ["M9", 386.23, 94.61], ["M9", 386.23, 100.61],
+  ["M9", 458.23, 88.61], ["M9", 458.23, 94.61], ["M9", 458.23, 100.61], ["M9", 466.23, 88.61],
+  ["M9", 466.23, 94.61], ["M9", 466.23, 100.61], ["M9", 538.23, 88.61], ["M9", 538.23, 94.61],
+  ["M9", 538.23, 100.61], ["M9", 546.23, 88.61], ["M9", 546.23, 94.61], ["M9", 546.23, 100.61],
+  ["M9", 18.23, 128.61], ["M9", 18.23, 134.61], ["M9", 18.23, 140.61], ["M9", 26.23, 128.61],
+  ["M9", 26.23, 134.61], ["M9", 26.23, 140.61], ["M9", 98.23, 128.61], ["M9", 98.23, 134.61],
+  ["M9", 98.23, 140.61], ["M9", 106.23, 128.61], ["M9", 106.23, 134.61], ["M9", 106.23, 140.61],
+  ["M9", 178.23, 128.61], ["M9", 178.23, 134.61], ["M9", 178.23, 140.61], ["M9", 186.23, 128.61],
+  ["M9", 186.23, 134.61], ["M9", 186.23, 140.61], ["M9", 258.23, 128.61], ["M9", 258.23, 134.61],
+  ["M9", 258.23, 140.61], ["M9", 266.23, 128.61], ["M9", 266.23, 134.61], ["M9", 266.23, 140.61],
+  ["M9", 338.23, 128.61], ["M9", 338.23, 134.61], ["M9", 338.23, 140.61], ["M9", 346.23, 128.61],
+  ["M9", 346.23, 134.61], ["M9", 346.23, 140.61], ["M9", 418.23, 128.61], ["M9", 418.23, 134.61],
+  ["M9", 418.23, 140.61], ["M9", 426.23, 128.61], ["M9", 426.23, 134.61], ["M9", 426.23, 140.61],
+  ["M9", 498.23, 128.61], ["M9", 498.23, 134.61], ["M9", 498.23, 140.61], ["M9", 506.23, 128.61],
+  ["M9", 506.23, 134.61], ["M9", 506.23, 140.61], ["M9", 578.23, 128.61], ["M9", 578.23, 134.61],
+  ["M9", 578.23, 140.61], ["M9", 586.23, 128.61], ["M9", 586.23, 134.61], ["M9", 586.23, 140.61],
+  ["M9", 58.23, 168.61], ["M9", 58.23, 174.61], ["M9", 58.23, 180.61], ["M9", 66.23, 168.61],
+  ["M9", 66.23, 174.61], ["M9", 66.23, 180.61], ["M9", 138.23, 168.61], ["M9", 138.23, 174.61],
+  ["M9", 138.23, 180.61], ["M9", 146.23, 168.61], ["M9", 146.23, 174.61], ["M9", 146.23, 180.61],
+  ["M9", 218.23, 168.61], ["M9", 218.23, 174.61], ["M9", 218.23, 180.61], ["M9", 226.23, 168.61],
+  ["M9", 226.23, 174.61], ["M9", 226.23, 180.61], ["M9", 298.23, 168.61], ["M9", 298.23, 174.61],
+  ["M9", 298.23, 180.61], ["M9", 306.23, 168.61], ["M9", 306.23, 174.61], ["M9", 306.23, 180.61],
+  ["M9", 378.23, 168.61], ["M9", 378.23, 174.61], ["M9", 378.23, 180.61], ["M9", 386.23, 168.61],
+  ["M9", 386.23, 174.61], ["M9", 386.23, 180.61], ["M9", 458.23, 168.61], ["M9", 458.23, 174.61],
+  ["M9", 458.23, 180.61], ["M9", 466.23, 168.61], ["M9", 466.23, 174.61], ["M9", 466.23, 180.61],
+  ["M9", 538.23, 168.61], ["M9", 538.23, 174.61], ["M9", 538.23, 180.61], ["M9", 546.23, 168.61],
+  ["M9", 546.23, 174.61], ["M9", 546.23, 180.61],
 ]

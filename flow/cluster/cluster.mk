@@ -53,10 +53,11 @@ CLUSTER_FLOORPLAN_HASH = $(call cluster_hash,$(CLUSTER_SYNTH_HASH),$(CLUSTER_FLO
 CLUSTER_GPLACE_HASH = $(call cluster_hash,$(CLUSTER_FLOORPLAN_HASH),flow/cluster/scan_stitch.tcl)
 CLUSTER_PLACE_HASH = $(call cluster_hash,$(CLUSTER_GPLACE_HASH),)
 CLUSTER_CTS_HASH = $(call cluster_hash,$(CLUSTER_PLACE_HASH),flow/cluster/cts_prepare.tcl flow/cluster/cts_finish.tcl \
-	flow/common/post_cts.tcl)
+	flow/cluster/port_clock.tcl flow/cluster/scan_reorder.tcl flow/common/post_cts.tcl)
 CLUSTER_GRT_HASH = $(call cluster_hash,$(CLUSTER_CTS_HASH),flow/cluster/global_route.tcl $(LAYOUT_SETTINGS_TCL))
 CLUSTER_ROUTE_HASH = $(call cluster_hash,$(CLUSTER_GRT_HASH),)
-CLUSTER_FINAL_HASH = $(call cluster_hash,$(CLUSTER_ROUTE_HASH),flow/cluster/upper_layers_rc.tcl $(CLUSTER_TILE_GDS))
+CLUSTER_ECO_HASH = $(call cluster_hash,$(CLUSTER_ROUTE_HASH),flow/cluster/eco_hold.tcl)
+CLUSTER_FINAL_HASH = $(call cluster_hash,$(CLUSTER_ECO_HASH),flow/cluster/upper_layers_rc.tcl $(CLUSTER_TILE_GDS))
 
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/synth,$(CLUSTER_SYNTH_HASH)))
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/floorplan,$(CLUSTER_FLOORPLAN_HASH)))
@@ -65,13 +66,14 @@ $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/place,$(CLUSTER_PLACE_HASH)))
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/cts,$(CLUSTER_CTS_HASH)))
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/grt,$(CLUSTER_GRT_HASH)))
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/route,$(CLUSTER_ROUTE_HASH)))
+$(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/eco,$(CLUSTER_ECO_HASH)))
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/final,$(CLUSTER_FINAL_HASH)))
 
-cluster_flow = $(call run_flow,$(CLUSTER_CONFIG),$(CLUSTER)/flow,$(1),$(CLUSTER_FLOW_VARS))
+cluster_flow = $(call run_flow,$(CLUSTER_CONFIG),$(CLUSTER)/flow,$(1),$(CLUSTER_FLOW_VARS) $(2))
 cluster_def = $(call run_layout_script,flow/common/write_def.tcl,DB_FILE=$(CLUSTER_RESULTS)/$(1).odb DEF_FILE=$(CLUSTER)/$(1).def)
 
 .PHONY: cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-check cluster-early cluster-picture
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-views cluster-clocks
+.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-views cluster-clocks
 cluster-synth: $(CLUSTER_STAMPS)/synth.done
 cluster-floorplan: $(CLUSTER_STAMPS)/floorplan.done
 cluster-gplace: $(CLUSTER_STAMPS)/gplace.done
@@ -79,6 +81,7 @@ cluster-place: $(CLUSTER_STAMPS)/place.done
 cluster-cts: $(CLUSTER_STAMPS)/cts.done
 cluster-grt: $(CLUSTER_STAMPS)/grt.done
 cluster-route: $(CLUSTER_STAMPS)/route.done
+cluster-eco: $(CLUSTER_STAMPS)/eco.done
 cluster-final: $(CLUSTER_STAMPS)/final.done
 
 # synthesis at the slow corner with the tile as a black box
@@ -124,12 +127,20 @@ $(CLUSTER_STAMPS)/grt.done: $(CLUSTER_STAMPS)/grt.want | $(CLUSTER_STAMPS)/cts.d
 	touch $@
 
 $(CLUSTER_STAMPS)/route.done: $(CLUSTER_STAMPS)/route.want | $(CLUSTER_STAMPS)/grt.done
-	$(call cluster_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call cluster_flow,do-5_2_route)
+	mv $(CLUSTER_RESULTS)/5_2_route.odb $(CLUSTER_RESULTS)/5_2_route_routed.odb
+	touch $@
+
+# hold ECO on the routed layout, then fill
+$(CLUSTER_STAMPS)/eco.done: $(CLUSTER_STAMPS)/eco.want | $(CLUSTER_STAMPS)/route.done
+	rm -f $(CLUSTER_RESULTS)/5_2_route.odb
+	$(call cluster_flow,run,RUN_SCRIPT=$(abspath flow/cluster/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco)
+	$(call cluster_flow,do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call cluster_def,5_route)
 	touch $@
 
 # grid drop, extraction, then the GDS with the tile's and the cells' layouts
-$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/final.want | $(CLUSTER_STAMPS)/route.done
+$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/final.want | $(CLUSTER_STAMPS)/eco.done
 	$(call cluster_flow,do-finish do-gds)
 	$(call cluster_def,6_final)
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER)/6_final.gds
@@ -211,3 +222,35 @@ sources-fault:
 floorplan-fault: $(CLUSTER_STAMPS)/place.done
 	$(CLUSTER_PYTHON) scripts/floorplan_fault.py --def $(CLUSTER)/3_place.def \
 		$(addprefix --lef ,$(CLUSTER_LEFS)) --config $(CLUSTER_CONFIG) --limits signoff/slv_cluster.limits.toml
+
+# Hold slack of the routed top before its ECO, by the estimates that the
+# repairs before routing use and by extraction, for each endpoint class
+.PHONY: cluster-hold-estimate cluster-cells
+cluster-hold-estimate: $(CLUSTER_STAMPS)/route.done
+	$(call cluster_flow,run,RUN_SCRIPT=$(abspath flow/cluster/hold_estimate.tcl) RUN_LOG_NAME_STEM=hold_estimate \
+		HOLD_ESTIMATE_REPORT=$(abspath $(CLUSTER))/hold_estimate.tsv) | tee $(CLUSTER)/hold_estimate.log
+	grep -A12 '^class' $(CLUSTER)/hold_estimate.log > $(CLUSTER)/hold_estimate.txt
+
+# the top's cells by region, unit and hold class, with their power where
+# sign-off has measured it
+CLUSTER_POWER ?= build/signoff/slv_cluster/power/instances.tsv
+cluster-cells: $(CLUSTER_STAMPS)/final.done
+	$(call run_layout_script,scripts/top_cells.tcl,TOP_ODB=$(CLUSTER_RESULTS)/6_final.odb \
+		TOP_PLAN=$(CLUSTER_PLAN)/plan.tcl TOP_CELLS=$(CLUSTER)/cells.tsv TOP_MACROS=$(CLUSTER)/macros.tsv) \
+		> $(CLUSTER)/cells.log
+	$(CLUSTER_PYTHON) scripts/top_cells_summary.py $(CLUSTER)/cells.tsv --plan $(CLUSTER_PLAN)/plan.tcl \
+		--macros $(CLUSTER)/macros.tsv $(if $(wildcard $(CLUSTER_POWER)),--power $(CLUSTER_POWER)) \
+		| tee $(CLUSTER)/cells.txt
+
+# What the hold check of the trace and event inputs asks of each data path
+# at FF, on the final layout
+.PHONY: cluster-port-hold
+cluster-port-hold: $(CLUSTER_STAMPS)/final.done
+	$(call cluster_flow,print-FAST_LIB_FILES) | sed -n 's/^FAST_LIB_FILES: //p' > $(CLUSTER)/libs.fast
+	for group in trace:'tr_in_*' event:'ev_valid ev_data*'; do \
+		env SIGNOFF_MODE=func TIMING_LIBS="$$(cat $(CLUSTER)/libs.fast)" TIMING_NETLISTS=$(CLUSTER_RESULTS)/6_final.v \
+			TIMING_TOP=slv_cluster TIMING_SPEF=$(CLUSTER_RESULTS)/6_final.spef TIMING_SDC=$(CLUSTER_SDC) \
+			PORT_HOLD_PORTS="$${group#*:}" PORT_HOLD_REPORT=$(CLUSTER)/port_hold_$${group%%:*}.tsv \
+			$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/port_hold.tcl \
+			| sed -n '/^clock_gap/,$$p' | tee $(CLUSTER)/port_hold_$${group%%:*}.txt; \
+	done

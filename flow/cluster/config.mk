@@ -55,12 +55,12 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.35
+export PLACE_DENSITY = 0.6
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/scan_stitch.tcl
-# The global-route estimate still reads the clock trunk to the channel ends
-# up to 13 ps faster than extraction, which makes the port inputs' hold look
-# better than it is, so the top repairs hold with a wider margin than the tile.
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired before routing only to the mean error of the estimates
+# (up to 5 ps on the port paths, 0.2 ps on the shift hops), and the rest by
+# the hold ECO on the routed and extracted layout.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
@@ -77,3 +77,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/global_route.tcl
 # finishing
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/upper_layers_rc.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Hold ECO after routing, margins in ps. The general margin covers the gap
+# between the flow's extraction and sign-off's. The trace buses keep 10 ps
+# for crosstalk on their channel wires, which no analysis here models: up to
+# 82% of such a net's capacitance couples to its neighbours, on a wire of
+# about 20 ps at FF.
+export ECO_HOLD_MARGIN = 3
+export ECO_TRACE_HOLD_MARGIN = 10

@@ -54,4 +54,6 @@ foreach name $::sram_clock_pins {
 }
 global_connect
 
+source [file join [file dirname [info script]] port_clock.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -11,12 +11,12 @@ import tomllib
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
-# plan
+# plan, derived in the specification's floorplan section
 MARGIN = 2.0
-WEST_BLOCK = 70.0
-WEST_GAP = 10.0
+WEST_BLOCK = 34.0
+WEST_GAP = 5.4
 CHANNEL = 10.0
-SPINE = 24.0
+SPINE = 16.2
 COLUMNS = 6
 TRACK_SNAP = 0.1
 
@@ -47,7 +47,13 @@ def plan(tile, sram):
     # column pitch on the site grid, rounded up so no channel is under its plan
     pitch = math.ceil((tile_width + CHANNEL) / SITE_WIDTH - 1e-6) * SITE_WIDTH
     die_width = 2 * MARGIN + WEST_BLOCK + WEST_GAP + (COLUMNS - 1) * pitch + tile_width
-    die_height = 2 * MARGIN + 2 * tile_height + SPINE
+
+    # rows from the core's south edge, so the spine keeps its full height on
+    # the row grid and the upper row of tiles ends at the core's north edge
+    bottom = math.ceil(MARGIN / ROW_HEIGHT - 1e-6) * ROW_HEIGHT
+    spine_rows = math.ceil(SPINE / ROW_HEIGHT - 1e-6)
+    upper_y = bottom + math.ceil(tile_height / ROW_HEIGHT - 1e-6) * ROW_HEIGHT + spine_rows * ROW_HEIGHT
+    die_height = upper_y + tile_height + MARGIN
 
     # the core on the site and row grid of the die
     core = (math.ceil(MARGIN / SITE_WIDTH - 1e-6) * SITE_WIDTH,
@@ -61,7 +67,6 @@ def plan(tile, sram):
     columns = [east - (COLUMNS - 1 - index) * pitch for index in range(COLUMNS)]
 
     lower_y = core[1]
-    upper_y = snap(core[3] - tile_height, ROW_HEIGHT, core[1])
     tiles = []
     for index, x in enumerate(columns):
         tiles.append((index, x, lower_y, "R0"))

@@ -24,8 +24,18 @@ proc constrain {names edge from to} {
 }
 set ::placed_ports {}
 
-# core clock at the west end of the spine, its west end on the die's edge
-place_pin -pin_name clk -layer M4 -location [list 0.15 $spine_middle] -pin_size {0.3 0.024}
+# core clock at the west end of the spine, its west end on the die's edge and
+# its centre on the M4 track nearest the spine's middle
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_y [expr {round($spine_middle * $dbu)}]
+set best ""
+foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] {
+  if {$best eq "" || abs($y - $clock_y) < abs($best - $clock_y)} {
+    set best $y
+  }
+}
+place_pin -pin_name clk -layer M4 -location [list 0.15 [expr {double($best) / $dbu}]] -pin_size {0.3 0.024}
 lappend ::placed_ports clk
 
 # west edge, between the SRAM corners, scan lowest and events by the spine

@@ -1,0 +1,113 @@
+# Hold ECO on the routed top, against extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_routed.odb 5_1_grt.sdc
+
+# port budgets against the routed tree
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}
+
+proc report_hold {label} {
+  foreach corner [sta::corners] {
+    puts "$label: [$corner name] worst hold [format %.1f [worst_slack -min -corner [$corner name]]] ps,\
+      setup [format %.1f [worst_slack -max -corner [$corner name]]] ps"
+  }
+}
+
+extract 5_2_route_routed
+report_hold "before"
+
+# The margin stands for what the extraction here and at sign-off leave out.
+# Both trace buses take a wider one, for crosstalk on their long nets up and
+# down the channels, which neither analysis models: a wider hold uncertainty
+# at the south stage's clock pins, and a negative minimum output delay on the
+# trace outputs.
+set hold_uncertainty 8 ;# as in the constraints
+set margin $::env(ECO_HOLD_MARGIN)
+set trace_extra [expr {$::env(ECO_TRACE_HOLD_MARGIN) - $margin}]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $trace_extra}] \
+  [get_pins -of_objects [get_cells u_trace_south.*] -filter "name == CLK"]
+set_output_delay {*}$::core_reference -min [expr {-$trace_extra}] [get_ports {tr_out_valid tr_out_data[*]}]
+report_checks -path_delay min -through [get_pins -of_objects [get_cells u_trace_south.*] -filter "name == D"] \
+  -format full_clock_expanded -digits 1
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# Without the flow's list the repair reaches for the weak delay cells, which
+# cannot drive a port's wire up a channel.
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -verbose
+
+# new cells find sites among the routed ones, which stay where they are
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend added $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# the wires of every net that gained or lost a pin are routed again
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental
+utl::info FLW 150 "hold ECO: [llength $added] cells added, [dict size $touched] nets routed again"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 151 "hold ECO left nets unrouted"
+}
+
+extract 5_2_route
+report_hold "after"
+set electrical [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count]]
+utl::info FLW 152 "after the hold ECO: $electrical violations"
+if {[tcl::mathop::+ {*}[dict values $electrical]] > 0} {
+  utl::error FLW 153 "the hold ECO left slew, capacitance or fanout violations"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
