@@ -157,6 +157,17 @@ def unit_table(cells):
               f"{row[0] + row[2]:6d} {row[1] + row[3]:9.1f}")
 
 
+def kind_table(cells):
+    rows = defaultdict(lambda: [0, 0.0])
+    for cell in cells.values():
+        rows[cell["kind"]][0] += 1
+        rows[cell["kind"]][1] += cell["area"]
+    print("Kinds (registers, logic, clock tree, port, repair, scan and hold buffers)")
+    print(f"{'kind':12} {'cells':>7} {'um2':>9}")
+    for kind, row in sorted(rows.items(), key=lambda item: -item[1][1]):
+        print(f"{kind:12} {row[0]:7d} {row[1]:9.1f}")
+
+
 def hold_table(cells, holds, top_total):
     rows = {name: [0, 0, 0, 0, 0.0, 0.0] for name in HOLD_CLASSES + ["total"]}
     for name, cell in cells.items():
@@ -200,6 +211,8 @@ def main():
         region_table(cells, boxes, macros)
         print()
         unit_table(cells)
+        print()
+        kind_table(cells)
         print()
         hold_table(cells, holds, top_total)
     except (OSError, InputError) as error:

@@ -171,119 +171,119 @@ workload = "test=workload +apb_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-  ["M9", 22.23, 8.61], ["M9", 22.23, 14.61], ["M9", 22.23, 20.61], ["M9", 30.23, 8.61],
-  ["M9", 30.23, 14.61], ["M9", 30.23, 20.61], ["M9", 102.23, 8.61], ["M9", 102.23, 14.61],
-  ["M9", 102.23, 20.61], ["M9", 110.23, 8.61], ["M9", 110.23, 14.61], ["M9", 110.23, 20.61],
-  ["M9", 182.23, 8.61], ["M9", 182.23, 14.61], ["M9", 182.23, 20.61], ["M9", 190.23, 8.61],
-  ["M9", 190.23, 14.61], ["M9", 190.23, 20.61], ["M9", 262.23, 8.61], ["M9", 262.23, 14.61],
-  ["M9", 262.23, 20.61], ["M9", 270.23, 8.61], ["M9", 270.23, 14.61], ["M9", 270.23, 20.61],
-  ["M9", 342.23, 8.61], ["M9", 342.23, 14.61], ["M9", 342.23, 20.61], ["M9", 350.23, 8.61],
-  ["M9", 350.23, 14.61], ["M9", 350.23, 20.61], ["M9", 422.23, 8.61], ["M9", 422.23, 14.61],
-  ["M9", 422.23, 20.61], ["M9", 430.23, 8.61], ["M9", 430.23, 14.61], ["M9", 430.23, 20.61],
-  ["M9", 502.23, 8.61], ["M9", 502.23, 14.61], ["M9", 502.23, 20.61], ["M9", 510.23, 8.61],
-  ["M9", 510.23, 14.61], ["M9", 510.23, 20.61], ["M9", 582.23, 8.61], ["M9", 582.23, 14.61],
-  ["M9", 582.23, 20.61], ["M9", 590.23, 8.61], ["M9", 590.23, 14.61], ["M9", 590.23, 20.61],
-  ["M9", 62.23, 48.61], ["M9", 62.23, 54.61], ["M9", 62.23, 60.61], ["M9", 70.23, 48.61],
-  ["M9", 70.23, 54.61], ["M9", 70.23, 60.61], ["M9", 142.23, 48.61], ["M9", 142.23, 54.61],
-  ["M9", 142.23, 60.61], ["M9", 150.23, 48.61], ["M9", 150.23, 54.61], ["M9", 150.23, 60.61],
-  ["M9", 222.23, 48.61], ["M9", 222.23, 54.61], ["M9", 222.23, 60.61], ["M9", 230.23, 48.61],
-  ["M9", 230.23, 54.61], ["M9", 230.23, 60.61], ["M9", 302.23, 48.61], ["M9", 302.23, 54.61],
-  ["M9", 302.23, 60.61], ["M9", 310.23, 48.61], ["M9", 310.23, 54.61], ["M9", 310.23, 60.61],
-  ["M9", 382.23, 48.61], ["M9", 382.23, 54.61], ["M9", 382.23, 60.61], ["M9", 390.23, 48.61],
-  ["M9", 390.23, 54.61], ["M9", 390.23, 60.61], ["M9", 462.23, 48.61], ["M9", 462.23, 54.61],
-  ["M9", 462.23, 60.61], ["M9", 470.23, 48.61], ["M9", 470.23, 54.61], ["M9", 470.23, 60.61],
-  ["M9", 542.23, 48.61], ["M9", 542.23, 54.61], ["M9", 542.23, 60.61], ["M9", 550.23, 48.61],
-  ["M9", 550.23, 54.61], ["M9", 550.23, 60.61], ["M9", 22.23, 88.61], ["M9", 22.23, 94.61],
-  ["M9", 22.23, 100.61], ["M9", 30.23, 88.61], ["M9", 30.23, 94.61], ["M9", 30.23, 100.61],
-  ["M9", 102.23, 88.61], ["M9", 102.23, 94.61], ["M9", 102.23, 100.61], ["M9", 110.23, 88.61],
-  ["M9", 110.23, 94.61], ["M9", 110.23, 100.61], ["M9", 182.23, 88.61], ["M9", 182.23, 94.61],
-  ["M9", 182.23, 100.61], ["M9", 190.23, 88.61], ["M9", 190.23, 94.61], ["M9", 190.23, 100.61],
-  ["M9", 262.23, 88.61], ["M9", 262.23, 94.61], ["M9", 262.23, 100.61], ["M9", 270.23, 88.61],
-  ["M9", 270.23, 94.61], ["M9", 270.23, 100.61], ["M9", 342.23, 88.61], ["M9", 342.23, 94.61],
-  ["M9", 342.23, 100.61], ["M9", 350.23, 88.61], ["M9", 350.23, 94.61], ["M9", 350.23, 100.61],
-  ["M9", 422.23, 88.61], ["M9", 422.23, 94.61], ["M9", 422.23, 100.61], ["M9", 430.23, 88.61],
-  ["M9", 430.23, 94.61], ["M9", 430.23, 100.61], ["M9", 502.23, 88.61], ["M9", 502.23, 94.61],
-  ["M9", 502.23, 100.61], ["M9", 510.23, 88.61], ["M9", 510.23, 94.61], ["M9", 510.23, 100.61],
-  ["M9", 582.23, 88.61], ["M9", 582.23, 94.61], ["M9", 582.23, 100.61], ["M9", 590.23, 88.61],
-  ["M9", 590.23, 94.61], ["M9", 590.23, 100.61], ["M9", 62.23, 128.61], ["M9", 62.23, 134.61],
-  ["M9", 62.23, 140.61], ["M9", 70.23, 128.61], ["M9", 70.23, 134.61], ["M9", 70.23, 140.61],
-  ["M9", 142.23, 128.61], ["M9", 142.23, 134.61], ["M9", 142.23, 140.61], ["M9", 150.23, 128.61],
-  ["M9", 150.23, 134.61], ["M9", 150.23, 140.61], ["M9", 222.23, 128.61], ["M9", 222.23, 134.61],
-  ["M9", 222.23, 140.61], ["M9", 230.23, 128.61], ["M9", 230.23, 134.61], ["M9", 230.23, 140.61],
-  ["M9", 302.23, 128.61], ["M9", 302.23, 134.61], ["M9", 302.23, 140.61], ["M9", 310.23, 128.61],
-  ["M9", 310.23, 134.61], ["M9", 310.23, 140.61], ["M9", 382.23, 128.61], ["M9", 382.23, 134.61],
-  ["M9", 382.23, 140.61], ["M9", 390.23, 128.61], ["M9", 390.23, 134.61], ["M9", 390.23, 140.61],
-  ["M9", 462.23, 128.61], ["M9", 462.23, 134.61], ["M9", 462.23, 140.61], ["M9", 470.23, 128.61],
-  ["M9", 470.23, 134.61], ["M9", 470.23, 140.61], ["M9", 542.23, 128.61], ["M9", 542.23, 134.61],
-  ["M9", 542.23, 140.61], ["M9", 550.23, 128.61], ["M9", 550.23, 134.61], ["M9", 550.23, 140.61],
-  ["M9", 22.23, 168.61], ["M9", 22.23, 174.61], ["M9", 22.23, 180.61], ["M9", 30.23, 168.61],
-  ["M9", 30.23, 174.61], ["M9", 30.23, 180.61], ["M9", 102.23, 168.61], ["M9", 102.23, 174.61],
-  ["M9", 102.23, 180.61], ["M9", 110.23, 168.61], ["M9", 110.23, 174.61], ["M9", 110.23, 180.61],
-  ["M9", 182.23, 168.61], ["M9", 182.23, 174.61], ["M9", 182.23, 180.61], ["M9", 190.23, 168.61],
-  ["M9", 190.23, 174.61], ["M9", 190.23, 180.61], ["M9", 262.23, 168.61], ["M9", 262.23, 174.61],
-  ["M9", 262.23, 180.61], ["M9", 270.23, 168.61], ["M9", 270.23, 174.61], ["M9", 270.23, 180.61],
-  ["M9", 342.23, 168.61], ["M9", 342.23, 174.61], ["M9", 342.23, 180.61], ["M9", 350.23, 168.61],
-  ["M9", 350.23, 174.61], ["M9", 350.23, 180.61], ["M9", 422.23, 168.61], ["M9", 422.23, 174.61],
-  ["M9", 422.23, 180.61], ["M9", 430.23, 168.61], ["M9", 430.23, 174.61], ["M9", 430.23, 180.61],
-  ["M9", 502.23, 168.61], ["M9", 502.23, 174.61], ["M9", 502.23, 180.61], ["M9", 510.23, 168.61],
-  ["M9", 510.23, 174.61], ["M9", 510.23, 180.61], ["M9", 582.23, 168.61], ["M9", 582.23, 174.61],
-  ["M9", 582.23, 180.61], ["M9", 590.23, 168.61], ["M9", 590.23, 174.61], ["M9", 590.23, 180.61],
+  ["M9", 19.23, 10.04], ["M9", 19.23, 16.04], ["M9", 19.23, 22.04], ["M9", 27.23, 10.04],
+  ["M9", 27.23, 16.04], ["M9", 27.23, 22.04], ["M9", 99.23, 10.04], ["M9", 99.23, 16.04],
+  ["M9", 99.23, 22.04], ["M9", 107.23, 10.04], ["M9", 107.23, 16.04], ["M9", 107.23, 22.04],
+  ["M9", 179.23, 10.04], ["M9", 179.23, 16.04], ["M9", 179.23, 22.04], ["M9", 187.23, 10.04],
+  ["M9", 187.23, 16.04], ["M9", 187.23, 22.04], ["M9", 259.23, 10.04], ["M9", 259.23, 16.04],
+  ["M9", 259.23, 22.04], ["M9", 267.23, 10.04], ["M9", 267.23, 16.04], ["M9", 267.23, 22.04],
+  ["M9", 339.23, 10.04], ["M9", 339.23, 16.04], ["M9", 339.23, 22.04], ["M9", 347.23, 10.04],
+  ["M9", 347.23, 16.04], ["M9", 347.23, 22.04], ["M9", 419.23, 10.04], ["M9", 419.23, 16.04],
+  ["M9", 419.23, 22.04], ["M9", 427.23, 10.04], ["M9", 427.23, 16.04], ["M9", 427.23, 22.04],
+  ["M9", 499.23, 10.04], ["M9", 499.23, 16.04], ["M9", 499.23, 22.04], ["M9", 507.23, 10.04],
+  ["M9", 507.23, 16.04], ["M9", 507.23, 22.04], ["M9", 579.23, 10.04], ["M9", 579.23, 16.04],
+  ["M9", 579.23, 22.04], ["M9", 587.23, 10.04], ["M9", 587.23, 16.04], ["M9", 587.23, 22.04],
+  ["M9", 59.23, 50.04], ["M9", 59.23, 56.04], ["M9", 59.23, 62.04], ["M9", 67.23, 50.04],
+  ["M9", 67.23, 56.04], ["M9", 67.23, 62.04], ["M9", 139.23, 50.04], ["M9", 139.23, 56.04],
+  ["M9", 139.23, 62.04], ["M9", 147.23, 50.04], ["M9", 147.23, 56.04], ["M9", 147.23, 62.04],
+  ["M9", 219.23, 50.04], ["M9", 219.23, 56.04], ["M9", 219.23, 62.04], ["M9", 227.23, 50.04],
+  ["M9", 227.23, 56.04], ["M9", 227.23, 62.04], ["M9", 299.23, 50.04], ["M9", 299.23, 56.04],
+  ["M9", 299.23, 62.04], ["M9", 307.23, 50.04], ["M9", 307.23, 56.04], ["M9", 307.23, 62.04],
+  ["M9", 379.23, 50.04], ["M9", 379.23, 56.04], ["M9", 379.23, 62.04], ["M9", 387.23, 50.04],
+  ["M9", 387.23, 56.04], ["M9", 387.23, 62.04], ["M9", 459.23, 50.04], ["M9", 459.23, 56.04],
+  ["M9", 459.23, 62.04], ["M9", 467.23, 50.04], ["M9", 467.23, 56.04], ["M9", 467.23, 62.04],
+  ["M9", 539.23, 50.04], ["M9", 539.23, 56.04], ["M9", 539.23, 62.04], ["M9", 547.23, 50.04],
+  ["M9", 547.23, 56.04], ["M9", 547.23, 62.04], ["M9", 19.23, 90.04], ["M9", 19.23, 96.04],
+  ["M9", 19.23, 102.04], ["M9", 27.23, 90.04], ["M9", 27.23, 96.04], ["M9", 27.23, 102.04],
+  ["M9", 99.23, 90.04], ["M9", 99.23, 96.04], ["M9", 99.23, 102.04], ["M9", 107.23, 90.04],
+  ["M9", 107.23, 96.04], ["M9", 107.23, 102.04], ["M9", 179.23, 90.04], ["M9", 179.23, 96.04],
+  ["M9", 179.23, 102.04], ["M9", 187.23, 90.04], ["M9", 187.23, 96.04], ["M9", 187.23, 102.04],
+  ["M9", 259.23, 90.04], ["M9", 259.23, 96.04], ["M9", 259.23, 102.04], ["M9", 267.23, 90.04],
+  ["M9", 267.23, 96.04], ["M9", 267.23, 102.04], ["M9", 339.23, 90.04], ["M9", 339.23, 96.04],
+  ["M9", 339.23, 102.04], ["M9", 347.23, 90.04], ["M9", 347.23, 96.04], ["M9", 347.23, 102.04],
+  ["M9", 419.23, 90.04], ["M9", 419.23, 96.04], ["M9", 419.23, 102.04], ["M9", 427.23, 90.04],
+  ["M9", 427.23, 96.04], ["M9", 427.23, 102.04], ["M9", 499.23, 90.04], ["M9", 499.23, 96.04],
+  ["M9", 499.23, 102.04], ["M9", 507.23, 90.04], ["M9", 507.23, 96.04], ["M9", 507.23, 102.04],
+  ["M9", 579.23, 90.04], ["M9", 579.23, 96.04], ["M9", 579.23, 102.04], ["M9", 587.23, 90.04],
+  ["M9", 587.23, 96.04], ["M9", 587.23, 102.04], ["M9", 59.23, 130.04], ["M9", 59.23, 136.04],
+  ["M9", 59.23, 142.04], ["M9", 67.23, 130.04], ["M9", 67.23, 136.04], ["M9", 67.23, 142.04],
+  ["M9", 139.23, 130.04], ["M9", 139.23, 136.04], ["M9", 139.23, 142.04], ["M9", 147.23, 130.04],
+  ["M9", 147.23, 136.04], ["M9", 147.23, 142.04], ["M9", 219.23, 130.04], ["M9", 219.23, 136.04],
+  ["M9", 219.23, 142.04], ["M9", 227.23, 130.04], ["M9", 227.23, 136.04], ["M9", 227.23, 142.04],
+  ["M9", 299.23, 130.04], ["M9", 299.23, 136.04], ["M9", 299.23, 142.04], ["M9", 307.23, 130.04],
+  ["M9", 307.23, 136.04], ["M9", 307.23, 142.04], ["M9", 379.23, 130.04], ["M9", 379.23, 136.04],
+  ["M9", 379.23, 142.04], ["M9", 387.23, 130.04], ["M9", 387.23, 136.04], ["M9", 387.23, 142.04],
+  ["M9", 459.23, 130.04], ["M9", 459.23, 136.04], ["M9", 459.23, 142.04], ["M9", 467.23, 130.04],
+  ["M9", 467.23, 136.04], ["M9", 467.23, 142.04], ["M9", 539.23, 130.04], ["M9", 539.23, 136.04],
+  ["M9", 539.23, 142.04], ["M9", 547.23, 130.04], ["M9", 547.23, 136.04], ["M9", 547.23, 142.04],
+  ["M9", 19.23, 170.04], ["M9", 19.23, 176.04], ["M9", 19.23, 182.04], ["M9", 27.23, 170.04],
+  ["M9", 27.23, 176.04], ["M9", 27.23, 182.04], ["M9", 99.23, 170.04], ["M9", 99.23, 176.04],
+  ["M9", 99.23, 182.04], ["M9", 107.23, 170.04], ["M9", 107.23, 176.04], ["M9", 107.23, 182.04],
+  ["M9", 179.23, 170.04], ["M9", 179.23, 176.04], ["M9", 179.23, 182.04], ["M9", 187.23, 170.04],
+  ["M9", 187.23, 176.04], ["M9", 187.23, 182.04], ["M9", 259.23, 170.04], ["M9", 259.23, 176.04],
+  ["M9", 259.23, 182.04], ["M9", 267.23, 170.04], ["M9", 267.23, 176.04], ["M9", 267.23, 182.04],
+  ["M9", 339.23, 170.04], ["M9", 339.23, 176.04], ["M9", 339.23, 182.04], ["M9", 347.23, 170.04],
+  ["M9", 347.23, 176.04], ["M9", 347.23, 182.04], ["M9", 419.23, 170.04], ["M9", 419.23, 176.04],
+  ["M9", 419.23, 182.04], ["M9", 427.23, 170.04], ["M9", 427.23, 176.04], ["M9", 427.23, 182.04],
+  ["M9", 499.23, 170.04], ["M9", 499.23, 176.04], ["M9", 499.23, 182.04], ["M9", 507.23, 170.04],
+  ["M9", 507.23, 176.04], ["M9", 507.23, 182.04], ["M9", 579.23, 170.04], ["M9", 579.23, 176.04],
+  ["M9", 579.23, 182.04], ["M9", 587.23, 170.04], ["M9", 587.23, 176.04], ["M9", 587.23, 182.04],
 ]
 sources.VSS = [
-  ["M9", 58.23, 8.61], ["M9", 58.23, 14.61], ["M9", 58.23, 20.61], ["M9", 66.23, 8.61],
-  ["M9", 66.23, 14.61], ["M9", 66.23, 20.61], ["M9", 138.23, 8.61], ["M9", 138.23, 14.61],
-  ["M9", 138.23, 20.61], ["M9", 146.23, 8.61], ["M9", 146.23, 14.61], ["M9", 146.23, 20.61],
-  ["M9", 218.23, 8.61], ["M9", 218.23, 14.61], ["M9", 218.23, 20.61], ["M9", 226.23, 8.61],
-  ["M9", 226.23, 14.61], ["M9", 226.23, 20.61], ["M9", 298.23, 8.61], ["M9", 298.23, 14.61],
-  ["M9", 298.23, 20.61], ["M9", 306.23, 8.61], ["M9", 306.23, 14.61], ["M9", 306.23, 20.61],
-  ["M9", 378.23, 8.61], ["M9", 378.23, 14.61], ["M9", 378.23, 20.61], ["M9", 386.23, 8.61],
-  ["M9", 386.23, 14.61], ["M9", 386.23, 20.61], ["M9", 458.23, 8.61], ["M9", 458.23, 14.61],
-  ["M9", 458.23, 20.61], ["M9", 466.23, 8.61], ["M9", 466.23, 14.61], ["M9", 466.23, 20.61],
-  ["M9", 538.23, 8.61], ["M9", 538.23, 14.61], ["M9", 538.23, 20.61], ["M9", 546.23, 8.61],
-  ["M9", 546.23, 14.61], ["M9", 546.23, 20.61], ["M9", 18.23, 48.61], ["M9", 18.23, 54.61],
-  ["M9", 18.23, 60.61], ["M9", 26.23, 48.61], ["M9", 26.23, 54.61], ["M9", 26.23, 60.61],
-  ["M9", 98.23, 48.61], ["M9", 98.23, 54.61], ["M9", 98.23, 60.61], ["M9", 106.23, 48.61],
-  ["M9", 106.23, 54.61], ["M9", 106.23, 60.61], ["M9", 178.23, 48.61], ["M9", 178.23, 54.61],
-  ["M9", 178.23, 60.61], ["M9", 186.23, 48.61], ["M9", 186.23, 54.61], ["M9", 186.23, 60.61],
-  ["M9", 258.23, 48.61], ["M9", 258.23, 54.61], ["M9", 258.23, 60.61], ["M9", 266.23, 48.61],
-  ["M9", 266.23, 54.61], ["M9", 266.23, 60.61], ["M9", 338.23, 48.61], ["M9", 338.23, 54.61],
-  ["M9", 338.23, 60.61], ["M9", 346.23, 48.61], ["M9", 346.23, 54.61], ["M9", 346.23, 60.61],
-  ["M9", 418.23, 48.61], ["M9", 418.23, 54.61], ["M9", 418.23, 60.61], ["M9", 426.23, 48.61],
-  ["M9", 426.23, 54.61], ["M9", 426.23, 60.61], ["M9", 498.23, 48.61], ["M9", 498.23, 54.61],
-  ["M9", 498.23, 60.61], ["M9", 506.23, 48.61], ["M9", 506.23, 54.61], ["M9", 506.23, 60.61],
-  ["M9", 578.23, 48.61], ["M9", 578.23, 54.61], ["M9", 578.23, 60.61], ["M9", 586.23, 48.61],
-  ["M9", 586.23, 54.61], ["M9", 586.23, 60.61], ["M9", 58.23, 88.61], ["M9", 58.23, 94.61],
-  ["M9", 58.23, 100.61], ["M9", 66.23, 88.61], ["M9", 66.23, 94.61], ["M9", 66.23, 100.61],
-  ["M9", 138.23, 88.61], ["M9", 138.23, 94.61], ["M9", 138.23, 100.61], ["M9", 146.23, 88.61],
-  ["M9", 146.23, 94.61], ["M9", 146.23, 100.61], ["M9", 218.23, 88.61], ["M9", 218.23, 94.61],
-  ["M9", 218.23, 100.61], ["M9", 226.23, 88.61], ["M9", 226.23, 94.61], ["M9", 226.23, 100.61],
-  ["M9", 298.23, 88.61], ["M9", 298.23, 94.61], ["M9", 298.23, 100.61], ["M9", 306.23, 88.61],
-  ["M9", 306.23, 94.61], ["M9", 306.23, 100.61], ["M9", 378.23, 88.61], ["M9", 378.23, 94.61],
-  ["M9", 378.23, 100.61], ["M9", 386.23, 88.61], ["M9", 386.23, 94.61], ["M9", 386.23, 100.61],
-  ["M9", 458.23, 88.61], ["M9", 458.23, 94.61], ["M9", 458.23, 100.61], ["M9", 466.23, 88.61],
-  ["M9", 466.23, 94.61], ["M9", 466.23, 100.61], ["M9", 538.23, 88.61], ["M9", 538.23, 94.61],
-  ["M9", 538.23, 100.61], ["M9", 546.23, 88.61], ["M9", 546.23, 94.61], ["M9", 546.23, 100.61],
-  ["M9", 18.23, 128.61], ["M9", 18.23, 134.61], ["M9", 18.23, 140.61], ["M9", 26.23, 128.61],
-  ["M9", 26.23, 134.61], ["M9", 26.23, 140.61], ["M9", 98.23, 128.61], ["M9", 98.23, 134.61],
-  ["M9", 98.23, 140.61], ["M9", 106.23, 128.61], ["M9", 106.23, 134.61], ["M9", 106.23, 140.61],
-  ["M9", 178.23, 128.61], ["M9", 178.23, 134.61], ["M9", 178.23, 140.61], ["M9", 186.23, 128.61],
-  ["M9", 186.23, 134.61], ["M9", 186.23, 140.61], ["M9", 258.23, 128.61], ["M9", 258.23, 134.61],
-  ["M9", 258.23, 140.61], ["M9", 266.23, 128.61], ["M9", 266.23, 134.61], ["M9", 266.23, 140.61],
-  ["M9", 338.23, 128.61], ["M9", 338.23, 134.61], ["M9", 338.23, 140.61], ["M9", 346.23, 128.61],
-  ["M9", 346.23, 134.61], ["M9", 346.23, 140.61], ["M9", 418.23, 128.61], ["M9", 418.23, 134.61],
-  ["M9", 418.23, 140.61], ["M9", 426.23, 128.61], ["M9", 426.23, 134.61], ["M9", 426.23, 140.61],
-  ["M9", 498.23, 128.61], ["M9", 498.23, 134.61], ["M9", 498.23, 140.61], ["M9", 506.23, 128.61],
-  ["M9", 506.23, 134.61], ["M9", 506.23, 140.61], ["M9", 578.23, 128.61], ["M9", 578.23, 134.61],
-  ["M9", 578.23, 140.61], ["M9", 586.23, 128.61], ["M9", 586.23, 134.61], ["M9", 586.23, 140.61],
-  ["M9", 58.23, 168.61], ["M9", 58.23, 174.61], ["M9", 58.23, 180.61], ["M9", 66.23, 168.61],
-  ["M9", 66.23, 174.61], ["M9", 66.23, 180.61], ["M9", 138.23, 168.61], ["M9", 138.23, 174.61],
-  ["M9", 138.23, 180.61], ["M9", 146.23, 168.61], ["M9", 146.23, 174.61], ["M9", 146.23, 180.61],
-  ["M9", 218.23, 168.61], ["M9", 218.23, 174.61], ["M9", 218.23, 180.61], ["M9", 226.23, 168.61],
-  ["M9", 226.23, 174.61], ["M9", 226.23, 180.61], ["M9", 298.23, 168.61], ["M9", 298.23, 174.61],
-  ["M9", 298.23, 180.61], ["M9", 306.23, 168.61], ["M9", 306.23, 174.61], ["M9", 306.23, 180.61],
-  ["M9", 378.23, 168.61], ["M9", 378.23, 174.61], ["M9", 378.23, 180.61], ["M9", 386.23, 168.61],
-  ["M9", 386.23, 174.61], ["M9", 386.23, 180.61], ["M9", 458.23, 168.61], ["M9", 458.23, 174.61],
-  ["M9", 458.23, 180.61], ["M9", 466.23, 168.61], ["M9", 466.23, 174.61], ["M9", 466.23, 180.61],
-  ["M9", 538.23, 168.61], ["M9", 538.23, 174.61], ["M9", 538.23, 180.61], ["M9", 546.23, 168.61],
-  ["M9", 546.23, 174.61], ["M9", 546.23, 180.61],
+  ["M9", 55.23, 10.04], ["M9", 55.23, 16.04], ["M9", 55.23, 22.04], ["M9", 63.23, 10.04],
+  ["M9", 63.23, 16.04], ["M9", 63.23, 22.04], ["M9", 135.23, 10.04], ["M9", 135.23, 16.04],
+  ["M9", 135.23, 22.04], ["M9", 143.23, 10.04], ["M9", 143.23, 16.04], ["M9", 143.23, 22.04],
+  ["M9", 215.23, 10.04], ["M9", 215.23, 16.04], ["M9", 215.23, 22.04], ["M9", 223.23, 10.04],
+  ["M9", 223.23, 16.04], ["M9", 223.23, 22.04], ["M9", 295.23, 10.04], ["M9", 295.23, 16.04],
+  ["M9", 295.23, 22.04], ["M9", 303.23, 10.04], ["M9", 303.23, 16.04], ["M9", 303.23, 22.04],
+  ["M9", 375.23, 10.04], ["M9", 375.23, 16.04], ["M9", 375.23, 22.04], ["M9", 383.23, 10.04],
+  ["M9", 383.23, 16.04], ["M9", 383.23, 22.04], ["M9", 455.23, 10.04], ["M9", 455.23, 16.04],
+  ["M9", 455.23, 22.04], ["M9", 463.23, 10.04], ["M9", 463.23, 16.04], ["M9", 463.23, 22.04],
+  ["M9", 535.23, 10.04], ["M9", 535.23, 16.04], ["M9", 535.23, 22.04], ["M9", 543.23, 10.04],
+  ["M9", 543.23, 16.04], ["M9", 543.23, 22.04], ["M9", 15.23, 50.04], ["M9", 15.23, 56.04],
+  ["M9", 15.23, 62.04], ["M9", 23.23, 50.04], ["M9", 23.23, 56.04], ["M9", 23.23, 62.04],
+  ["M9", 95.23, 50.04], ["M9", 95.23, 56.04], ["M9", 95.23, 62.04], ["M9", 103.23, 50.04],
+  ["M9", 103.23, 56.04], ["M9", 103.23, 62.04], ["M9", 175.23, 50.04], ["M9", 175.23, 56.04],
+  ["M9", 175.23, 62.04], ["M9", 183.23, 50.04], ["M9", 183.23, 56.04], ["M9", 183.23, 62.04],
+  ["M9", 255.23, 50.04], ["M9", 255.23, 56.04], ["M9", 255.23, 62.04], ["M9", 263.23, 50.04],
+  ["M9", 263.23, 56.04], ["M9", 263.23, 62.04], ["M9", 335.23, 50.04], ["M9", 335.23, 56.04],
+  ["M9", 335.23, 62.04], ["M9", 343.23, 50.04], ["M9", 343.23, 56.04], ["M9", 343.23, 62.04],
+  ["M9", 415.23, 50.04], ["M9", 415.23, 56.04], ["M9", 415.23, 62.04], ["M9", 423.23, 50.04],
+  ["M9", 423.23, 56.04], ["M9", 423.23, 62.04], ["M9", 495.23, 50.04], ["M9", 495.23, 56.04],
+  ["M9", 495.23, 62.04], ["M9", 503.23, 50.04], ["M9", 503.23, 56.04], ["M9", 503.23, 62.04],
+  ["M9", 575.23, 50.04], ["M9", 575.23, 56.04], ["M9", 575.23, 62.04], ["M9", 583.23, 50.04],
+  ["M9", 583.23, 56.04], ["M9", 583.23, 62.04], ["M9", 55.23, 90.04], ["M9", 55.23, 96.04],
+  ["M9", 55.23, 102.04], ["M9", 63.23, 90.04], ["M9", 63.23, 96.04], ["M9", 63.23, 102.04],
+  ["M9", 135.23, 90.04], ["M9", 135.23, 96.04], ["M9", 135.23, 102.04], ["M9", 143.23, 90.04],
+  ["M9", 143.23, 96.04], ["M9", 143.23, 102.04], ["M9", 215.23, 90.04], ["M9", 215.23, 96.04],
+  ["M9", 215.23, 102.04], ["M9", 223.23, 90.04], ["M9", 223.23, 96.04], ["M9", 223.23, 102.04],
+  ["M9", 295.23, 90.04], ["M9", 295.23, 96.04], ["M9", 295.23, 102.04], ["M9", 303.23, 90.04],
+  ["M9", 303.23, 96.04], ["M9", 303.23, 102.04], ["M9", 375.23, 90.04], ["M9", 375.23, 96.04],
+  ["M9", 375.23, 102.04], ["M9", 383.23, 90.04], ["M9", 383.23, 96.04], ["M9", 383.23, 102.04],
+  ["M9", 455.23, 90.04], ["M9", 455.23, 96.04], ["M9", 455.23, 102.04], ["M9", 463.23, 90.04],
+  ["M9", 463.23, 96.04], ["M9", 463.23, 102.04], ["M9", 535.23, 90.04], ["M9", 535.23, 96.04],
+  ["M9", 535.23, 102.04], ["M9", 543.23, 90.04], ["M9", 543.23, 96.04], ["M9", 543.23, 102.04],
+  ["M9", 15.23, 130.04], ["M9", 15.23, 136.04], ["M9", 15.23, 142.04], ["M9", 23.23, 130.04],
+  ["M9", 23.23, 136.04], ["M9", 23.23, 142.04], ["M9", 95.23, 130.04], ["M9", 95.23, 136.04],
+  ["M9", 95.23, 142.04], ["M9", 103.23, 130.04], ["M9", 103.23, 136.04], ["M9", 103.23, 142.04],
+  ["M9", 175.23, 130.04], ["M9", 175.23, 136.04], ["M9", 175.23, 142.04], ["M9", 183.23, 130.04],
+  ["M9", 183.23, 136.04], ["M9", 183.23, 142.04], ["M9", 255.23, 130.04], ["M9", 255.23, 136.04],
+  ["M9", 255.23, 142.04], ["M9", 263.23, 130.04], ["M9", 263.23, 136.04], ["M9", 263.23, 142.04],
+  ["M9", 335.23, 130.04], ["M9", 335.23, 136.04], ["M9", 335.23, 142.04], ["M9", 343.23, 130.04],
+  ["M9", 343.23, 136.04], ["M9", 343.23, 142.04], ["M9", 415.23, 130.04], ["M9", 415.23, 136.04],
+  ["M9", 415.23, 142.04], ["M9", 423.23, 130.04], ["M9", 423.23, 136.04], ["M9", 423.23, 142.04],
+  ["M9", 495.23, 130.04], ["M9", 495.23, 136.04], ["M9", 495.23, 142.04], ["M9", 503.23, 130.04],
+  ["M9", 503.23, 136.04], ["M9", 503.23, 142.04], ["M9", 575.23, 130.04], ["M9", 575.23, 136.04],
+  ["M9", 575.23, 142.04], ["M9", 583.23, 130.04], ["M9", 583.23, 136.04], ["M9", 583.23, 142.04],
+  ["M9", 55.23, 170.04], ["M9", 55.23, 176.04], ["M9", 55.23, 182.04], ["M9", 63.23, 170.04],
+  ["M9", 63.23, 176.04], ["M9", 63.23, 182.04], ["M9", 135.23, 170.04], ["M9", 135.23, 176.04],
+  ["M9", 135.23, 182.04], ["M9", 143.23, 170.04], ["M9", 143.23, 176.04], ["M9", 143.23, 182.04],
+  ["M9", 215.23, 170.04], ["M9", 215.23, 176.04], ["M9", 215.23, 182.04], ["M9", 223.23, 170.04],
+  ["M9", 223.23, 176.04], ["M9", 223.23, 182.04], ["M9", 295.23, 170.04], ["M9", 295.23, 176.04],
+  ["M9", 295.23, 182.04], ["M9", 303.23, 170.04], ["M9", 303.23, 176.04], ["M9", 303.23, 182.04],
+  ["M9", 375.23, 170.04], ["M9", 375.23, 176.04], ["M9", 375.23, 182.04], ["M9", 383.23, 170.04],
+  ["M9", 383.23, 176.04], ["M9", 383.23, 182.04], ["M9", 455.23, 170.04], ["M9", 455.23, 176.04],
+  ["M9", 455.23, 182.04], ["M9", 463.23, 170.04], ["M9", 463.23, 176.04], ["M9", 463.23, 182.04],
+  ["M9", 535.23, 170.04], ["M9", 535.23, 176.04], ["M9", 535.23, 182.04], ["M9", 543.23, 170.04],
+  ["M9", 543.23, 176.04], ["M9", 543.23, 182.04],
 ]

@@ -13,7 +13,7 @@ ROW_HEIGHT = 0.27
 
 # plan, derived in the specification's floorplan section
 MARGIN = 2.0
-WEST_BLOCK = 34.0
+WEST_BLOCK = 28.0
 WEST_GAP = 5.4
 CHANNEL = 10.0
 SPINE = 16.2
