@@ -19,6 +19,7 @@ TARGETS = {
         "chains": 6,
         "max_utilization": 0.60,
         "max_channel": 12.0,
+        "max_spine_utilization": 0.45,
         "pin_sides": {
             "clk": "west", "rst_n": "west", "pclk": "west", "presetn": "west",
             "ev_": "west", "apb_": "west", "scan_": "west",
@@ -258,6 +259,28 @@ def check(level, design, macros, settings, limits):
     judge(utilization <= targets["max_utilization"],
           f"utilization {100 * utilization:.1f}% of the free core (at most {100 * targets['max_utilization']:.0f}%), "
           f"{len(cells)} cells")
+
+    # the spine between the tile rows, as the specification sizes it
+    if level == "cluster":
+        tiles = [box_of(c, macros) + (c["orient"],) for c in blocks.values() if c["master"] == "slv_tile"]
+        lower = [t for t in tiles if t[4] == "N"]
+        upper = [t for t in tiles if t[4] == "FS"]
+        if lower and upper:
+            spine = (min(t[0] for t in tiles), max(t[3] for t in lower), core[2], min(t[1] for t in upper))
+            used = 0.0
+            for inst in cells.values():
+                if macros[inst["master"]]["class"].startswith("CORE SPACER"):
+                    continue
+                x0, y0, x1, y1 = box_of(inst, macros)
+                if spine[0] <= (x0 + x1) / 2 <= spine[2] and spine[1] <= (y0 + y1) / 2 <= spine[3]:
+                    used += (x1 - x0) * (y1 - y0)
+            area = max(0.0, spine[2] - spine[0]) * max(0.0, spine[3] - spine[1])
+            share = used / area if area > 0 else float("inf")
+            judge(share <= targets["max_spine_utilization"],
+                  f"spine {spine[3] - spine[1]:.2f} um high, cells {100 * share:.1f}% of it "
+                  f"(at most {100 * targets['max_spine_utilization']:.0f}%)")
+        else:
+            judge(False, "spine between the tile rows (no tile rows found)")
 
     # flow settings
     top_layer = limits.get("routing", {}).get("top_layer")

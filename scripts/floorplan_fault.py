@@ -10,9 +10,13 @@ from pathlib import Path
 
 
 def buffer_in_channel(text, config):
-    # a port buffer moved into the first channel of the lower row
+    # a port buffer moved into the channel west of tile 1, 5 um from its edge
+    tile = re.search(r"- u_tile_1 slv_tile \+ FIXED \( (\d+) (\d+) \)", text)
+    if not tile:
+        return text, config, 0
+    x, y = int(tile.group(1)) - 5000, int(tile.group(2)) + 40000
     text, count = re.subn(r"(- input\d+ BUF\S+ \+ SOURCE TIMING \+ PLACED \( )\d+ \d+( \) \S+ ;)",
-                          r"\g<1>172000 40000\g<2>", text, count=1)
+                          rf"\g<1>{x} {y}\g<2>", text, count=1)
     return text, config, count
 
 
@@ -36,7 +40,15 @@ def routing_above_m7(text, config):
     return text, config, count
 
 
-FAULTS = [buffer_in_channel, tile_turned, probe_pin_west, routing_above_m7]
+def spine_squeezed(text, config):
+    # the upper row of tiles moved 8 um down onto the spine's cells
+    def lower(match):
+        return f"{match.group(1)}{int(match.group(2)) - 8000}{match.group(3)}"
+    text, count = re.subn(r"(- u_tile_\d+ slv_tile \+ FIXED \( \d+ )(\d+)( \) FS)", lower, text)
+    return text, config, count
+
+
+FAULTS = [buffer_in_channel, tile_turned, probe_pin_west, routing_above_m7, spine_squeezed]
 
 
 def main():
