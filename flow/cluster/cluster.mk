@@ -37,7 +37,7 @@ CLUSTER_FLOW_VARS = CLUSTER_BUILD=$(abspath $(CLUSTER)) SYNTH_NETLIST_FILES=$(ab
 	TILE_FAST_LIB=$(abspath $(CLUSTER_TILE_FAST_LIB)) TILE_GDS=$(abspath $(CLUSTER_TILE_GDS)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 CLUSTER_FLOW_FILES = $(CLUSTER_CONFIG) $(CLUSTER_SDC) flow/cluster/parasitics.tcl tools/tools.mk \
-	tools/hooks/layout_settings.tcl
+	tools/hooks/layout_settings.tcl tools/hooks/hold_repair.tcl
 
 # content hashes and stamps
 cluster_hash = $(shell { echo '$(1)'; cat $(sort $(2)); } 2>&1 | sha256sum | cut -c1-16)

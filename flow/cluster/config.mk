@@ -63,6 +63,9 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
+# settings of the layout tool for the top's hold repair, beside its others
+export HOLD_REPAIR_TCL = $(dir $(LAYOUT_SETTINGS_TCL))hold_repair.tcl
+
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CLUSTER_DIR)/cts_prepare.tcl

@@ -1,5 +1,10 @@
 # Clock tree preparation
 
+# settings of the layout tool for hold repair after the tree
+if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
+  source $::env(HOLD_REPAIR_TCL)
+}
+
 # The platform's clock wire value is 51 ohm/um, far above the M5 that the
 # tree is routed on.
 set_wire_rc -clock -layer M5

@@ -3,19 +3,40 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_routed.odb 5_1_grt.sdc
 
-# port budgets against the routed tree
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
-
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  set ::spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $::spef
+  read_parasitics
+}
+
+proc read_parasitics {} {
   foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+    read_spef -corner [$corner name] $::spef
   }
+}
+
+# The port budgets name the register nearest the mean clock arrival, so the
+# constraints are read once the extracted wires are in, as sign-off reads
+# them, and the wires again after the constraints' loads.
+#
+# The margin stands for what the extraction here and at sign-off leave out.
+# Both trace buses take a wider one, for crosstalk on their long nets up and
+# down the channels, which neither analysis models: a wider hold uncertainty
+# at the south stage's clock pins, and a negative minimum output delay on the
+# trace outputs.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  read_parasitics
+
+  set hold_uncertainty 8 ;# as in the constraints
+  set extra [expr {$::env(ECO_TRACE_HOLD_MARGIN) - $::env(ECO_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] \
+    [get_pins -of_objects [get_cells u_trace_south.*] -filter "name == CLK"]
+  set_output_delay {*}$::core_reference -min [expr {-$extra}] [get_ports {tr_out_valid tr_out_data[*]}]
 }
 
 proc report_hold {label} {
@@ -26,21 +47,11 @@ proc report_hold {label} {
 }
 
 extract 5_2_route_routed
+read_constraints
 report_hold "before"
-
-# The margin stands for what the extraction here and at sign-off leave out.
-# Both trace buses take a wider one, for crosstalk on their long nets up and
-# down the channels, which neither analysis models: a wider hold uncertainty
-# at the south stage's clock pins, and a negative minimum output delay on the
-# trace outputs.
-set hold_uncertainty 8 ;# as in the constraints
-set margin $::env(ECO_HOLD_MARGIN)
-set trace_extra [expr {$::env(ECO_TRACE_HOLD_MARGIN) - $margin}]
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $trace_extra}] \
-  [get_pins -of_objects [get_cells u_trace_south.*] -filter "name == CLK"]
-set_output_delay {*}$::core_reference -min [expr {-$trace_extra}] [get_ports {tr_out_valid tr_out_data[*]}]
 report_checks -path_delay min -through [get_pins -of_objects [get_cells u_trace_south.*] -filter "name == D"] \
   -format full_clock_expanded -digits 1
+set margin $::env(ECO_HOLD_MARGIN)
 
 set block [ord::get_db_block]
 set before {}
@@ -51,8 +62,12 @@ foreach inst [$block getInsts] {
 # Without the flow's list the repair reaches for the weak delay cells, which
 # cannot drive a port's wire up a channel.
 set_dont_use $::env(DONT_USE_CELLS)
+set ::hold_repair_options {}
+if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
+  source $::env(HOLD_REPAIR_TCL)
+}
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -hold -hold_margin $margin {*}$::hold_repair_options -verbose
 
 # new cells find sites among the routed ones, which stay where they are
 set added {}
@@ -103,6 +118,7 @@ if {![design_is_routed]} {
 }
 
 extract 5_2_route
+read_constraints
 report_hold "after"
 set electrical [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
   fanout [sta::max_fanout_violation_count]]

@@ -11,3 +11,8 @@ if {[info exists ::env(LAYOUT_SETTINGS_TCL)] && $::env(LAYOUT_SETTINGS_TCL) ne "
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# settings of the layout tool for hold repair at global routing
+if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
+  source $::env(HOLD_REPAIR_TCL)
+}
