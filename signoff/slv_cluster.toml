@@ -103,13 +103,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# The trace stages and the event input register are clocked one tree level
-# ahead of the other registers, so that the inputs' hold check does not need
-# delay cells for the derates of two clock paths. Their port paths are still
-# timed against their own arrivals.
+# The south trace stage and the event input register are clocked one tree
+# level ahead of the other registers, so that the inputs' hold check does not
+# need delay cells for the derates of two clock paths. Their port paths are
+# still timed against their own arrivals.
 [[timing.offset]]
-name = ["u_trace_south.*", "u_trace_north.*", "u_event_dist.in_data*", "u_event_dist.in_valid*"]
-reason = "port stages clocked one clock-tree level early for the hold of the trace and event inputs"
+name = ["u_trace_south.*", "u_event_dist.in_data*", "u_event_dist.in_valid*"]
+reason = "input stages clocked one clock-tree level early for the hold of the trace and event inputs"
 
 # crossings
 [[crossing]]

@@ -229,7 +229,7 @@ floorplan-fault: $(CLUSTER_STAMPS)/place.done
 cluster-hold-estimate: $(CLUSTER_STAMPS)/route.done
 	$(call cluster_flow,run,RUN_SCRIPT=$(abspath flow/cluster/hold_estimate.tcl) RUN_LOG_NAME_STEM=hold_estimate \
 		HOLD_ESTIMATE_REPORT=$(abspath $(CLUSTER))/hold_estimate.tsv) | tee $(CLUSTER)/hold_estimate.log
-	grep -A12 '^class' $(CLUSTER)/hold_estimate.log > $(CLUSTER)/hold_estimate.txt
+	sed -n '/^class /,/^hold estimate:/p' $(CLUSTER)/hold_estimate.log > $(CLUSTER)/hold_estimate.txt
 
 # the top's cells by region, unit and hold class, with their power where
 # sign-off has measured it

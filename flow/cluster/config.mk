@@ -84,7 +84,7 @@ export SKIP_REPORT_METRICS = 1
 # Hold ECO after routing, margins in ps. The general margin covers the gap
 # between the flow's extraction and sign-off's. The trace buses keep 10 ps
 # for crosstalk on their channel wires, which no analysis here models: up to
-# 82% of such a net's capacitance couples to its neighbours, on a wire of
+# 88% of such a net's capacitance couples to its neighbours, on a wire of
 # about 20 ps at FF.
 export ECO_HOLD_MARGIN = 3
 export ECO_TRACE_HOLD_MARGIN = 10

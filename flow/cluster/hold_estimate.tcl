@@ -89,3 +89,4 @@ foreach key [lsort [dict keys $errors]] {
   puts [format "%-12s %-13s %6d %8.1f %8.1f %8d" {*}$key [llength $values] [expr {$sum / [llength $values]}] \
     [tcl::mathfunc::max {*}$values] $over]
 }
+puts "hold estimate: [dict size $extracted] endpoints within 50 ps at extraction"

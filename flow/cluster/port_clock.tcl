@@ -5,13 +5,12 @@
 # both clock paths, about 46 ps at FF (half of them on the trunk that the
 # reference register and the capturing flop share, which the check does not
 # credit back), beside the uncertainty and hold time, while the port's wire
-# and buffer give about 41 ps. These flops are therefore clocked one tree
-# level early: a copy of their leaf buffer is fed from the net above the
-# leaf's driver, which takes one buffer stage (25 to 37 ps at FF) off their
-# clock path, and keeps them well inside the port skew bound. The north trace
-# stage moves with the south one, so the hop between them stays balanced. The
-# trace outputs' hold check credits the shared trunk back and keeps its
-# slack.
+# and buffer give about 41 ps. The flops that capture these inputs are
+# therefore clocked one tree level early: a copy of their leaf buffer is fed
+# from the net above the leaf's driver, which takes one buffer stage (25 to
+# 37 ps at FF) off their clock path. The north trace stage stays on the tree,
+# because its outputs' hold, timed flat against the mean arrival of the
+# tiles' registers too, has no room for an early launch.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -24,7 +23,7 @@ proc net_driver {net} {
 }
 
 # port stages by the buffer two levels above them
-set patterns {u_trace_south.* u_trace_north.* u_event_dist.in_data* u_event_dist.in_valid*}
+set patterns {u_trace_south.* u_event_dist.in_data* u_event_dist.in_valid*}
 set groups {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
