@@ -86,5 +86,8 @@ export SKIP_REPORT_METRICS = 1
 # for crosstalk on their channel wires, which no analysis here models: up to
 # 88% of such a net's capacitance couples to its neighbours, on a wire of
 # about 20 ps at FF.
+# The SRAMs' inputs keep 6 ps: their pins on M4 at a 0.3 um pitch and the
+# derated typical-only view read hold up to 3.1 ps lower at sign-off than here.
 export ECO_HOLD_MARGIN = 3
 export ECO_TRACE_HOLD_MARGIN = 10
+export ECO_SRAM_HOLD_MARGIN = 6

@@ -25,7 +25,7 @@ proc read_parasitics {} {
 # Both trace buses take a wider one, for crosstalk on their long nets up and
 # down the channels, which neither analysis models: a wider hold uncertainty
 # at the south stage's clock pins, and a negative minimum output delay on the
-# trace outputs.
+# trace outputs. The SRAMs' inputs take a wider one too, at their clock pins.
 proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)
@@ -37,6 +37,10 @@ proc read_constraints {} {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] \
     [get_pins -of_objects [get_cells u_trace_south.*] -filter "name == CLK"]
   set_output_delay {*}$::core_reference -min [expr {-$extra}] [get_ports {tr_out_valid tr_out_data[*]}]
+
+  set extra [expr {$::env(ECO_SRAM_HOLD_MARGIN) - $::env(ECO_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
 }
 
 proc report_hold {label} {
