@@ -2,19 +2,19 @@ name,figure,value
 slv_cluster,bench_substep_cycles,32
 slv_cluster,bench_workload_end_ns,36279
 slv_cluster,bench_workload_start_ns,28114
-slv_cluster,cell_area_um2,4243.19
-slv_cluster,core_area_um2,126080
-slv_cluster,die_area_um2,129629
+slv_cluster,cell_area_um2,3960
+slv_cluster,core_area_um2,112446
+slv_cluster,die_area_um2,115720
 slv_cluster,excepted_endpoints,372
 slv_cluster,exceptions,7
-slv_cluster,hold_slack_ns,0.012696
+slv_cluster,hold_slack_ns,0.002975
 slv_cluster,max_delays_ns,1.25
 slv_cluster,period_ns,1.25
-slv_cluster,power_mw,87.5043
-slv_cluster,setup_slack_ns,0.109321
+slv_cluster,power_mw,86.9928
+slv_cluster,setup_slack_ns,0.154344
 slv_cluster,synth_cells,19089
 slv_cluster,timed_endpoints,30218
-slv_cluster,wire_length_um,552042
+slv_cluster,wire_length_um,458118
 slv_tile,bench_round_trip_cycles,5
 slv_tile,cell_area_um2,3857.82
 slv_tile,core_area_um2,7001.17
