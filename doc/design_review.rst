@@ -63,3 +63,52 @@ arrival at the port registers, so the latency does not use them up. What
 remains is that the port registers of one clock must lie within the allowed
 port skew of their mean, which the specification states and the clock-tree
 report checks.
+
+Floorplan of release 1.1
+------------------------
+
+The smaller outline of release 1.1 (a 28 um west block, a 5.4 um gap and a
+16.2 um spine in place of 70, 10 and 24 um) changed the plan, so it was
+reviewed again before its first layout by a reviewer who had no part in it,
+given the requirements and the changed plan. The reviewer worked the cases
+through a trial layout with a 34 um west block and a 13.23 um spine (F2):
+area and wires in the narrower regions, the SRAM pins, timing across the tile
+boundary and at the ports, the clock trunk and the early port stages, and IR
+drop at the west end. Severity is high where sign-off would fail, medium where
+a margin erodes and low for a weakness.
+
+========  ========  ===========================================  ================================================  =======================================
+Finding   Severity  Failing case                                 Fix                                               Covered by
+========  ========  ===========================================  ================================================  =======================================
+F-1       high      The port stages clocked one tree level       Listed as registers clocked apart for port        sign-off ``clocks`` and ``slack`` in
+                    early lie 68 to 70 ps before the mean        timing in the sign-off configuration, with the    the release run
+                    arrival at SS, beyond the 62.5 ps port       reason; their port paths stay timed against
+                    skew bound (the plan had checked FF only).   their own arrival. Moving them one stage is what
+                                                                 removes the input hold buffers, and a fraction
+                                                                 of a stage cannot be set at both corners.
+F-2       high      The hold ECO drove 22 ``tr_out`` port wires  The ECO takes the flow's don't-use list and        the ECO stage's own check (FLW-0152),
+                    from HB1xp67 delay cells: 404 to 536 ps of   stops on any slew, capacitance or fanout          sign-off ``electrical``
+                    slew at SS against 320, and one capacitance  violation that it leaves.
+                    violation.
+F-3       high      The clock pin, centred on the new spine,     The pin is placed on the M4 track nearest the     the router's count (0), sign-off
+                    lay off the M4 tracks and left one router    spine's middle.                                   ``routing``
+                    violation.
+F-4       medium    A 13.23 um spine filled its rows to 54% and  The spine is 16.2 um, which keeps its rows at     placement of K7 and the release run
+                    10 um bins to 70%, above the placer's 60%    about 44%; the derivation in the specification
+                    target, and needed 229 of 228 usable M4      takes the wires into account.
+                    tracks at a cut.
+F-5       low       The spine lost a row to the row grid (13.5   The rows are laid out from the south edge, so     ``make cluster-check`` (floorplan)
+                    um planned, 13.23 built), and the plan gave  the spine keeps its full height; the
+                    the curve SRAMs' places wrongly.             specification gives the places as built.
+F-6       low       The probe output flops stand 75 to 258 um    None: the 625 ps budget holds with about 80 ps    sign-off ``slack`` (``pr_*``)
+                    from the east pins, not at the east end,     at SS. The specification now says where they
+                    as in 1.0; ``pr_data`` setup fell from       stand.
+                    +113 to +83 ps at SS.
+========  ========  ===========================================  ================================================  =======================================
+
+The reviewer found no fault in the west block and the SRAM pins (the rows
+beside the SRAMs 11% used, SRAM paths with at least 506 ps of setup and
+16.5 ps of hold), across the tile boundary (setup +164 ps into the tiles,
+hold +24 ps), at the other ports, in the clock's slew, or in the west end's
+IR drop by an estimate of its own, and did not check crosstalk, DRC or LVS,
+which the release run and the open points cover.

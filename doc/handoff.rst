@@ -94,14 +94,14 @@ sources the procedures again, and one without the delays of the event inputs. Th
 sessions' logs and checks stay in ``build/handoff/work/``.
 
 The reference registers and slacks below come from the hand-off of the
-release run (layouts of T5 and K5), in ``build/handoff/work/*.check``.
+release run (layouts of T7 and K20), in ``build/handoff/work/*.check``.
 
 ========  ==========  ================================================
 Level     Clock       Reference register (both modes)
 ========  ==========  ================================================
 tile      ``clk``     ``g_lane[2].lane.m1_direct[23]$_DFF_P_/CLK``
-cluster   ``clk``     ``u_probe_merge.head[673]$_DFFE_PP_/CLK``
-cluster   ``pclk``    ``u_apb_bank.hold_write_data[14]$_DFFE_PP_/CLK``
+cluster   ``clk``     ``u_core_regs.curve_write_data[21]$_DFF_P_/CLK``
+cluster   ``pclk``    ``u_apb_bank.apb_prdata[28]$_DFFE_PP_/CLK``
 ========  ==========  ================================================
 
 Worst slack in ps, the cluster with the tile by its Liberty views:
@@ -111,15 +111,16 @@ Level       Mode   SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 ==========  =====  ========  =======  ========  =======  ========  =======
 tile        func   +57.0     +19.0    +218.3    +18.4    +275.9    +10.8
 tile        shift  +3138.7   +19.0    +3272.0   +18.4    +3347.3   +10.8
-cluster     func   +112.2    +52.9    +224.7    +34.2    +284.6    +15.3
-cluster     shift  +463.2    +52.9    +721.1    +34.2    +784.6    +15.3
+cluster     func   +107.6    +10.0    +260.8    +10.4    +315.3    +4.2
+cluster     shift  +519.6    +10.0    +749.8    +10.4    +815.3    +4.2
 ==========  =====  ========  =======  ========  =======  ========  =======
 
-The FF hold at the cluster is on ``ev_data[3]`` into the event distributor in
-both modes, and the tile's on a scan hop inside its zero-crossing detector.
+The FF hold at the cluster is on the hop from the south trace stage, which is
+clocked one tree level early, to the north one, in both modes, and the tile's
+on a scan hop inside its zero-crossing detector.
 These sessions time the routed netlists with the flow's own extraction. The
 sign-off command extracts again and reads the tile at +65.2 ps setup and
-+10.7 ps hold, and the cluster at +109.3 ps and +12.7 ps (T5 and K5).
++10.7 ps hold, and the cluster at +154.3 ps and +3.0 ps (T7 and K20).
 
 What the views leave out or estimate
 ------------------------------------
@@ -150,8 +151,8 @@ markers stay in the GDS.
 =======  ==============  =========================================
 Level    Windows judged  Markers in rules that stock blocks break
 =======  ==============  =========================================
-tile     36 of 81        10,788 in 7 rules (T5)
-cluster  260 of 1,300    160,908 in 16 rules (K3)
+tile     36 of 81        10,788 in 7 rules (T7)
+cluster  244 of 1,220    193,938 in 17 rules (K20)
 =======  ==============  =========================================
 
 The Liberty views are abstracts of each level at one corner a session,
@@ -166,28 +167,31 @@ The cluster's Liberty views state the insertion delay of ``clk`` and ``pclk``
 as a minimum and a maximum clock tree path, each a table over the port's input
 transition. The minimum is the earliest register's early arrival and the
 maximum the latest register's late arrival, so the spread holds the skew and
-the 5% early and late derates of the constraints. ``make handoff-clocks``
-reads the three handed-off views, and ``make handoff-clocks HANDOFF_RUN=K5``
+the 5% early and late derates of the constraints. The minimum of ``clk`` is
+set by the south trace stage and the event input register, which are clocked one
+tree level early (Mapusar-SLV specification, Timing budget).
+``make handoff-clocks`` reads the three handed-off views, and
+``make handoff-clocks HANDOFF_RUN=K20``
 also names the run. Its output ``build/handoff/clock_insertion.txt`` gives the
 commit and the SHA-256 of each view, which match the manifest, and the delays
 at 0 and 20 ps of input transition for both edges.
 
-The figures below come from the views of the release run (K5).
+The figures below come from the views of the release run (K20).
 
 Rising edge at the port with an ideal input transition, in ps:
 
 ========  ======  =======  =======
 Clock     Corner  Minimum  Maximum
 ========  ======  =======  =======
-``clk``   SS      455.6    542.3
-``clk``   TT      334.5    407.2
-``clk``   FF      259.4    327.6
-``pclk``  SS      53.7     60.4
-``pclk``  TT      37.9     42.9
-``pclk``  FF      29.2     33.1
+``clk``   SS      385.7    533.5
+``clk``   TT      288.9    399.1
+``clk``   FF      231.2    319.9
+``pclk``  SS      61.3     67.6
+``pclk``  TT      43.5     48.0
+``pclk``  FF      33.4     37.0
 ========  ======  =======  =======
 
-Each 10 ps of input transition adds between 2.8 and 3.7 ps to either clock.
+Each 10 ps of input transition adds between 2.9 and 3.7 ps to either clock.
 
 Layout pictures
 ---------------

@@ -10,34 +10,34 @@ netlist, SPEF, the constraints of the functional and the shift mode, and
 Liberty views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The files are listed in the Hand-off views document.
 
-Figures marked run K4 are measured on the cluster layout of that run or taken
-from its sign-off report, and those marked run T4 come in the same way from
-the tile. The release run (K5 and T5) reproduced both layouts byte for
+Figures marked run K19 are measured on the cluster layout of that run or
+taken from its sign-off report, and those marked run T6 come in the same way
+from the tile. The release run (K20 and T7) reproduced both layouts byte for
 byte.
 
 Outline and pins
 ----------------
 
-The outline is 649.056 um by 199.720 um (129,629 um2), with its origin at the
+The outline is 602.456 um by 192.080 um (115,720 um2), with its origin at the
 south-west corner. Signal pins are 0.024 um by 0.084 um, on M4 at the west and
 east edges and on M5 at the south and north edges, mostly 0.096 um apart
 within a group. The supply pins are the M9 straps described below. The table
-gives the span of pin centres along each edge in run K4, and the LEF gives
+gives the span of pin centres along each edge in run K19, and the LEF gives
 each pin.
 
 ======================================  =====  =====  ================  ====
 Ports                                   Edge   Layer  Span um           Pins
 ======================================  =====  =====  ================  ====
 ``scan_in[5:3]``                        west   M4     45.2 to 45.4      3
-``scan_out[5:0]``                       west   M4     51.9 to 52.3      6
+``scan_out[5:0]``                       west   M4     56.6 to 57.0      6
 ``scan_in[2:0]``, ``scan_en``           west   M4     56.3 to 57.1      4
-``presetn``, ``pclk``, ``apb_*``        west   M4     86.0 to 93.9      83
-``rst_n``                               west   M4     97.8              1
-``clk``                                 west   M4     99.9              1
-``ev_*``                                west   M4     102.0 to 105.1    34
-``pr_*``                                east   M4     92.2 to 107.6     66
-``tr_in_*``                             south  M5     168.7 to 558.4    257
-``tr_out_*``                            north  M5     170.4 to 560.1    257
+``presetn``, ``pclk``, ``apb_*``        west   M4     79.7 to 90.1      83
+``rst_n``                               west   M4     94.1              1
+``clk``                                 west   M4     96.1              1
+``ev_*``                                west   M4     98.1 to 101.3     34
+``pr_*``                                east   M4     91.2 to 99.5      66
+``tr_in_*``                             south  M5     122.1 to 513.4    257
+``tr_out_*``                            north  M5     123.9 to 513.4    257
 ``VDD``, ``VSS``                        area   M9     whole outline     2
 ======================================  =====  =====  ================  ====
 
@@ -47,16 +47,16 @@ Its pin is 0.3 um long and lies inside the outline, from x 0 to 0.3 um.
 The trace bus crosses the edges at the ends of the five channels between tile
 columns, 52 bits to a channel and 48 with the valid bit in the last. A
 channel carries the same bits at its south and its north end, and the north
-pin of a bit lies within 2.21 um in x of its south pin (run K4).
+pin of a bit lies within 2.88 um in x of its south pin (run K19).
 
 =======  ================  =====================  ================  ================
 Channel  Channel x um      Bits                   ``tr_in_*`` x um  ``tr_out_*`` x um
 =======  ================  =====================  ================  ================
-0        167.7 to 177.7    0 to 51                168.7 to 174.8    170.4 to 176.7
-1        263.5 to 273.6    52 to 103              264.6 to 271.6    266.5 to 272.6
-2        359.4 to 369.4    104 to 155             360.4 to 365.3    360.7 to 366.3
-3        455.2 to 465.3    156 to 207             456.3 to 462.5    457.9 to 464.2
-4        551.1 to 561.1    208 to 255 and valid   552.1 to 558.4    553.8 to 560.1
+0        121.1 to 131.1    0 to 51                122.1 to 129.2    123.9 to 130.1
+1        216.9 to 227.0    52 to 103              217.9 to 225.5    219.9 to 225.9
+2        312.8 to 322.8    104 to 155             313.8 to 318.7    313.8 to 318.7
+3        408.7 to 418.7    156 to 207             409.6 to 417.6    409.6 to 417.6
+4        504.5 to 514.5    208 to 255 and valid   508.2 to 513.4    508.8 to 513.4
 =======  ================  =====================  ================  ================
 
 Power grid and keep-outs
@@ -74,16 +74,16 @@ On each layer a net has one strap set at a pitch of 8 um, and the VDD and VSS
 straps alternate 4 um apart, so every 40 um carries five straps of each net.
 A VDD strap runs 2 um west of every bump column's centre on M9 and 2 um south
 of every bump row's centre on M8, and a VSS strap 2 um east and north of them.
-Only the M9 straps are pins. Strap centres in cluster coordinates (run K4),
+Only the M9 straps are pins. Strap centres in cluster coordinates (run K19),
 with k counting straps:
 
 =====  ====  =========================  ==============
 Layer  Net   Centres um                 Extent um
 =====  ====  =========================  ==============
-M9     VDD   6.53 + 8k for k = 0 to 80  y 2.2 to 197.6
-M9     VSS   2.53 + 8k for k = 0 to 80  y 2.2 to 197.6
-M8     VDD   9.86 + 8k for k = 0 to 23  x 5.6 to 647.5
-M8     VSS   5.86 + 8k for k = 0 to 23  x 1.6 to 643.5
+M9     VDD   3.23 + 8k for k = 0 to 74  y 2.2 to 191.0
+M9     VSS   7.23 + 8k for k = 0 to 74  y 2.2 to 190.1
+M8     VDD   6.04 + 8k for k = 0 to 23  x 2.3 to 596.2
+M8     VSS   10.04 + 8k for k = 0 to 22  x 2.8 to 600.2
 =====  ====  =========================  ==============
 
 The IR drop figure assumes the chip's bumps straight over the cluster, on a
@@ -95,8 +95,8 @@ therefore be placed on the chip's bump grid with this origin and these nets.
 Bumps                 Value
 ====================  ==========================================================
 pitch                 40 um in x and in y
-first bump centre     (24.53, 19.86) um
-array                 16 columns by 5 rows, 40 bumps of each net
+first bump centre     (21.23, 16.04) um
+array                 15 columns by 5 rows, 38 bumps of VDD and 37 of VSS
 nets                  VDD where column plus row is even (the south-west bump),
                       VSS at the others
 landing straps        M9, 2 um west and 6 um east of the bump centre for VDD,
@@ -104,12 +104,13 @@ landing straps        M9, 2 um west and 6 um east of the bump centre for VDD,
 ====================  ==========================================================
 
 The sign-off IR check fed each pad as three ideal sources 6 um apart on each
-of its two straps, 240 for each net. The cluster's static drop budget is 2% of
+of its two straps, 228 for VDD and 222 for VSS. The cluster's static drop budget is 2% of
 the supply at the top plus 1% inside each tile, and the chip grid above M9 is
-budgeted separately. In run K4 the top's drop at a tile is at most 0.70% on
-VDD (``u_tile_0``) and 0.65% on VSS (``u_tile_9``). A tile adds 0.46% of its
-own on either rail (run T4), so the cells of a tile see at most 1.17% against
-the 3% of the whole budget.
+budgeted separately. In run K19 the top's drop at a tile is at most 0.74% on
+VDD (``u_tile_11``) and 0.71% on VSS (``u_tile_6``), read from the sign-off
+IR check's voltages at the tiles' supply pins. A tile adds 0.46% of its own
+on either rail (run T6), so the cells of a tile see at most 1.20% against the
+3% of the whole budget.
 
 Power
 -----
@@ -121,18 +122,18 @@ its own workload run, and each SRAM with its Liberty power plus the 3 mW that
 the top counts for each SRAM macro (Mapusar-SLV specification, Power).
 
 ==========================================  ==============
-Figure (TT, workload)                       Run K4
+Figure (TT, workload)                       Run K19
 ==========================================  ==============
-total                                       87.5 mW
-twelve tiles at 4.99 mW (run T4)            59.9 mW
+total                                       87.0 mW
+twelve tiles at 4.99 mW (run T6)            59.9 mW
 three SRAMs                                 15.9 mW
-top standard cells                          11.7 mW
+top standard cells                          11.2 mW
 of which the clock network                  3.0 mW
-energy over the window                      715 nJ
+energy over the window                      710 nJ
 leakage, top cells and SRAMs                0.39 mW
-leakage, one tile (run T4)                  0.017 mW
-static drop on VDD (limit 2%)               0.90%, 6.3 mV
-static drop on VSS (limit 2%)               1.04%, 7.3 mV
+leakage, one tile (run T6)                  0.017 mW
+static drop on VDD (limit 2%)               0.92%, 6.4 mV
+static drop on VSS (limit 2%)               0.99%, 6.9 mV
 ==========================================  ==============
 
 Nearly all of the top's leakage (0.387 mW) is in the SRAMs. The cluster's
@@ -158,17 +159,20 @@ reset.
 The port budgets count from the mean arrival of each clock at the cluster's
 port registers, so the cluster's insertion delay does not use them up
 (Mapusar-SLV specification, Timing budget). The chip balances the flops that
-talk to the cluster to these arrivals, measured from the clock pin in run K4:
+talk to the cluster to these arrivals, measured from the clock pin in run K19:
 
 =======  ========  ======  ======  ======
 Clock    Pin       SS ps   TT ps   FF ps
 =======  ========  ======  ======  ======
-core     ``clk``   512     376     297
-APB      ``pclk``  76      53      40
+core     ``clk``   498     368     291
+APB      ``pclk``  76      54      41
 =======  ========  ======  ======  ======
 
-In run K4 the port registers of each clock lie within 17.4 ps of its mean at
-SS and within 19.5 ps at every corner.
+In run K19 the port registers of each clock lie within 18.4 ps of its mean at
+every corner, leaving out the south trace stage and the event input
+register. These are clocked one tree level early, 9 to 39 ps ahead of the
+mean at FF and up to 70 ps at SS (Mapusar-SLV specification, Timing budget),
+and their port paths are timed against their own arrivals.
 
 Port budgets
 ------------
@@ -233,7 +237,7 @@ on the tile's clock) stands behind each tile's scan output and holds its bit
 through the high phase, so the next tile's first flop, which is clocked later
 than the top, cannot take it a cycle early. Chain 4 holds the top's core
 flops and chain 5 its ``pclk`` flops. Lengths traced through the routed
-netlists of runs K4 and T4:
+netlists of runs K19 and T6:
 
 =======  ========  ======  ==============  ==============
 Chains   Clock     Flops   Lockup latches  ``scan_out``
@@ -311,18 +315,20 @@ detail.
   because it added 13,568 buffers that no limit asked for (run record Cluster
   clock tree and routing). The trace bits run about 90 um from the edge to the
   trace stages in the spine, through the 10 um channels, in parallel and
-  unbuffered. In the extracted parasitics of run K4, coupling makes up a
-  median 27.6% and at most 81.6% of a trace port net's capacitance, and 99% of
-  it is to other trace bits. The chip should run crosstalk-aware timing and a
-  noise check on ``tr_in_data`` and ``tr_out_data`` with the cluster's SPEF.
+  unbuffered. In the extracted parasitics of run K19, coupling makes up a
+  median 32.5% and at most 71.7% of a trace port net's capacitance, and the
+  largest neighbour of each is another trace bit. The hold ECO keeps 10 ps of
+  hold on both trace buses for it. The chip should run crosstalk-aware timing
+  and a noise check on ``tr_in_data`` and ``tr_out_data`` with the cluster's
+  SPEF.
 * One set of RC rules serves the slow and the fast corner, so the SPEF has one
-  wire capacitance (94.7 pF in run K4) and the corners differ only in their
+  wire capacitance (81.7 pF in run K19) and the corners differ only in their
   cells.
 * LVS traced the GDS's metal and vias to the cells' pins only. ASAP7 has no
   LVS deck, so no device was extracted, the tiles were traced to their pins
   and not inside, and the SRAMs were taken as their LEF pins.
-* DRC ran on 260 of the die's 1,300 windows in run K4. Its 208,651 markers in
-  the 16 rules that stock blocks also break were not judged, and the chip's
+* DRC ran on 244 of the die's 1,220 windows in run K19. Its 193,938 markers in
+  the 17 rules that stock blocks also break were not judged, and the chip's
   DRC will show them.
 * The power run's activity comes from a simulation without cell delays, so
   glitch power is left out.

@@ -43,9 +43,9 @@ Counts leave out taps and fill, and the top's leave out its tiles and SRAMs.
 =================  ============  ===========  =======  ==========================
 Level              Planned       Synthesized  Placed   Runs
 =================  ============  ===========  =======  ==========================
-tile               about 27,000  21,555       23,340   R4
-top                about 14,000  19,098       26,112   K3 (synthesized), R7
-12 tiles and top   338,000       277,758      306,192
+tile               about 27,000  21,555       23,909   T6
+top                about 14,000  19,089       25,643   K19
+12 tiles and top   338,000       277,749      312,551
 =================  ============  ===========  =======  ==========================
 
 The first synthesis (R1) counted 21,378 cells a tile at three lanes and 16,056
@@ -54,8 +54,8 @@ at two, and the timing changes to the RTL that followed it brought the tile to
 give only QN, and the estimate counted an inverter behind each of them, about
 one cell in five. Placement adds the scan-enable tree (198 buffers) and the
 repair's buffers. The top comes out above its estimate but inside its limit.
-Its placement buffers wide fanouts such as ``pr_ready``, and the run records
-give no further breakdown of the difference.
+Of its 25,643 placed cells, 4,486 are repair buffers, 622 hold buffers, 435
+the clock tree and 560 scan cells (``make cluster-cells``).
 
 ``LANES`` = 3 is the largest value accepted. A fourth lane would need bits 60
 to 79 of the microword, which has 64 bits and marks the host slot in bit 60,
@@ -176,6 +176,32 @@ clock latency does not use them up. The port registers of one clock must lie
 within the port skew that sign-off allows of their mean (on ASAP7, 5% of the
 period or 30 ps), so the top tree balances them with the rest.
 
+The inputs' minimum delay is 0 ps at that mean. An input's hold check then
+needs the derates of two clock paths of about 300 ps at FF, the reference
+register's and the capturing flop's, and sign-off credits back no part of the
+trunk that they share: on release 1.0 the trace inputs needed 61.5 ps on
+average from the reference register's launch (46 ps of derates, 26 ps of them
+on the shared trunk, 8 ps of uncertainty and 7.5 ps of hold time), while the
+port's own wire and buffer gave 41 ps, so each trace bit carried about three
+hold buffers. The trace stages and the event input register are therefore
+clocked one tree level early, 9 to 39 ps at FF and up to 70 ps at SS. The
+north trace stage moves with the south one, so the hop between them stays
+balanced, and the trace outputs' hold check, which credits the shared trunk,
+keeps its slack. These registers are listed in the sign-off configuration as
+clocked apart from the others, and their port paths are timed against their
+own arrivals.
+
+Hold at the top is repaired in two steps. Before routing, the flow repairs to
+a 5 ps margin, the mean amount by which the placement and global-route
+estimates read port paths better than extraction (the shift hops, 0.2 ps).
+After routing, a scripted ECO on the routed database repairs against
+extracted parasitics to 3 ps, which covers the gap between the flow's
+extraction and sign-off's. Both trace buses keep 10 ps there, because up to
+88% of a trace net's capacitance couples to its neighbours and no analysis
+here models crosstalk. The top's own scan chains are stitched again after the
+clock tree, one clock leaf after another, so that a shift hop sees no skew
+between leaves except where the chain moves to the next leaf.
+
 ==============  =========  ==========================================================
 Interface       Budget     Consequence
 ==============  =========  ==========================================================
@@ -206,42 +232,100 @@ and supply pins on M5.
 ::
 
    north: tr_out
-   +----------+------+---+------+---+- ... -+------+
-   | SRAM x3  | T6   | c | T7   | c |       | T11  |
-   | seq, APB |------+---+------+---+- ... -+------|  east:
-   | events   |  spine: op stations, event and    |  pr_*
-   | loader   |  probe stations, trace stages     |
-   | west     |------+---+------+---+- ... -+------|
-   |          | T0   | c | T1   | c |       | T5   |
-   +----------+------+---+------+---+- ... -+------+
+   +------+-+------+---+------+---+- ... -+------+
+   | SRAM | | T6   | c | T7   | c |       | T11  |
+   | x2   | |------+---+------+---+- ... -+------|  east:
+   | seq, | |  spine: op stations, event and    |  pr_*
+   | APB  | |  probe stations, trace stages     |
+   | SRAM | |------+---+------+---+- ... -+------|
+   |      | | T0   | c | T1   | c |       | T5   |
+   +------+-+------+---+------+---+- ... -+------+
    south: tr_in
 
-================================  ===========================================
-Region                            Size
-================================  ===========================================
-tile                              about 87 x 87 um
-channel between tile columns      10 um (at most 12), under a hard blockage
-spine                             about 24 um high
-west block                        about 70 um wide, full height
-margins                           2 um at each die edge, 10 um west of column 0
-die                               2 + 70 + 10 + 6 x 87 + 5 x 10 + 2 = 656 um
-                                  by 2 + 87 + 24 + 87 + 2 = 202 um
-================================  ===========================================
+==============================  ============================================
+Region                          Size
+==============================  ============================================
+tile                            85.806 x 85.86 um
+channel between tile columns    10.04 um (at most 12), under a hard blockage
+spine                           16.2 um high, 60 rows
+west block                      28 um wide, full height
+gap west of column 0            5.4 um
+margins                         2 um at the west, east and north edges,
+                                2.16 um at the south edge (row grid)
+die                             602.456 x 192.08 um (115,720 um2)
+==============================  ============================================
 
 The lower row is placed R0 and the upper row MX, so both rows face the spine.
-The three SRAMs stand in the west block with their pins facing the logic that
-uses them. The channels hold no cells: rows under 14 um beside a macro get no
+The three SRAMs stand in the west block at the die's west edge with their pins
+facing east: the microcode SRAM at the south-west corner, the two curve SRAMs
+stacked at the north-west corner. The west pins sit between the two SRAM
+stacks. The channels hold no cells: rows under 14 um beside a macro get no
 well taps, so each channel is covered by a hard placement blockage. The trace
 bits cross the channels unbuffered on M5 or M7 (about 90 um, about 10 ps),
 their pins sit at the channel ends, and the port buffers and both trace stages
-stand in the spine rows. The east column of tiles stands at the east margin,
-and the probe output flops at the east end of the spine. The top routes on M1
-to M7, over the tiles on M6 and M7. M8 and M9 carry the top's power straps,
-fed at a bump array whose pitch the power plan states.
+stand in the spine rows. The east column of tiles stands at the east margin.
+The probe output flops stand in the eastern half of the spine, with the probe
+FIFO, which leaves the 625 ps output budget about 80 ps of slack at SS. The
+top routes on M1 to M7, over the tiles on M6 and M7. M8 and M9 carry the
+top's power straps, fed at a bump array whose pitch the power plan states.
 
 The core clock enters at the west end of the spine, and the top tree runs
 along it. Every tile clock pin sits at the middle of its spine edge, and the
 top tree is balanced to the tiles' own insertion delay, not to their pins.
+
+Sizes of the top's regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first plan set a 70 um west block, a 10 um gap and a 24 um spine before
+any synthesis. Release 1.0 (run K5) measured what these regions hold, with
+``make cluster-cells``:
+
+=============  ==========  ==========  ============
+Region         Area um2    Cells um2   Utilization
+=============  ==========  ==========  ============
+west block     11,540      579         5.0%
+gap            1,955       48          2.4%
+spine          13,428      3,617       26.9%
+=============  ==========  ==========  ============
+
+The west block's area leaves out the SRAMs. Of the top's 4,243 um2 of cells,
+the units take (registers and the logic that feeds them, in um2): probe FIFO
+1,386, probe merge 1,233, core registers 308, south trace stage 177 (83 of it
+hold buffers), the stations 209, north trace stage 121, read-back merge 102,
+event distribution 93, sequencer 88, table loader 73, APB bank 59, port
+buffers 73, clock tree 62 and scan 61. By kind, 332 um2 are repair buffers and
+330 um2 hold buffers. The placed picture shows the west logic at spine height
+and most of the west block empty.
+
+The spine holds every unit but the sequencer, APB bank, table loader and core
+registers, about 3,400 um2 once the hold buffers are repaired at their cause.
+Its rows stop 1 um short of the tiles above and below, and it runs 565 um from
+column 0 to the east edge. Its height follows from three needs:
+
+* The cells. At the tile's own routed utilization (56%) the rows need
+  3,400 / (565 x 0.56) = 10.7 um, so the spine needs 12.7 um.
+* The horizontal wires. On K5 up to 761 wires crossed one vertical cut of the
+  spine on M2, M4 and M6. After the pin access that the global router keeps
+  on M2 and its reserve on M4 and M6, a micron of spine carries
+  0.65 / 0.036 + 0.85 / 0.048 + 0.85 / 0.064 = 49 tracks, so the spine needs
+  761 / 49 = 15.5 um to carry them without spilling onto M6 over the tiles.
+* Local density. A 13.23 um spine (trial F2) reached 54% in its rows and up
+  to 70% in 10 um bins, above the placer's 60% target.
+
+The spine is therefore 16.2 um (60 rows), which puts its rows at about 44%.
+
+The west block holds the three SRAMs (16.72 um wide), the rows' 5.1 um cut
+beside them, and a 6.2 um column of rows for the cells that the SRAM pins
+meet. Each SRAM has 139 pins on one 42 um edge, and its read, write and
+address registers with their hold buffers take about 40 um2, about a sixth of
+the column's rows beside it, so the pins' wires can turn north or south
+between the cells. Their wires first cross the cut, which
+blocks cells but not wires. The rest of the west logic (about 600 um2) stands
+between the SRAM stacks, where the block's full width is free over 62 um of
+height. A 34 um block (trial K7) used only 11% of its 12.2 um column. The gap
+west of column 0 carries no wire north or south, since column 0 has no pins
+on its west edge and the trace bus uses the inner channels, so it is only
+the 5.1 um by which the rows are cut beside a macro, on the site grid.
 
 Power
 -----

@@ -30,10 +30,25 @@ T4     tile     sign-off, routed      +65.2     0         +10.7     0         0 
 K4     cluster  sign-off, routed      +109.3    0         +12.7     0         0      4,243     `Cluster power grid <r10_cluster_grid.rst>`_
 T5     tile     release, sign-off     +65.2     0         +10.7     0         0      3,858     `Release run <r11_release.rst>`_
 K5     cluster  release, sign-off     +109.3    0         +12.7     0         0      4,243     `Release run <r11_release.rst>`_
+F1     cluster  routed, trial         +124.6    0         +7.3      0         1      n/a       `Area and hold <r12_area_hold.rst>`_
+F2     cluster  routed, trial         +91.5     0         +7.2      0         1      n/a       `Area and hold <r12_area_hold.rst>`_
+F3     cluster  routed, trial         +20.2     0         +7.1      0         1      n/a       `Area and hold <r12_area_hold.rst>`_
+K7     cluster  sign-off, routed      +142.2    0         +6.4      0         0      4,010     `Area and hold <r12_area_hold.rst>`_
+K10    cluster  routed, trial         +98.9     0         +7.3      0         0      n/a       `Area and hold <r12_area_hold.rst>`_
+K11    cluster  sign-off, routed      +100.2    0         +7.8      0         0      4,021     `Area and hold <r12_area_hold.rst>`_
+K14    cluster  sign-off, routed      +161.2    0         +1.8      0         0      3,961     `Area and hold <r12_area_hold.rst>`_
+K15    cluster  routed, trial         +107.7    0         +3.1      0         0      n/a       `Area and hold <r12_area_hold.rst>`_
+T6     tile     sign-off, routed      +65.2     0         +10.7     0         0      3,858     `Area and hold <r12_area_hold.rst>`_
+K16    cluster  sign-off, routed      +154.3    0         +0.8      0         0      3,960     `Area and hold <r12_area_hold.rst>`_
+K18    cluster  routed, trial         +107.7    0         +3.1      0         0      n/a       `Area and hold <r12_area_hold.rst>`_
+K19    cluster  sign-off, routed      +154.3    0         +3.0      0         0      3,960     `Area and hold <r12_area_hold.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
-R5, T1 to T4 and K1 to K4 give the sign-off command's own setup and hold on the routed
-layout, not the flow's. T4 and K4 recorded the figures in ``signoff.csv`` that
+R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
+setup and hold on the routed layout, not the flow's; the trials F1 to K18 give
+the flow's own extraction after the hold ECO. The DRC column of a trial counts
+the router's markers (F1 to F3 kept one at the clock pin, finding F-3).
+T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``. T4 and K4 recorded the figures in ``signoff.csv`` that
 the release run (T5, K5, from a clean checkout of commit ``435782f``) was held
 to, and reproduced byte for byte. G3's overflow counts edges over their real track
 count; 24 edges ran one track into the routing reserve. R6's area includes the three SRAMs and
