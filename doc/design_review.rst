@@ -86,10 +86,10 @@ F-1       high      The port stages clocked one tree level       Listed as regis
                     skew bound (the plan had checked FF only).   their own arrival. Moving them one stage is what
                                                                  removes the input hold buffers, and a fraction
                                                                  of a stage cannot be set at both corners.
-F-2       high      The hold ECO drove 22 ``tr_out`` port wires  The ECO takes the flow's don't-use list and        the ECO stage's own check (FLW-0152),
-                    from HB1xp67 delay cells: 404 to 536 ps of   stops on any slew, capacitance or fanout          sign-off ``electrical``
-                    slew at SS against 320, and one capacitance  violation that it leaves.
-                    violation.
+F-2       high      The hold ECO drove 22 ``tr_out`` port        The ECO takes the flow's don't-use list and       the ECO stage's own check (FLW-0152),
+                    wires from HB1xp67 delay cells: 404 to 536   stops on any slew, capacitance or fanout          sign-off ``electrical``
+                    ps of slew at SS against 320, and one        violation that it leaves.
+                    capacitance violation.
 F-3       high      The clock pin, centred on the new spine,     The pin is placed on the M4 track nearest the     the router's count (0), sign-off
                     lay off the M4 tracks and left one router    spine's middle.                                   ``routing``
                     violation.

@@ -77,14 +77,14 @@ of every bump row's centre on M8, and a VSS strap 2 um east and north of them.
 Only the M9 straps are pins. Strap centres in cluster coordinates (run K19),
 with k counting straps:
 
-=====  ====  =========================  ==============
-Layer  Net   Centres um                 Extent um
-=====  ====  =========================  ==============
-M9     VDD   3.23 + 8k for k = 0 to 74  y 2.2 to 191.0
-M9     VSS   7.23 + 8k for k = 0 to 74  y 2.2 to 190.1
-M8     VDD   6.04 + 8k for k = 0 to 23  x 2.3 to 596.2
+=====  ====  ==========================  ==============
+Layer  Net   Centres um                  Extent um
+=====  ====  ==========================  ==============
+M9     VDD   3.23 + 8k for k = 0 to 74   y 2.2 to 191.0
+M9     VSS   7.23 + 8k for k = 0 to 74   y 2.2 to 190.1
+M8     VDD   6.04 + 8k for k = 0 to 23   x 2.3 to 596.2
 M8     VSS   10.04 + 8k for k = 0 to 22  x 2.8 to 600.2
-=====  ====  =========================  ==============
+=====  ====  ==========================  ==============
 
 The IR drop figure assumes the chip's bumps straight over the cluster, on a
 checkerboard of 16 um pads that is centred on the outline. Each pad covers

@@ -42,13 +42,17 @@ T6     tile     sign-off, routed      +65.2     0         +10.7     0         0 
 K16    cluster  sign-off, routed      +154.3    0         +0.8      0         0      3,960     `Area and hold <r12_area_hold.rst>`_
 K18    cluster  routed, trial         +107.7    0         +3.1      0         0      n/a       `Area and hold <r12_area_hold.rst>`_
 K19    cluster  sign-off, routed      +154.3    0         +3.0      0         0      3,960     `Area and hold <r12_area_hold.rst>`_
+T7     tile     release, sign-off     +65.2     0         +10.7     0         0      3,858     `Release 1.1 run <r13_release.rst>`_
+K20    cluster  release, sign-off     +154.3    0         +3.0      0         0      3,960     `Release 1.1 run <r13_release.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
 setup and hold on the routed layout, not the flow's; the trials F1 to K18 give
 the flow's own extraction after the hold ECO. The DRC column of a trial counts
 the router's markers (F1 to F3 kept one at the clock pin, finding F-3).
-T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``. T4 and K4 recorded the figures in ``signoff.csv`` that
+T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
+release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
+them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that
 the release run (T5, K5, from a clean checkout of commit ``435782f``) was held
 to, and reproduced byte for byte. G3's overflow counts edges over their real track
 count; 24 edges ran one track into the routing reserve. R6's area includes the three SRAMs and

@@ -11,31 +11,35 @@ times, and the top `slv_cluster`.
 
 ![Routed cluster: three SRAMs at the west end, twelve tiles either side of the spine, trace bus through the channels](doc/images/slv_cluster_routed.png)
 
-This is release 1.0, commit `435782f`, described in the [release note](doc/release.rst).
+This is release 1.1, commit `374350a`, described in the [release note](doc/release.rst).
+Release 1.1 shrinks the cluster's outline from 129,629 to 115,720 um2 and
+repairs hold at the top only where a path needs it; the tile, the RTL and the
+testbenches are those of release 1.0 (commit `435782f`), which still rebuilds
+from its own commit.
 
 ## Targets and results
 
 Every figure comes from the release run, a `make signoff` from a clean
-checkout of commit `435782f` (runs T5 and K5 in `runs/`, which
-reproduced the recorded runs T4 and K4). `signoff/reports/` holds excerpts of
+checkout of commit `374350a` (runs T7 and K20 in `runs/`, which
+reproduced the recorded runs T6 and K19). `signoff/reports/` holds excerpts of
 both sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV | setup slack: tile +65.2 ps, cluster +109.3 ps, routed | T5, K5 |
-| hold | no negative slack at any corner | tile +10.7 ps, cluster +12.7 ps, at FF | T5, K5 |
+| core clock | 800 MHz at SS, 5% OCV | setup slack: tile +65.2 ps, cluster +154.3 ps, routed | T7, K20 |
+| hold | no negative slack at any corner | tile +10.7 ps, cluster +3.0 ps, at FF; flat across both levels +4.2 ps | T7, K20 |
 | sub-step | 32 cycles | 32 (`FIGURE substep_cycles`) | cluster bench, workload |
 | lane round trip | at most 6 cycles | 5 cycles, 6.25 ns; worst loop stage M2 at +68.8 ps setup and +15.5 ps hold, routed | tile bench, [round-trip report](doc/tile_round_trip.rst) |
-| tile size | about 27,000 cells | 21,555 synthesized, 23,909 placed | T5 |
-| top size | about 14,000 cells, at most 28,000 | 19,089 synthesized; 19,081 logic cells as sign-off counts them (buffers and ties aside); 29,434 placed with the clock tree, repair and 4,164 hold buffers | K5 |
-| die area | tile at most 7,400 um2, cluster at most 130,000 um2 | 7,367 um2 and 129,629 um2 | T5, K5 |
+| tile size | about 27,000 cells | 21,555 synthesized, 23,909 placed | T7 |
+| top size | about 14,000 cells, at most 28,000 | 19,089 synthesized; 19,081 logic cells as sign-off counts them (buffers and ties aside); 25,643 placed with the clock tree, repair and 622 hold buffers | K20 |
+| die area | tile at most 7,400 um2, cluster at most 130,000 um2; the project's goal for the cluster at most 120,000 um2 | 7,367 um2 and 115,720 um2 (602.456 x 192.08 um) | T7, K20 |
 | SLVT share | at most 25% of cells | tile 4.1%, cluster 0.1%, routed | `make cell-mix` |
 | tile utilization | 52% at the start | 52% after the scan swap, 55.6% routed | `make cell-mix` |
-| channels | at most 12 um | 10.04 to 10.09 um, no cell inside | floorplan check |
-| static IR drop | 1% in the tile, 2% at the top, 3% a rail in all | tile 0.46% on each rail; top 0.90% VDD, 1.04% VSS; both at the worst tile 1.17% VDD, 1.11% VSS | T5, K5 |
-| port skew | within 30 ps of the mean | 19.5 ps at the worst corner | K5 |
-| power | no limit | tile 4.99 mW, cluster 87.5 mW on the workload at TT | T5, K5 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passing | T5, K5 |
+| channels | at most 12 um | 10.00 to 10.05 um, no cell inside | floorplan check |
+| static IR drop | 1% in the tile, 2% at the top, 3% a rail in all | tile 0.46% on each rail; top 0.92% VDD, 0.99% VSS; both at the worst tile 1.20% VDD, 1.17% VSS | T7, K20 |
+| port skew | within 5% of the period of the mean | 18.4 ps at the worst corner, with the early input stages listed as clocked apart | K20 |
+| power | no limit | tile 4.99 mW, cluster 87.0 mW on the workload at TT | T7, K20 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passing | T7, K20 |
 
 ## Status
 
@@ -46,10 +50,15 @@ control logic, cluster 28 of 30 and 18 of 20; the [verification
 plan](doc/verification.rst) shows why no traffic that the interface allows
 tells the four survivors apart),
 constraints by mode, synthesis, floorplans, scan swap and stitching, clock
-trees, routing and GDS of both levels, the hand-off views, and the project's
-own checks: round trip, clock skew and insertion, flat timing, reset, scan
-shift through every chain, cell mix. The sign-off command gives SIGNOFF PASS
-at both levels from a clean checkout, and `signoff/pending` holds no row.
+trees, routing, the top's hold ECO and GDS of both levels, the hand-off
+views, and the project's own checks: round trip, clock skew and insertion,
+flat timing, reset, scan shift through every chain, cell mix. The sign-off
+command gives SIGNOFF PASS at both levels from a clean checkout, with the
+cluster's die-area goal, and `signoff/pending` holds no row. The changed
+floorplan was reviewed again before its first layout ([design
+review](doc/design_review.rst), findings F-1 to F-6), and the run record
+[Cluster area and hold at their causes](runs/r12_area_hold.rst) gives the
+figures before and after.
 
 RTL freeze: the RTL stands frozen as of commit `1c6c195`; no later run,
 review or test has called for a change.
@@ -60,24 +69,31 @@ Open points and weak margins:
   sign-off check measures coupling. The nets at most risk are the trace bus
   (`tr_in_data`, `tr_out_data`), which runs about 90 um through the 10 um
   channels between tile columns, in parallel and unbuffered: in the routed
-  top, coupling is a median 28% and at most 82% of a trace net's capacitance,
-  almost all of it to other trace bits (`make coupling-report`). Chip
-  integration should run crosstalk-aware timing (delta delay at SS and FF)
-  and a noise check on these nets with the cluster's SPEF, which holds the
-  coupling capacitors.
-- The top's hold repair keeps a 25 ps margin, because the global-route
-  estimate still reads the top's clock trunk up to 13 ps faster than the
-  routed extraction (run record "Hold at the top and flat timing"). Hold at the
-  top is +12.7 ps at FF.
+  top, coupling is a median 32.5% and at most 71.7% of a trace net's
+  capacitance (`make coupling-report`). The hold ECO keeps 10 ps of hold on
+  both trace buses for it. Chip integration should run crosstalk-aware
+  timing (delta delay at SS and FF) and a noise check on these nets with the
+  cluster's SPEF, which holds the coupling capacitors.
+- The top's hold margin at sign-off is thin by design: the ECO repairs to
+  3 ps, which covers the 1.4 ps by which sign-off's extraction read hold
+  lower than the flow's on the trials, and to 6 ps at the SRAM inputs, where
+  the gap reached 3.1 ps. The cluster signs off at +3.0 ps, the trace buses
+  at 10 ps or more.
+- The south trace stage and the event input register are clocked one tree
+  level early to take the derates out of the inputs' hold. At SS they stand
+  up to 70 ps before the mean arrival, beyond the 62.5 ps port skew bound,
+  and the sign-off configuration lists them as clocked apart; their port
+  paths are still timed against their own arrivals.
 - The SRAM has a typical view only. Timing through the SRAMs, power and the
   IR drop rest on it with a 10% derate (see the [hand-off views](doc/handoff.rst)).
-- DRC runs on a sample of 260 of the top's 1,300 windows, and markers of the
+  The worst hold at the top is on the microcode SRAM's write data.
+- DRC runs on a sample of 244 of the top's 1,220 windows, and markers of the
   rules that the kit's stock blocks break too are not judged. LVS traces
   metal to the pins and extracts no device.
 - The cluster bench's `event_stall` run fails in the simulator at its default
   seed, on its own probe-timing check with random `pr_ready`; it passes in
   Verilator, which sign-off uses. It stays in as a listed miss in the
-  verification plan.
+  verification plan until a later change reopens the bench.
 
 ## Hand-off views
 
@@ -100,7 +116,7 @@ the floorplan and feed-point checks reject planted faults.
 
 `make signoff` rebuilds both levels to GDS and their views, hands them off,
 runs the sign-off command on the tile and then the cluster, and runs the
-project's own checks. From an empty `build/` it took 44 minutes on 15
+project's own checks. From an empty `build/` it took 53 minutes on 15
 cores. `make tile-final`, `make cluster-place` and the other stage targets
 rebuild each stage when the content of its inputs changes. `build/` holds
 every result and is not committed.
