@@ -100,9 +100,9 @@ F-4       medium    A 13.23 um spine filled its rows to 54% and  The spine is 16
 F-5       low       The spine lost a row to the row grid (13.5   The rows are laid out from the south edge, so     ``make cluster-check`` (floorplan)
                     um planned, 13.23 built), and the plan gave  the spine keeps its full height; the
                     the curve SRAMs' places wrongly.             specification gives the places as built.
-F-6       low       The probe output flops stand 75 to 258 um    None: the 625 ps budget holds with about 80 ps    sign-off ``slack`` (``pr_*``)
-                    from the east pins, not at the east end,     at SS. The specification now says where they
-                    as in 1.0; ``pr_data`` setup fell from       stand.
+F-6       low       The probe output flops stand 75 to 258 um    None: the 625 ps budget holds with over 100 ps    sign-off ``slack`` (``pr_*``)
+                    from the east pins, not at the east end,     at SS on K19. The specification now says where
+                    as in 1.0; ``pr_data`` setup fell from       they stand.
                     +113 to +83 ps at SS.
 ========  ========  ===========================================  ================================================  =======================================
 

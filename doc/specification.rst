@@ -208,7 +208,7 @@ Interface       Budget     Consequence
 event input     560 ps     690 ps left to the first flop; the event flops stand at the
                            west edge
 probe output    625 ps     about 480 ps after clock to output; the output flops stand
-                           at the east end of the spine
+                           in the eastern half of the spine
 trace in/out    500 ps     about 600 ps to or from each trace flop, enough for the
                            90 um of a channel
 APB             4 ns       on the 10 ns ``pclk``
@@ -265,7 +265,7 @@ bits cross the channels unbuffered on M5 or M7 (about 90 um, about 10 ps),
 their pins sit at the channel ends, and the port buffers and both trace stages
 stand in the spine rows. The east column of tiles stands at the east margin.
 The probe output flops stand in the eastern half of the spine, with the probe
-FIFO, which leaves the 625 ps output budget about 80 ps of slack at SS. The
+FIFO, which leaves the 625 ps output budget over 100 ps of slack at SS. The
 top routes on M1 to M7, over the tiles on M6 and M7. M8 and M9 carry the
 top's power straps, fed at a bump array whose pitch the power plan states.
 
