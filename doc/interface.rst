@@ -425,7 +425,7 @@ handshake described below. An access to an address not listed completes with
 =======  ==============  ====  =============================================================
 Addr     Name            Acc   Content
 =======  ==============  ====  =============================================================
-0x000    ID              R     0x534C5601
+0x000    ID              R     0x534C5601 in release 1.1, 0x534C5602 in the ECO revision (release 1.2)
 0x004    CTRL            W     ``[0]`` stop at the end of the running sub-step
 0x008    STATUS          R     ``[0]`` running, ``[1]`` start pending, ``[2]`` loader busy
 0x00C    PROG_LEN        RW    ``[7:0]`` program length minus one (reset 31)
@@ -445,7 +445,11 @@ Addr     Name            Acc   Content
 0x04C    TILE_RDATA      R     data of the last tile read
 0x050    TILE_CONFIG     W     configuration item ``TILE_ADDR[12:8]`` of tile ``TILE_ADDR[3:0]``
 0x054    TABLE_LOAD      W     ``[3:0]`` tile (15: all), ``[12:8]`` magnetizing model, ``[20:16]`` inductor model
+0x058    STOP_AT         RW    ``[15:0]`` sub-step number, ``[16]`` enable (reset 0); ECO revision only
 =======  ==============  ====  =============================================================
+
+In release 1.1, STOP_AT is not decoded: an access to 0x058 completes with
+``apb_pslverr``, as for any address not listed.
 
 A table load copies rows ``8*model`` to ``8*model+7`` of each curve SRAM into
 the two tables of the tile and completes when it is done.
@@ -461,7 +465,7 @@ The following complete with ``apb_pslverr`` high and no effect, and read 0:
   above 2, and SRAM_WHI or SRAM_READ with SRAM 3;
 
 * a write to SRAM_WHI or SRAM_READ, TILE_CONFIG or TABLE_LOAD, or a write to
-  PROG_LEN, while the sequencer runs or a start is pending;
+  PROG_LEN or STOP_AT, while the sequencer runs or a start is pending;
 * any access to a core register while the core domain is in reset, or before
   the handshake is idle again after a reset of either domain.
 
@@ -489,6 +493,58 @@ or TILE_CONFIG access between a stop word or CTRL stop and the STATUS read
 that shows the sequencer stopped.
 A register write in a run takes effect in the host slot of the next sub-step,
 and HOST_STEP records that sub-step.
+
+Stop at a sub-step
+~~~~~~~~~~~~~~~~~~
+
+STOP_AT exists in the ECO revision only. With ``[16]`` set, a run stops at
+the end of the sub-step whose number equals ``[15:0]``, exactly as a CTRL stop
+written during that sub-step would: the sub-step is fetched to its last
+microword, STATUS then reads 0, SUBSTEP reads the number plus one, and the
+sub-step sends no probe words, like the last sub-step before any stop. The
+number is compared with the sub-step counter, so a realign, which keeps
+the count going, moves the stop to the later grid point along with the
+sub-step.
+
+STOP_AT can be read at any time. A write is refused while the sequencer runs
+or a start is pending, from the handover of the start word on, exactly as for
+PROG_LEN: it completes with ``apb_pslverr`` and leaves the value as it was.
+A write is therefore always made while stopped, and every start returns the
+counter to 0, so the counter of a run never stands beyond the number. A run
+that goes on long enough meets any number, since the 16-bit counter wraps
+from 0xFFFF to 0 (number 5 stops the run at its sub-step 5, 65,541 sub-steps
+after the start in the worst case, never later). A number of 0 stops the
+run after its first sub-step.
+
+The enable stays set after the stop, so the next start runs from sub-step 0
+to the same number again. Software clears ``[16]`` to let runs go on, and the
+value of ``[15:0]`` then has no effect.
+
+When several stops meet, the run ends once, at the end of the first sub-step
+that any of them names:
+
+==========================================  =================================================
+In the STOP_AT sub-step                     Outcome
+==========================================  =================================================
+CTRL stop                                   one stop at the end of the sub-step
+stop control word                           one stop at the end of the sub-step
+realign control word                        the stop wins: the run ends with the sub-step, no
+                                            realign gap follows, and the word is not counted
+                                            in ``EV_DROP``
+realign during the gap before the sub-step  the sub-step starts at the new grid point and the
+                                            run ends with it
+start control word                          ignored and counted, as while running
+``rst_n``                                   the core reset stops the sequencer and clears
+                                            STOP_AT to 0, so no stop is pending afterwards
+``presetn``                                 the run and STOP_AT are unchanged, and the run
+                                            stops at the number as before
+==========================================  =================================================
+
+A STOP_AT write that is under way when ``presetn`` asserts may or may not take
+effect, as the handshake rules below state for every core register. One under
+way when ``rst_n`` asserts fails, and STOP_AT reads 0 afterwards. While a start
+is pending nothing is fetched, so a stop can come from STOP_AT only once the
+first sub-step has begun.
 
 Clock-domain handshake
 ~~~~~~~~~~~~~~~~~~~~~~
