@@ -4,6 +4,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include flow/cluster/cluster.mk
+-include flow/eco/eco.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -364,7 +365,9 @@ $(HANDOFF)/$(1)/$(1).spef: $(4)/6_final.spef
 HANDOFF_COPIES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typ.lib _fast.lib .v .spef)
 endef
 $(eval $(call handoff_copies,slv_tile,$(TILE)/6_final.gds,$(TILE)/views,$(TILE_RESULTS)))
-$(eval $(call handoff_copies,slv_cluster,$(CLUSTER)/6_final.gds,$(CLUSTER)/views,$(CLUSTER_RESULTS)))
+# The top's views are those of the ECO revision, release 1.2.
+HANDOFF_CLUSTER_RESULTS := $(ECO_RESULTS)
+$(eval $(call handoff_copies,slv_cluster,$(ECO)/6_final.gds,$(ECO)/views,$(HANDOFF_CLUSTER_RESULTS)))
 
 $(HANDOFF_COPIES):
 	mkdir -p $(@D)
@@ -389,8 +392,8 @@ endef
 handoff_timing = SLOW_LIBS="$$(cat $(1).SLOW)" TYP_LIBS="$$(cat $(1).TYP)" FAST_LIBS="$$(cat $(1).FAST)" \
 	TIMING_NETLISTS=$(strip $(3)) TIMING_TOP=$(2) TIMING_SPEF=$(strip $(4))
 TILE_HANDOFF_TIMING = $(call handoff_timing,$(1),slv_tile,$(TILE_RESULTS)/6_final.v,$(TILE_RESULTS)/6_final.spef)
-CLUSTER_HANDOFF_TIMING = $(call handoff_timing,$(1),slv_cluster,$(CLUSTER_RESULTS)/6_final.v,\
-	$(CLUSTER_RESULTS)/6_final.spef) HANDOFF_ASYNC_INPUTS="rst_n presetn"
+CLUSTER_HANDOFF_TIMING = $(call handoff_timing,$(1),slv_cluster,$(HANDOFF_CLUSTER_RESULTS)/6_final.v,\
+	$(HANDOFF_CLUSTER_RESULTS)/6_final.spef) HANDOFF_ASYNC_INPUTS="rst_n presetn"
 
 # timing variables, work stem
 handoff_write = env $(1) HANDOFF_SDC=$(2).sdc HANDOFF_SLACK=$(2).slack $(TIMER) -no_splash -exit \
@@ -412,7 +415,7 @@ $(HANDOFF)/slv_tile/slv_tile_%.sdc: constraints/slv_tile_%.sdc $(TILE_RESULTS)/6
 	mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/slv_tile_$*.sdc $@
 
-$(HANDOFF)/slv_cluster/slv_cluster_%.sdc: $(CLUSTER_SDC) $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.spef \
+$(HANDOFF)/slv_cluster/slv_cluster_%.sdc: $(CLUSTER_SDC) $(HANDOFF_CLUSTER_RESULTS)/6_final.v $(HANDOFF_CLUSTER_RESULTS)/6_final.spef \
 		$(CLUSTER_TILE_SLOW_LIB) $(CLUSTER_TILE_RESULTS)/slv_tile_typ.lib $(CLUSTER_TILE_FAST_LIB) $(HANDOFF_SCRIPTS)
 	$(call handoff_libraries,$(HANDOFF_WORK)/slv_cluster_$*,$(CLUSTER_CONFIG),$(CLUSTER_FLOW_VARS))
 	$(call handoff_write,$(call CLUSTER_HANDOFF_TIMING,$(HANDOFF_WORK)/slv_cluster_$*) SIGNOFF_MODE=$* \
@@ -457,21 +460,25 @@ handoff-clocks: $(HANDOFF_CLUSTER_VIEWS)
 	$(PYTHON) scripts/clock_insertion.py --view SS=$(word 1,$^) --view TT=$(word 2,$^) --view FF=$(word 3,$^) \
 		--pin clk --pin pclk --slew 0 --slew 20 --run '$(HANDOFF_RUN)' | tee $(HANDOFF)/clock_insertion.txt
 
-# Both levels are rebuilt to GDS and views first. The top's run reads the
-# tile's verdict, so the tile goes first. Every step runs even when an
-# earlier one fails, and the target fails if any does.
+# Both levels of release 1.1 and the ECO revision are rebuilt to GDS and
+# views first. The tops' runs read the tile's verdict, so the tile goes
+# first. Every step runs even when an earlier one fails, and the target fails
+# if any does.
 PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
 	scan-shift-cluster cell-mix
 SIGNOFF_JOBS ?= 10
-signoff: tile-views cluster-views
+signoff: tile-views cluster-views eco-views
 	$(MAKE) --no-print-directory handoff
 	mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/slv_tile.toml -j $(SIGNOFF_JOBS) | tee build/signoff/slv_tile.txt || status=1; \
 	$(SIGNOFF) run signoff/slv_cluster.toml -j $(SIGNOFF_JOBS) | tee build/signoff/slv_cluster.txt || status=1; \
+	$(MAKE) --no-print-directory eco-except-check || status=1; \
+	$(SIGNOFF) run signoff/slv_cluster_eco.toml -j $(SIGNOFF_JOBS) | tee build/signoff/slv_cluster_eco.txt || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -334,6 +334,63 @@ The static drop budget of 3% of the 0.63 V supply is split into 1% inside the
 tile and 2% at the top, because the drops of the two levels add. The top
 counts 3 mW for each SRAM macro.
 
+ECO revision
+------------
+
+Release 1.2 adds the STOP_AT register and a new ID to the signed-off top of
+release 1.1 as an ECO on its routed database. The tile, the outline, the pins,
+the placement and the clock tree of 1.1 stay, and the RTL, testbenches, cases
+and flow scripts of 1.1 stay frozen, so that ``make`` still rebuilds the 1.1
+database exactly. The change to the RTL, the testbench, the model and the cases
+is a set of patches in ``eco/``, which make applies to a copy of the sources
+under ``build/eco/src``.
+
+The change in the RTL is small. The core registers gain STOP_AT (seventeen
+flops, written like PROG_LEN and refused while the sequencer is busy), the
+APB bank decodes 0x058 for reads and writes, the ID constant moves to
+0x534C5602, and the sequencer ends a run at the last microword of the sub-step
+whose number matches, through the same ``end_of_run`` term that a CTRL stop
+uses. The comparison of the 16-bit counter with STOP_AT and the 8-bit
+program-counter compare that was already there are one path of about 5 gates
+into ``running``, ``waiting`` and ``fetching``; STOP_AT itself is static
+during a run, because writes are refused then.
+
+The ECO runs in these steps (``make eco-final``):
+
+1. The patched RTL is synthesized with the release's script and settings.
+   This netlist is the ECO's reference (``files.synth``).
+2. Both syntheses are compared register by register, with registers paired by
+   name. A register whose next state differs, or whose logic reads a new
+   register, is changed. The new netlist then gives the fan-in cone of every
+   changed and every new register, back to registers, macros and ports.
+3. In the routed database of 1.1, each changed register's data pin is taken
+   off its old cone and joined to a copy of its new cone, whose inputs join
+   the existing nets (past the port buffers for ports). Gates of the old cones
+   that then drive nothing are removed, with the repair and hold buffers on
+   their nets. Registers keep their names; new cells and nets take the prefix
+   ``eco``.
+4. New flops are the scan twins of the synthesized flops. Each is clocked from
+   the nearest leaf buffer of the core tree that has fewer than 20 sinks (the
+   tree builder's cluster size), and joins chain 4 directly in front of the
+   nearest flop on that leaf, so that both of its shift hops stay on one
+   leaf. No ``pclk`` flop is added, so chain 5 is unchanged.
+5. Fillers are taken out, every start cell is locked, and the new cells are
+   legalized into free sites near the pins that they meet. The fill stage puts
+   the fillers back by site, so a gap that no new cell took gets the same
+   fillers under the same names.
+6. Every net that gained or lost a pin is routed again incrementally; the
+   other wires stay. The release's hold ECO then runs on the result with its
+   own margins (3 ps, 6 ps at the SRAM inputs, 10 ps on the trace buses), and
+   fill, extraction and the GDS follow as in the release.
+
+The sign-off configuration ``slv_cluster_eco`` holds the ECO to the frozen
+start: pins, pin order, outline, placement and clock tree must match 1.1,
+except for the removed gates and the new clock sinks, which it lists. Its own
+goals are no start cell moved, at most twice the new cones' cells added, and
+the die area of 1.1. Its equivalence check compares the ECO layout's netlist
+with the resynthesized patched RTL register by register, and its RTL check
+compares it with the patched RTL.
+
 Verification
 ------------
 

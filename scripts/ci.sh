@@ -48,6 +48,18 @@ cluster_jobs=${CI_CLUSTER_JOBS:-8}
   echo $? > "$log_dir/cluster_function.status" ) &
 cluster_function=$!
 
+# The ECO revision's function groups run on its patched copy, after its
+# model's tests and cases.
+( step eco_src make eco-src
+  step eco_model bash -c 'cd build/eco/src && python3 -m pytest -q -p no:cacheprovider tests'
+  step eco_cases bash -c 'rm -rf build/eco/cases_check && cp -r build/eco/src build/eco/cases_check &&
+    cd build/eco/cases_check && python3 -m model.make_cases && diff -r ../src/tests/cases tests/cases'
+  jobs=${CI_ECO_JOBS:-4}
+  step eco_function signoff_step build/signoff/ci_cluster_eco signoff/slv_cluster_eco.toml \
+    --only lock,design,bench,mutants,coverage
+  echo "$passed $failed ${failures[*]}" > "$log_dir/eco.status" ) > "$log_dir/eco.log" 2>&1 &
+eco_function=$!
+
 # function groups of sign-off on the tile's RTL
 step tile_function signoff_step build/signoff/ci_tile signoff/slv_tile.toml --only lock,design,bench,mutants,coverage
 
@@ -71,6 +83,15 @@ else
   failures+=(cluster_function)
   echo "ci: cluster_function FAILED"
   tail -30 "$log_dir/cluster_function.log" | sed 's/^/    /'
+fi
+
+wait $eco_function
+cat "$log_dir/eco.log"
+read -r eco_passed eco_failed eco_failures < "$log_dir/eco.status" || { eco_passed=0; eco_failed=1; eco_failures=eco; }
+passed=$((passed + eco_passed))
+failed=$((failed + eco_failed))
+if [ "$eco_failed" -ne 0 ]; then
+  failures+=($eco_failures)
 fi
 
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+"""Fan-in cones of the changed registers, from the resynthesized netlist."""
+
+import argparse
+import gzip
+import json
+import re
+import sys
+from collections import defaultdict
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+
+
+def read_directions(paths):
+    directions = {}
+    cell = None
+    pin = None
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    directions.setdefault(cell, {})
+                    continue
+                match = re.match(r"\s*(pin|bus)\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(2)
+                    continue
+                match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
+                if match and cell and pin:
+                    directions[cell][pin] = match.group(1)
+    return directions
+
+
+def split_bits(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [bit.strip() for bit in expression[1:-1].split(",") if bit.strip()]
+    return [expression] if expression else []
+
+
+def read_netlist(path):
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    body = text[text.index(";") + 1:]
+    ports = {}
+    for kind, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body, flags=re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if width:
+                high, low = (int(value) for value in width[1:-1].split(":"))
+                for bit in range(low, high + 1):
+                    ports[f"{name}[{bit}]"] = kind
+            else:
+                ports[name] = kind
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", flags=re.M | re.S)
+    for master, name, pins in pattern.findall(body):
+        if master in ("input", "output", "wire", "module", "assign"):
+            continue
+        name = name[1:] if name.startswith("\\") else name
+        connections = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\{[^}]*\})*)\)", pins):
+            bits = split_bits(expression)
+            if len(bits) == 1 and not expression.strip().startswith("{"):
+                connections[pin] = bits[0]
+            else:
+                for index, bit in enumerate(bits):
+                    connections[f"{pin}[{len(bits) - 1 - index}]"] = bit
+        instances[name] = (master, connections)
+    return ports, instances
+
+
+def net_name(bit):
+    return bit[1:].strip() if bit.startswith("\\") else bit
+
+
+def base_pin(pin):
+    return pin.split("[")[0]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="resynthesized netlist")
+    parser.add_argument("--old-netlist", required=True, help="netlist of the frozen design")
+    parser.add_argument("--changed", required=True, help="report of the comparison of both netlists")
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--out", required=True, help="Tcl file of the cones")
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args()
+
+    directions = read_directions(args.lib)
+    ports, instances = read_netlist(args.netlist)
+    _, old_instances = read_netlist(args.old_netlist)
+
+    def is_output(master, pin):
+        table = directions.get(master)
+        if table is None:
+            sys.exit(f"cones: no library cell {master}")
+        direction = table.get(pin, table.get(base_pin(pin)))
+        if direction is None:
+            sys.exit(f"cones: {master} has no pin {pin}")
+        return direction == "output"
+
+    driver = {}
+    loads = defaultdict(list)
+    for name, (master, connections) in instances.items():
+        for pin, bit in connections.items():
+            net = net_name(bit)
+            if re.match(r"^\d+'[bh]", net):
+                sys.exit(f"cones: constant {net} at {name}/{pin}; the synthesis ties with cells")
+            if is_output(master, pin):
+                if net in driver:
+                    sys.exit(f"cones: {net} has two drivers")
+                driver[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+
+    registers = {name for name, (master, _) in instances.items() if SEQUENTIAL.match(master)}
+    macros = {name for name, (master, _) in instances.items()
+              if master not in directions or not re.search(r"_ASAP7_", master)}
+    added = sorted(name for name in registers if name not in old_instances)
+
+    report = json.load(open(args.changed))
+    diagnosis = report.get("diagnosis") or {}
+    if not diagnosis.get("failing") and not diagnosis.get("unmatched"):
+        sys.exit("cones: the comparison report lists no difference")
+    if diagnosis.get("failing_found", 0) != len(diagnosis.get("failing", [])):
+        sys.exit("cones: the comparison report left differences out")
+    if diagnosis.get("undecided"):
+        sys.exit(f"cones: {diagnosis['undecided']} points were left undecided")
+    changed = set()
+    for point in diagnosis.get("failing", []):
+        register, _, kind = point["candidate"].rpartition(":")
+        if kind != "data" or register not in registers:
+            sys.exit(f"cones: a changed point that is not a register's data: {point['candidate']}")
+        changed.add(register)
+    for entry in diagnosis.get("unmatched", []):
+        if entry["design"] != "candidate" or entry["register"] not in added:
+            sys.exit(f"cones: register without partner in the frozen design's netlist: {entry['register']}")
+
+    # cone of a net back to registers, macros and ports
+    def cone(net, cells, inputs):
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            source = driver.get(current)
+            if source is None:
+                if ports.get(current) != "input":
+                    sys.exit(f"cones: {current} has no driver")
+                inputs.add(current)
+                continue
+            name, _ = source
+            if name in registers or name in macros:
+                inputs.add(current)
+                continue
+            cells.add(name)
+            master, connections = instances[name]
+            for pin, bit in connections.items():
+                if not is_output(master, pin):
+                    stack.append(net_name(bit))
+
+    # registers whose logic reads a new register count as changed too
+    for name in sorted(registers - set(added)):
+        if "D" not in instances[name][1]:
+            continue
+        cells, inputs = set(), set()
+        cone(net_name(instances[name][1]["D"]), cells, inputs)
+        if any(driver.get(net, ("", ""))[0] in added for net in inputs):
+            changed.add(name)
+
+    endpoints = sorted(changed) + added
+    cone_cells = set()
+    cone_inputs = set()
+    for name in endpoints:
+        cone(net_name(instances[name][1]["D"]), cone_cells, cone_inputs)
+
+    def quote(text):
+        return "{" + text.replace("[", "\\[").replace("]", "\\]") + "}"
+
+    def plain(text):
+        return "{" + text + "}"
+
+    lines = ["# generated by flow/eco/cones.py from the resynthesized netlist; do not edit"]
+    lines.append("set eco_changed {")
+    for name in sorted(changed):
+        lines.append(f"  {{{quote(name)} {plain(net_name(instances[name][1]['D']))}}}")
+    lines.append("}")
+    lines.append("set eco_registers {")
+    for name in added:
+        master, connections = instances[name]
+        lines.append(f"  {{{quote(name)} {master} {plain(net_name(connections['D']))} "
+                     f"{plain(net_name(connections['QN']))} {plain(net_name(connections['CLK']))}}}")
+    lines.append("}")
+    lines.append("set eco_cells {")
+    for name in sorted(cone_cells):
+        master, connections = instances[name]
+        pins = " ".join(f"{{{pin} {plain(net_name(bit))}}}" for pin, bit in sorted(connections.items()))
+        lines.append(f"  {{{plain(name)} {master} {{{pins}}}}}")
+    lines.append("}")
+    # each input net of the cones, with the pin that drives it in both databases
+    lines.append("set eco_inputs {")
+    for net in sorted(cone_inputs):
+        source = driver.get(net)
+        if source is None:
+            lines.append(f"  {{{plain(net)} port {plain(net)}}}")
+        else:
+            name, pin = source
+            kind = "new" if name in added else "pin"
+            lines.append(f"  {{{plain(net)} {kind} {{{quote(name)} {pin}}}}}")
+    lines.append("}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    summary = {
+        "changed_registers": sorted(changed),
+        "new_registers": added,
+        "cone_cells": len(cone_cells),
+        "cone_inputs": len(cone_inputs),
+        "cells_by_master": {},
+    }
+    for name in cone_cells:
+        master = instances[name][0]
+        summary["cells_by_master"][master] = summary["cells_by_master"].get(master, 0) + 1
+    with open(args.summary, "w") as handle:
+        json.dump(summary, handle, indent=1, sort_keys=True)
+    print(f"cones: {len(changed)} changed registers, {len(added)} new registers, "
+          f"{len(cone_cells)} cone cells, {len(cone_inputs)} cone inputs")
+
+
+if __name__ == "__main__":
+    main()
