@@ -510,11 +510,11 @@ STOP_AT can be read at any time. A write is refused while the sequencer runs
 or a start is pending, from the handover of the start word on, exactly as for
 PROG_LEN: it completes with ``apb_pslverr`` and leaves the value as it was.
 A write is therefore always made while stopped, and every start returns the
-counter to 0, so the counter of a run never stands beyond the number. A run
-that goes on long enough meets any number, since the 16-bit counter wraps
-from 0xFFFF to 0 (number 5 stops the run at its sub-step 5, 65,541 sub-steps
-after the start in the worst case, never later). A number of 0 stops the
-run after its first sub-step.
+counter to 0, so the counter of a run never stands beyond the number: a run
+with STOP_AT enabled stops after exactly number + 1 sub-steps, unless another
+stop comes first, and SUBSTEP then reads (number + 1) mod 65536. A number of 0
+stops the run after its first sub-step, and 0xFFFF after 65,536 sub-steps with
+SUBSTEP reading 0.
 
 The enable stays set after the stop, so the next start runs from sub-step 0
 to the same number again. Software clears ``[16]`` to let runs go on, and the
@@ -542,9 +542,18 @@ start control word                          ignored and counted, as while runnin
 
 A STOP_AT write that is under way when ``presetn`` asserts may or may not take
 effect, as the handshake rules below state for every core register. One under
-way when ``rst_n`` asserts fails, and STOP_AT reads 0 afterwards. While a start
-is pending nothing is fetched, so a stop can come from STOP_AT only once the
-first sub-step has begun.
+way when ``rst_n`` asserts fails with ``apb_pslverr`` if ``apb_pready`` has not
+yet risen; a write that is already acknowledged completes without error, and
+the reset then clears STOP_AT to 0 as it clears every core register. While a
+start is pending nothing is fetched, so a stop can come from STOP_AT only once
+the first sub-step has begun.
+
+A STOP_AT stop gives software no event of its own, so the settling rule for
+stops applies from the start of the STOP_AT sub-step: software makes no
+TILE_WDATA, TILE_READ or TILE_CONFIG access from the start of that sub-step
+until STATUS shows the sequencer stopped. An access made in that time spans
+the stop, and HOST_STEP is undefined after it, as for any access that spans
+the start or the stop of a run.
 
 Clock-domain handshake
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -350,19 +350,23 @@ flops, written like PROG_LEN and refused while the sequencer is busy), the
 APB bank decodes 0x058 for reads and writes, the ID constant moves to
 0x534C5602, and the sequencer ends a run at the last microword of the sub-step
 whose number matches, through the same ``end_of_run`` term that a CTRL stop
-uses. The comparison of the 16-bit counter with STOP_AT and the 8-bit
-program-counter compare that was already there are one path of about 5 gates
-into ``running``, ``waiting`` and ``fetching``; STOP_AT itself is static
-during a run, because writes are refused then.
+uses. STOP_AT is static during a run, because writes are refused then, and
+its compare with the 16-bit counter joins the last-word term of the
+program-counter compare. On the ECO layout this path is eight cells from a
+STOP_AT flop to ``running``, with 580 ps of setup slack at SS.
 
 The ECO runs in these steps (``make eco-final``):
 
 1. The patched RTL is synthesized with the release's script and settings.
    This netlist is the ECO's reference (``files.synth``).
 2. Both syntheses are compared register by register, with registers paired by
-   name. A register whose next state differs, or whose logic reads a new
-   register, is changed. The new netlist then gives the fan-in cone of every
-   changed and every new register, back to registers, macros and ports.
+   name. The comparison lists the registers whose next state differs. It
+   cannot pair the new registers, so it ends without a verdict and leaves out
+   every point whose logic reads one of them; those registers are found from
+   the new netlist's structure and count as changed too. The new netlist then
+   gives the fan-in cone of every changed and every new register, back to
+   registers, macros and ports. The sign-off equivalence of the ECO layout with
+   the new synthesis is what proves that nothing was missed.
 3. In the routed database of 1.1, each changed register's data pin is taken
    off its old cone and joined to a copy of its new cone, whose inputs join
    the existing nets (past the port buffers for ports). Gates of the old cones
@@ -372,8 +376,9 @@ The ECO runs in these steps (``make eco-final``):
 4. New flops are the scan twins of the synthesized flops. Each is clocked from
    the nearest leaf buffer of the core tree that has fewer than 20 sinks (the
    tree builder's cluster size), and joins chain 4 directly in front of the
-   nearest flop on that leaf, so that both of its shift hops stay on one
-   leaf. No ``pclk`` flop is added, so chain 5 is unchanged.
+   nearest flop on that leaf whose chain predecessor hangs on the same leaf,
+   so that both of its shift hops stay on one leaf. No ``pclk`` flop is added,
+   so chain 5 is unchanged.
 5. Fillers are taken out, every start cell is locked, and the new cells are
    legalized into free sites near the pins that they meet. The fill stage puts
    the fillers back by site, so a gap that no new cell took gets the same

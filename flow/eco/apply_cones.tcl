@@ -250,7 +250,33 @@ foreach inst $new_insts {
 
 # A new flop takes the nearest leaf of its clock's tree that has room for
 # another sink, and joins that leaf's stretch of the scan chain in front of
-# its nearest flop there, so that its shift hops stay on one leaf.
+# its nearest flop there whose chain predecessor hangs on the same leaf, so
+# that both of its shift hops stay on one leaf.
+
+# the flop that feeds a flop's scan input, through hold buffers
+proc scan_source {inst} {
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[is_register $driver]} {
+      return $driver
+    }
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return NULL
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
 set leaf_limit 20
 set leaves {}
 foreach net [$block getNets] {
@@ -294,11 +320,15 @@ dict for {name register} $added {
 
   set next ""
   foreach sink $sinks {
+    if {[scan_source $sink] ni $sinks} continue
     set distance [expr {abs([lindex [centre $sink] 0] - [lindex $place 0]) + abs([lindex [centre $sink] 1] - [lindex $place 1])}]
     if {$next eq "" || $distance < $next_distance} {
       set next $sink
       set next_distance $distance
     }
+  }
+  if {$next eq ""} {
+    utl::error FLW 176 "ECO: no flop on $best follows another flop of that leaf in a chain"
   }
   set scan_in [$next findITerm SI]
   set shift_in [$scan_in getNet]

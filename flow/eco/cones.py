@@ -166,7 +166,9 @@ def main():
                 if not is_output(master, pin):
                     stack.append(net_name(bit))
 
-    # registers whose logic reads a new register count as changed too
+    # The comparison cannot pair the new registers, so it leaves out every
+    # point that reads one. Those registers count as changed too.
+    compared = set(changed)
     for name in sorted(registers - set(added)):
         if "D" not in instances[name][1]:
             continue
@@ -220,6 +222,8 @@ def main():
 
     summary = {
         "changed_registers": sorted(changed),
+        "changed_by_comparison": sorted(compared),
+        "changed_by_reading_new_registers": sorted(changed - compared),
         "new_registers": added,
         "cone_cells": len(cone_cells),
         "cone_inputs": len(cone_inputs),
@@ -230,6 +234,7 @@ def main():
         summary["cells_by_master"][master] = summary["cells_by_master"].get(master, 0) + 1
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1, sort_keys=True)
+    print(f"cones: {len(compared)} registers differ in the comparison, {len(changed - compared)} read new registers")
     print(f"cones: {len(changed)} changed registers, {len(added)} new registers, "
           f"{len(cone_cells)} cone cells, {len(cone_inputs)} cone inputs")
 
