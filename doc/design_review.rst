@@ -112,3 +112,58 @@ beside the SRAMs 11% used, SRAM paths with at least 506 ps of setup and
 hold +24 ps), at the other ports, in the clock's slew, or in the west end's
 IR drop by an estimate of its own, and did not check crosstalk, DRC or LVS,
 which the release run and the open points cover.
+
+ECO revision
+------------
+
+The ECO of release 1.2 (STOP_AT and the new ID on the routed top of 1.1) was
+reviewed before its first signed-off layout by a reviewer who had no part in
+it, given the requirements, the interface change and the ECO plan. The
+reviewer worked each stop source against STOP_AT, the write refusal, both
+resets, the new flops' leaves and chain places, the hold of the new paths,
+and what the cone transfer replaces, partly in simulations of its own on the
+patched RTL and by static timing on a trial ECO layout.
+
+========  ========  ===========================================  ================================================  =======================================
+Finding   Severity  Failing case                                 Fix                                               Covered by
+========  ========  ===========================================  ================================================  =======================================
+E-1       high      The patched copy held the 1.1 bench, which   The bench, model and cases get a patch of their   every run of the ECO bench checks ID
+                    expects ID 0x534C5601 and lists 0x058 as     own: the new ID, STOP_AT in the register map,     and STOP_AT after reset; sign-off
+                    unlisted, so every run failed, and no test   and the STOP_AT cases listed in the verification  ``bench`` of ``slv_cluster_eco``
+                    reached STOP_AT.                             plan.
+E-2       medium    A TILE_WDATA in the STOP_AT sub-step after   The settling rule for stops now runs from the     ``cluster:event_stall`` and the
+                    its host slot completes after the stop, and  start of the STOP_AT sub-step; an access in that  bench's stimulus check for open stops
+                    HOST_STEP reads 3 where the interface's      time spans the stop and leaves HOST_STEP
+                    rules gave 4; software has no stop event to  undefined.
+                    wait from.
+E-3       medium    ``rst_n`` asserted after ``apb_pready`` had  The interface states the boundary: a transfer     ``cluster:core_reset`` (a STOP_AT
+                    risen completes a STOP_AT write without      fails only if ``apb_pready`` has not risen, and   write cut by a core reset)
+                    error, though the text said such a write     the reset then clears STOP_AT.
+                    fails.
+E-4       low       "65,541 sub-steps in the worst case"         A run stops after exactly number + 1 sub-steps,   ``cluster:backpressure`` (STOP_AT 0),
+                    contradicted the rule that every start       and SUBSTEP reads (number + 1) mod 65536.         ``cluster:events`` (STOP_AT 29)
+                    returns the counter to 0.
+E-5       low       ``stop_at_substep[14]`` joined the chain in  A new flop now joins in front of the nearest      sign-off ``slack`` in shift mode,
+                    front of a flop whose predecessor hangs on   flop whose predecessor hangs on the same leaf.    ``make eco-checks`` (scan shift)
+                    another leaf, so one hop crossed leaves
+                    (+23.6 ps of hold, safe only by the repair).
+E-6       low       The plan called the STOP_AT path about five  The specification gives the routed path: eight    sign-off ``slack``
+                    gates; routed, it is eight cells with 580    cells, 580 ps of setup slack at SS.
+                    ps of slack at SS.
+E-7       low       The comparison of both syntheses ends        The plan says so, and ``cones.py`` reports the    sign-off ``equiv`` of the ECO layout
+                    without a verdict and leaves out the 20      registers found each way (8 by comparison, 20     against the resynthesized RTL
+                    registers that read a new one, which the     by reading a new register).
+                    cone script finds from the netlist alone.
+========  ========  ===========================================  ================================================  =======================================
+
+The reviewer found no fault in the other cases worked: CTRL stop, stop word
+and start word in the STOP_AT sub-step; a realign swept across the sub-step
+and its gap; STOP_AT 0, 5 and 0xFFFF with one-cycle sub-steps; writes refused
+while running and across a start word; the decode of 0x058; ``presetn`` in
+mid-run; the 191 removed gates, none on a clock, scan-enable or tie net; the
+new paths' setup (+355 ps) and hold, and the new scan inputs' hold (at least
++23.6 ps in shift mode). It did not check a write in the start word's
+handover cycle, which the interface leaves undefined, or the ECO's sign-off
+run. It saw probe words out of order and repeated with one-cycle sub-steps
+(PROG_LEN 0) and probes enabled, which is behaviour of release 1.1 and was
+not investigated further.

@@ -475,8 +475,11 @@ stops. EV_DROP and PR_DROP saturate at 0xFFFF; a write of any value clears
 them, and a drop in the same cycle as the clear is kept. PR_DROP also counts a
 word that finds a tile's two-word capture buffer in the spine full.
 
-Realign while a start is pending is accepted and moves sub-step 0 to the new
-grid point. A realign during a realign gap moves the grid point again. A stop
+A CTRL stop acts on the sub-step being fetched when the core side performs
+the write during the transfer's wait states, so a transfer that spans the
+end of a sub-step may stop that sub-step or the next one. STATUS
+reads running during a realign gap. Realign while a start is pending is
+accepted and moves sub-step 0 to the new grid point. A realign during a realign gap moves the grid point again. A stop
 while a start is pending or during a realign gap stops at once. A start word
 during the sub-step that finishes after a stop counts as one while running.
 SUBSTEP reads the sub-step being fetched, or the next one while idle or

@@ -6,7 +6,7 @@ folder=$1
 shift
 
 commit=$(git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
-echo "# hand-off of slv_tile and slv_cluster, written at commit $commit"
+echo "# hand-off of slv_tile and slv_cluster (ECO revision, release 1.2), written at commit $commit"
 printf '%-34s %-12s %-6s %s\n' file level view sha256
 
 for path in "$@"; do

@@ -17,7 +17,11 @@ eco_flow = $(call run_flow,$(CLUSTER_CONFIG),$(ECO_FLOW),$(1),$(ECO_FLOW_VARS) $
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CLUSTER_RTL))
 
 ECO_SRC_HASH = $(call cluster_hash,src,$(ECO_PATCHES) $(ECO_FROZEN))
-ECO_SYNTH_HASH = $(call cluster_hash,$(ECO_SRC_HASH) $(CLUSTER_SYNTH_HASH),$(CLUSTER_SDC) tools/synth.tcl tools/tools.mk)
+# The layout follows the RTL patch alone, so a change of the bench, model or
+# cases rebuilds none of it.
+ECO_RTL_PATCHES := $(sort $(wildcard eco/*rtl*.patch))
+ECO_SYNTH_HASH = $(call cluster_hash,$(CLUSTER_SYNTH_HASH),$(ECO_RTL_PATCHES) $(CLUSTER_RTL) $(CLUSTER_SDC) \
+	tools/synth.tcl tools/tools.mk)
 ECO_CONES_HASH = $(call cluster_hash,$(ECO_SYNTH_HASH),flow/eco/cones.py tools/hooks/netlist_diff.sh)
 ECO_ROUTE_HASH = $(call cluster_hash,$(ECO_CONES_HASH) $(CLUSTER_FINAL_HASH),flow/eco/apply_cones.tcl flow/cluster/eco_hold.tcl \
 	$(CLUSTER_FLOW_FILES))
