@@ -54,3 +54,25 @@ lint-bench:
 	  $(SIM_RTL) tb/slv_tile_tb.sv --top slv_tile_tb
 	$(VERILATOR) --lint-only --timing --timescale 1ns/1ps -Wall $(LINT_WAIVERS) $(SIM_DIR)/rtl_waiver.vlt \
 	  $(SIM_RTL) tb/slv_cluster_tb.sv --top slv_cluster_tb
+
+# The ECO revision's cluster bench on its patched copy of the sources, at
+# seeds 1 to 3 (make eco-sim, after make eco-src)
+ECO_SIM_DIR ?= build/sim_eco
+ECO_SIM_SRC ?= build/eco/src
+ECO_SIM_RTL = $(ECO_SIM_SRC)/rtl/slv_pkg.sv $(filter-out $(ECO_SIM_SRC)/rtl/slv_pkg.sv,$(sort $(wildcard $(ECO_SIM_SRC)/rtl/slv_*.sv))) \
+	$(sort $(wildcard $(ECO_SIM_SRC)/tb/models/*.sv))
+ECO_SIM_SEEDS ?= 1 2 3
+ECO_SIM_LOGS = $(foreach seed,$(ECO_SIM_SEEDS),$(foreach run,$(CLUSTER_RUNS),$(ECO_SIM_DIR)/seed$(seed)/$(run).log))
+
+.PHONY: eco-sim
+eco-sim: $(ECO_SIM_LOGS)
+	@echo "eco-sim: $(words $(ECO_SIM_LOGS)) runs passed"
+
+$(ECO_SIM_DIR)/seed%.log: FORCE
+	@mkdir -p $(dir $@)
+	$(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --cache $(ECO_SIM_DIR)/cache \
+	  --seed $(patsubst seed%,%,$(notdir $(patsubst %/,%,$(dir $@)))) $(ECO_SIM_RTL) $(ECO_SIM_SRC)/tb/slv_cluster_tb.sv \
+	  --top slv_cluster_tb +test=$(basename $(notdir $@)) +cases=$(ECO_SIM_SRC)/tests/cases/ +period_ns=$(SIM_PERIOD_NS) \
+	  > $@.part 2>&1 || (tail -5 $@.part; false)
+	@test "$$(tail -1 $@.part)" = "BENCH PASS" || (tail -5 $@.part; false)
+	@mv $@.part $@
