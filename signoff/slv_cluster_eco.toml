@@ -388,7 +388,7 @@ reason = "lockup latches behind each tile's scan output"
 # output of flow/cluster/floorplan.py --sources
 [power]
 mode = "func"
-workload = "test=workload +apb_ns=10"
+workload = "test=workload +apb_ns=10 +cases=build/eco/src/tests/cases/"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
