@@ -177,13 +177,13 @@ Number  Place                                 Reason
 Known misses and weaknesses
 ---------------------------
 
-* ``event_stall`` fails in the simulator at the default seed (``SIM_SEED=1``)
-  on its restart probe-timing check, with the first probe word of sub-step 1
-  one cycle later than that of sub-step 0. The run passes at seeds 2 and 3 and
-  in Verilator. Random ``pr_ready`` can hold a sub-step's first word behind
-  the previous sub-step's words in the FIFO, while the check expects a fixed
-  latency. The bench is at fault, and the run stays as it is until its check
-  holds ``pr_ready`` high.
+* In the bench of release 1.1, ``event_stall`` fails in the simulator at the
+  default seed (``SIM_SEED=1``) on its restart probe-timing check, with the
+  first probe word of sub-step 1 one cycle later than that of sub-step 0. The
+  run passes at seeds 2 and 3 and in Verilator. Random ``pr_ready`` can hold a
+  sub-step's first word behind the previous sub-step's words in the FIFO,
+  while the check expects a fixed latency. The frozen bench keeps this miss;
+  the ECO revision's bench closes it (below).
 * The cluster bench never sends TILE_WDATA or TILE_READ to tiles 12 to 15,
   so their refusal is untested there. No cluster run saturates ``EV_DROP``,
   ``PR_DROP`` or a tile's drop count, clears the collision bit or enables
@@ -196,3 +196,60 @@ Known misses and weaknesses
   can miss a breach in a window that a realign has stretched.
 * The gate-level runs and the tile's sign-off groups were not repeated for
   this plan.
+
+ECO revision
+------------
+
+The ECO revision (release 1.2) keeps the frozen bench and cases of 1.1 and
+patches a copy of them (``eco/02_bench.patch``) with the STOP_AT register and
+the new ID. Its twelve runs are the same, and ``make eco-sim`` runs them in
+the simulator at seeds 1 to 3; sign-off runs them in Verilator on the patched
+copy. The cases are read from the copy through ``+cases``.
+
+================  ====================================================================
+Run               STOP_AT and ID checks added
+================  ====================================================================
+every run         ID reads 0x534C5602; STOP_AT reads 0 after reset; after each case,
+                  SUBSTEP equals the case's sub-step count and no probe word of the
+                  last sub-step arrives
+``events``        model case ``stop_at``: STOP_AT 29 with no stop word, a realign and a
+                  start word in sub-step 29; STATUS, SUBSTEP, probe words, ``EV_DROP``
+                  and tile status against the model
+``readback``      STOP_AT reads back bits 16:0 only; unlisted addresses leave it alone
+``busy``          STOP_AT writes refused while running and while a start is pending,
+                  value kept; reads while running
+``event_stall``   STOP_AT 4 stops twice without a new write (the enable stays set); a
+                  stop word and a start word in that sub-step give one stop; a CTRL
+                  stop in it gives one stop; with the enable cleared the run goes on
+``realign``       a realign word in the STOP_AT sub-step loses to the stop and is not
+                  counted; two realigns before it move the sub-step, which still ends
+                  the run
+``backpressure``  STOP_AT 0 ends the run after its first sub-step, with no probe words
+``core_reset``    a core reset in mid-run and while idle clears STOP_AT; a STOP_AT
+                  write cut by a core reset fails and leaves 0
+``apb_reset``     STOP_AT survives an APB reset in mid-run and one in its own sub-step,
+                  and the run still stops there
+================  ====================================================================
+
+``event_stall`` is closed in this bench. Its restart check now notes for each
+sub-step whether ``pr_valid`` was low in the cycle before the first word. A
+word that entered an empty FIFO must have exactly the latency of the other
+such sub-steps, as before. A word held behind earlier ones may come later,
+but ``pr_valid`` must stay high from the expected cycle until it leaves, so
+a word that is late for any other reason still fails. The run passes at seeds
+1, 2 and 3 in both simulators.
+
+Each new check was seen to fail: every run fails on the RTL of 1.1, and
+copies of the patched RTL with one fault each (STOP_AT never matching,
+stopping a sub-step early or late, the enable ignored, the realign winning or
+counted, the write not refused, no reset, the enable missing on read or
+cleared after the stop) were all told apart. Two such faults were not: a CTRL
+stop left pending after a STOP_AT stop, which the sequencer clears anyway when
+fetching ends, so it changes nothing; and a refusal that misses the cycles
+between a start word's handover and the sequencer seeing it, which no access
+at the pins can place a write into, for PROG_LEN as for STOP_AT.
+
+The wrap of the 16-bit counter is not reached in any run. A run with
+one-cycle sub-steps (PROG_LEN 0) and probes enabled gave probe words out of
+order and repeated in a review simulation; that is behaviour of release 1.1,
+which no run exercises, and it was not investigated.
