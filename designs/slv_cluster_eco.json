@@ -66,18 +66,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload +cases=build/eco/src/tests/cases/",
-      "+test=ops +cases=build/eco/src/tests/cases/",
-      "+test=events +cases=build/eco/src/tests/cases/",
-      "+test=host +cases=build/eco/src/tests/cases/",
-      "+test=dcm +cases=build/eco/src/tests/cases/",
-      "+test=readback +cases=build/eco/src/tests/cases/",
-      "+test=busy +cases=build/eco/src/tests/cases/",
-      "+test=apb_reset +cases=build/eco/src/tests/cases/",
-      "+test=core_reset +cases=build/eco/src/tests/cases/",
-      "+test=backpressure +cases=build/eco/src/tests/cases/",
-      "+test=event_stall +cases=build/eco/src/tests/cases/",
-      "+test=realign +cases=build/eco/src/tests/cases/"
+      "+test=workload",
+      "+test=ops",
+      "+test=events",
+      "+test=host",
+      "+test=dcm",
+      "+test=readback",
+      "+test=busy",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=backpressure",
+      "+test=event_stall",
+      "+test=realign"
     ]
   },
   "spec": "doc/interface.rst",

@@ -388,8 +388,6 @@ reason = "lockup latches behind each tile's scan output"
 # output of flow/cluster/floorplan.py --sources
 [power]
 mode = "func"
-# The workload case is the same in the frozen and the patched cases, and the
-# power run takes no path among its plusargs, so it reads the frozen copy.
 workload = "test=workload +apb_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
