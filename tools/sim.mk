@@ -72,7 +72,7 @@ $(ECO_SIM_DIR)/seed%.log: FORCE
 	@mkdir -p $(dir $@)
 	$(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --cache $(ECO_SIM_DIR)/cache \
 	  --seed $(patsubst seed%,%,$(notdir $(patsubst %/,%,$(dir $@)))) $(ECO_SIM_RTL) $(ECO_SIM_SRC)/tb/slv_cluster_tb.sv \
-	  --top slv_cluster_tb +test=$(basename $(notdir $@)) +cases=$(ECO_SIM_SRC)/tests/cases/ +period_ns=$(SIM_PERIOD_NS) \
+	  --top slv_cluster_tb +test=$(basename $(notdir $@)) +period_ns=$(SIM_PERIOD_NS) \
 	  > $@.part 2>&1 || (tail -5 $@.part; false)
 	@test "$$(tail -1 $@.part)" = "BENCH PASS" || (tail -5 $@.part; false)
 	@mv $@.part $@
