@@ -4,12 +4,16 @@ Hand-off views
 The cluster goes to the chip team as the hard macro ``slv_cluster``. The
 views of ``slv_tile`` go with it, so that the cluster can be timed flat with
 each tile's own netlist and parasitics, or a tile checked on its own.
-``make handoff`` collects both levels from their routed results into
-``build/handoff/slv_tile/`` and ``build/handoff/slv_cluster/``, writes the
-constraints of each mode and lists every file with its SHA-256 in
-``build/handoff/manifest.txt``. It takes the results as they stand and
-rebuilds no stage, so a hand-off of a stale layout is possible. ``make
-signoff`` rebuilds both levels to GDS and views first and then hands off.
+The cluster handed off is the ECO revision of release 1.2, the routed top of
+release 1.1 with the STOP_AT change moved in. ``make handoff`` collects the
+tile and that top from their routed results into ``build/handoff/slv_tile/``
+and ``build/handoff/slv_cluster/``, writes the constraints of each mode and
+lists every file with its SHA-256 in ``build/handoff/manifest.txt``. It takes
+the results as they stand and rebuilds no stage, so a hand-off of a stale
+layout is possible. ``make signoff`` rebuilds both levels of 1.1 and the ECO
+revision to GDS and views first and then hands off. The views of the 1.1 top
+still come from ``make cluster-views`` into ``build/cluster/views/``, beside
+its GDS, netlist and SPEF under ``build/cluster/``.
 
 Files
 -----
@@ -20,13 +24,13 @@ written by ``make handoff``.
 =============================  ===========  ==============  ==================
 File                           Level        Corner or mode  Built by
 =============================  ===========  ==============  ==================
-``slv_cluster.gds``            cluster      all             ``cluster-final``
-``slv_cluster.lef``            cluster      all             ``cluster-views``
-``slv_cluster_slow.lib``       cluster      SS              ``cluster-views``
-``slv_cluster_typ.lib``        cluster      TT              ``cluster-views``
-``slv_cluster_fast.lib``       cluster      FF              ``cluster-views``
-``slv_cluster.v``              cluster      all             ``cluster-final``
-``slv_cluster.spef``           cluster      all             ``cluster-final``
+``slv_cluster.gds``            cluster      all             ``eco-final``
+``slv_cluster.lef``            cluster      all             ``eco-views``
+``slv_cluster_slow.lib``       cluster      SS              ``eco-views``
+``slv_cluster_typ.lib``        cluster      TT              ``eco-views``
+``slv_cluster_fast.lib``       cluster      FF              ``eco-views``
+``slv_cluster.v``              cluster      all             ``eco-final``
+``slv_cluster.spef``           cluster      all             ``eco-final``
 ``slv_cluster_func.sdc``       cluster      func            ``handoff``
 ``slv_cluster_shift.sdc``      cluster      shift           ``handoff``
 ``slv_tile.gds``               tile         all             ``tile-final``

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: model, sign-off function groups, tile flow to global
-# placement with equivalence, early sign-off of both levels, floorplan targets.
+# Landing checks: model, sign-off function groups of both levels and of the
+# ECO revision, tile flow to global placement with equivalence, early
+# sign-off of both levels, floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -41,7 +42,7 @@ step model python3 -m pytest -q tests
 step cases bash -c 'python3 -m model.make_cases && git diff --exit-code --stat tests/cases'
 
 # The cluster's mutants take longest, so its function groups run beside the rest.
-cluster_jobs=${CI_CLUSTER_JOBS:-8}
+cluster_jobs=${CI_CLUSTER_JOBS:-6}
 ( jobs=$cluster_jobs
   signoff_step build/signoff/ci_cluster signoff/slv_cluster.toml --only lock,design,bench,mutants,coverage \
     > "$log_dir/cluster_function.log" 2>&1
@@ -54,7 +55,7 @@ cluster_function=$!
   step eco_model bash -c 'cd build/eco/src && python3 -m pytest -q -p no:cacheprovider tests'
   step eco_cases bash -c 'rm -rf build/eco/cases_check && cp -r build/eco/src build/eco/cases_check &&
     cd build/eco/cases_check && python3 -m model.make_cases && diff -r ../src/tests/cases tests/cases'
-  jobs=${CI_ECO_JOBS:-4}
+  jobs=${CI_ECO_JOBS:-6}
   step eco_function signoff_step build/signoff/ci_cluster_eco signoff/slv_cluster_eco.toml \
     --only lock,design,bench,mutants,coverage
   echo "$passed $failed ${failures[*]}" > "$log_dir/eco.status" ) > "$log_dir/eco.log" 2>&1 &
