@@ -15,6 +15,22 @@ slv_cluster,setup_slack_ns,0.154344
 slv_cluster,synth_cells,19089
 slv_cluster,timed_endpoints,30218
 slv_cluster,wire_length_um,458118
+slv_cluster_eco,bench_substep_cycles,32
+slv_cluster_eco,bench_workload_end_ns,36334
+slv_cluster_eco,bench_workload_start_ns,28169
+slv_cluster_eco,cell_area_um2,3986.24
+slv_cluster_eco,core_area_um2,112446
+slv_cluster_eco,die_area_um2,115720
+slv_cluster_eco,excepted_endpoints,372
+slv_cluster_eco,exceptions,7
+slv_cluster_eco,hold_slack_ns,0.002975
+slv_cluster_eco,max_delays_ns,1.25
+slv_cluster_eco,period_ns,1.25
+slv_cluster_eco,power_mw,87.0211
+slv_cluster_eco,setup_slack_ns,0.154448
+slv_cluster_eco,synth_cells,19177
+slv_cluster_eco,timed_endpoints,30286
+slv_cluster_eco,wire_length_um,460908
 slv_tile,bench_round_trip_cycles,5
 slv_tile,cell_area_um2,3857.82
 slv_tile,core_area_um2,7001.17
