@@ -15,6 +15,15 @@ taken from its sign-off report, and those marked run T6 come in the same way
 from the tile. The release run (K20 and T7) reproduced both layouts byte for
 byte.
 
+The cluster handed off with release 1.2 is its ECO revision (run E2, and E3
+in the release run of 1.2), which adds the STOP_AT register to the layout of
+K19. Its sign-off holds the outline, pins, pin order, placement and clock
+tree of K19, so every figure of those below holds for both revisions. Its
+timing and power barely move: setup +154.4 ps at SS against +154.3, hold
++3.0 ps at FF as before, port skew 18.3 ps, and 87.02 mW on the workload at
+TT against 86.99. The static drop is the same to the hundredth of a percent.
+Its chain 4 holds seventeen more flops (Scan).
+
 Outline and pins
 ----------------
 
@@ -211,7 +220,8 @@ chip's analysis should use them at the boundary.
 Bring-up sequence
 -----------------
 
-1. Release both resets. Read ``ID`` (0x534C5601) to see the APB side alive.
+1. Release both resets. Read ``ID`` to see the APB side alive: 0x534C5602 in
+   the ECO revision (release 1.2), 0x534C5601 in release 1.1.
 2. Write ``PROG_LEN`` and the microcode rows through ``SRAM_ADDR``,
    ``SRAM_WLO`` and ``SRAM_WHI``; load the two curve libraries the same way.
 3. For each tile write its register-file entries through ``TILE_ADDR`` and
@@ -221,8 +231,9 @@ Bring-up sequence
    and the event source follows the window grid from there.
 5. While running, change a coefficient through ``TILE_WDATA``; it takes effect
    in the host slot of the next sub-step, which ``HOST_STEP`` reports.
-6. Stop with a stop word or ``CTRL``; SRAM and table loads are refused until
-   the sequencer has stopped.
+6. Stop with a stop word or ``CTRL``, or let ``STOP_AT`` (ECO revision only)
+   end the run after a chosen sub-step; SRAM and table loads are refused
+   until the sequencer has stopped.
 
 The register file and the tables have no reset, so after a core reset the
 whole of steps 2 and 3 must be repeated before the next start.
@@ -237,15 +248,17 @@ on the tile's clock) stands behind each tile's scan output and holds its bit
 through the high phase, so the next tile's first flop, which is clocked later
 than the top, cannot take it a cycle early. Chain 4 holds the top's core
 flops and chain 5 its ``pclk`` flops. Lengths traced through the routed
-netlists of runs K19 and T6:
+netlists of runs K19 and T6, and of the ECO revision (E2), whose seventeen
+STOP_AT flops join chain 4:
 
-=======  ========  ======  ==============  ==============
-Chains   Clock     Flops   Lockup latches  ``scan_out``
-=======  ========  ======  ==============  ==============
-0 to 3   ``clk``   12,456  12              as shifted in
-4        ``clk``   6,113   0               inverted
-5        ``pclk``  87      0               inverted
-=======  ========  ======  ==============  ==============
+=======  ========  =============  ==============  ===============================
+Chains   Clock     Flops          Lockup latches  ``scan_out``
+=======  ========  =============  ==============  ===============================
+0 to 3   ``clk``   12,456         12              as shifted in
+4        ``clk``   6,113 (1.1),   0               inverted (1.1), as shifted in
+                   6,130 (1.2)                    (1.2)
+5        ``pclk``  87             0               inverted
+=======  ========  =============  ==============  ===============================
 
 A tile chain holds 1,038 flops. The kit's scan flops give only QN, so a chain
 with an odd number of flops returns its data inverted.

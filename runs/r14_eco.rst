@@ -28,7 +28,7 @@ cells added                    465
 cells removed                  191
 cells resized                  0
 cells moved                    0
-nets routed again (sign-off)   NETS
+nets routed again (sign-off)   1,109
 old-cone gates kept            243
 =============================  =======
 
@@ -48,16 +48,16 @@ Before and after
 =================================  ==================  ==================
 Figure                             1.1 (K19)           1.2 (E2)
 =================================  ==================  ==================
-setup at SS                        +154.3 ps           SETUP
-hold at FF                         +3.0 ps             HOLD
+setup at SS                        +154.3 ps           +154.4 ps
+hold at FF                         +3.0 ps             +3.0 ps
 flat timing, setup / hold          +57.0 / +4.2 ps     +57.0 / +4.2 ps
 top cells, placed                  25,643              25,917
-cell area (top)                    3,960 um2           CELLAREA
-power (TT, workload)               87.0 mW             POWER
-static drop VDD / VSS (top)        0.92% / 0.99%       IRTOP
-worst tile, both levels            1.20% / 1.17%       IRTILE
+cell area (top)                    3,960 um2           3,986 um2
+power (TT, workload)               86.99 mW            87.02 mW
+static drop VDD / VSS (top)        0.92% / 0.99%       0.92% / 0.99%
+worst tile, both levels            1.20% / 1.17%       1.20% / 1.17%
 chain 4 / chain 5                  6,113 / 87          6,130 / 87
-DRC markers (sampled, 17 rules)    193,938             DRC
+DRC markers (sampled, 17 rules)    193,938             194,221
 =================================  ==================  ==================
 
 Run time
