@@ -98,14 +98,14 @@ sources the procedures again, and one without the delays of the event inputs. Th
 sessions' logs and checks stay in ``build/handoff/work/``.
 
 The reference registers and slacks below come from the hand-off of the
-release run (layouts of T7 and K20), in ``build/handoff/work/*.check``.
+release run of 1.2 (layouts of T8 and E3), in ``build/handoff/work/*.check``.
 
 ========  ==========  ================================================
 Level     Clock       Reference register (both modes)
 ========  ==========  ================================================
 tile      ``clk``     ``g_lane[2].lane.m1_direct[23]$_DFF_P_/CLK``
-cluster   ``clk``     ``u_core_regs.curve_write_data[21]$_DFF_P_/CLK``
-cluster   ``pclk``    ``u_apb_bank.apb_prdata[28]$_DFFE_PP_/CLK``
+cluster   ``clk``     ``u_core_regs.curve_write_data[20]$_DFF_P_/CLK``
+cluster   ``pclk``    ``u_apb_bank.apb_prdata[24]$_DFFE_PP_/CLK``
 ========  ==========  ================================================
 
 Worst slack in ps, the cluster with the tile by its Liberty views:
@@ -115,8 +115,8 @@ Level       Mode   SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 ==========  =====  ========  =======  ========  =======  ========  =======
 tile        func   +57.0     +19.0    +218.3    +18.4    +275.9    +10.8
 tile        shift  +3138.7   +19.0    +3272.0   +18.4    +3347.3   +10.8
-cluster     func   +107.6    +10.0    +260.8    +10.4    +315.3    +4.2
-cluster     shift  +519.6    +10.0    +749.8    +10.4    +815.3    +4.2
+cluster     func   +107.8    +10.1    +260.7    +10.5    +315.2    +4.2
+cluster     shift  +519.4    +10.1    +749.7    +10.5    +815.2    +4.2
 ==========  =====  ========  =======  ========  =======  ========  =======
 
 The FF hold at the cluster is on the hop from the south trace stage, which is
@@ -124,7 +124,8 @@ clocked one tree level early, to the north one, in both modes, and the tile's
 on a scan hop inside its zero-crossing detector.
 These sessions time the routed netlists with the flow's own extraction. The
 sign-off command extracts again and reads the tile at +65.2 ps setup and
-+10.7 ps hold, and the cluster at +154.3 ps and +3.0 ps (T7 and K20).
++10.7 ps hold, and the ECO revision's top at +154.4 ps and +3.0 ps (T8 and
+E3; the 1.1 top read +154.3 ps and +3.0 ps in K21).
 
 What the views leave out or estimate
 ------------------------------------
@@ -155,8 +156,8 @@ markers stay in the GDS.
 =======  ==============  =========================================
 Level    Windows judged  Markers in rules that stock blocks break
 =======  ==============  =========================================
-tile     36 of 81        10,788 in 7 rules (T7)
-cluster  244 of 1,220    193,938 in 17 rules (K20)
+tile     36 of 81        10,788 in 7 rules (T8)
+cluster  244 of 1,220    194,221 in 17 rules (E3)
 =======  ==============  =========================================
 
 The Liberty views are abstracts of each level at one corner a session,
@@ -175,12 +176,14 @@ the 5% early and late derates of the constraints. The minimum of ``clk`` is
 set by the south trace stage and the event input register, which are clocked one
 tree level early (Mapusar-SLV specification, Timing budget).
 ``make handoff-clocks`` reads the three handed-off views, and
-``make handoff-clocks HANDOFF_RUN=K20``
+``make handoff-clocks HANDOFF_RUN=E3``
 also names the run. Its output ``build/handoff/clock_insertion.txt`` gives the
 commit and the SHA-256 of each view, which match the manifest, and the delays
 at 0 and 20 ps of input transition for both edges.
 
-The figures below come from the views of the release run (K20).
+The figures below come from the views of the release run of 1.2 (E3). The
+ECO moved no clock-tree cell, so ``clk`` is as in 1.1 to the tenth of a
+picosecond, and ``pclk`` within 0.3 ps.
 
 Rising edge at the port with an ideal input transition, in ps:
 
@@ -190,9 +193,9 @@ Clock     Corner  Minimum  Maximum
 ``clk``   SS      385.7    533.5
 ``clk``   TT      288.9    399.1
 ``clk``   FF      231.2    319.9
-``pclk``  SS      61.3     67.6
-``pclk``  TT      43.5     48.0
-``pclk``  FF      33.4     37.0
+``pclk``  SS      61.6     67.8
+``pclk``  TT      43.7     48.1
+``pclk``  FF      33.5     37.1
 ========  ======  =======  =======
 
 Each 10 ps of input transition adds between 2.9 and 3.7 ps to either clock.
@@ -211,3 +214,12 @@ alone.
 .. image:: images/slv_cluster_routed.png
 
 .. image:: images/slv_cluster_grid.png
+
+``make eco-picture`` draws the ECO revision's layout with its 465 new cells
+outlined in red, over the whole top and over the west logic, where they all
+stand but two.
+
+.. image:: images/slv_cluster_eco.png
+
+.. image:: images/slv_cluster_eco_west.png
+   :width: 500

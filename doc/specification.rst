@@ -396,6 +396,11 @@ the die area of 1.1. Its equivalence check compares the ECO layout's netlist
 with the resynthesized patched RTL register by register, and its RTL check
 compares it with the patched RTL.
 
+On its recording run (E2) the ECO added 465 cells, removed 191, moved and
+resized none, and routed 1,109 nets again; setup at SS stayed at +154.4 ps
+and hold at FF at +3.0 ps. The run record Functional ECO of release 1.2 gives
+the figures before and after.
+
 Verification
 ------------
 
