@@ -249,6 +249,37 @@ fetching ends, so it changes nothing; and a refusal that misses the cycles
 between a start word's handover and the sequencer seeing it, which no access
 at the pins can place a write into, for PROG_LEN as for STOP_AT.
 
+The sign-off command's default mutant draw on the patched copy holds no
+mutant in the STOP_AT logic, and gives the same result as in 1.1 (28 of 30,
+18 of 20, the same four survivors). As a review probe, a second draw
+(``--seed 2``) caught only 23 of 30 over all modules on the bench as first
+patched. Eight of its nine survivors show at the cluster pins under traffic
+that the interface allows, and the ECO bench now checks for each of them:
+
+============  ====================================================================
+Run           Check added for the second draw's survivors
+============  ====================================================================
+``host``      a mid-run register write to every tile in its own sub-step, timed
+              between two host slots, with HOST_STEP after each and the counters
+              after the stop (tile 4's host-slot flag, mutant 11)
+``realign``   a lane-port program after the detector checks: every lane reads
+              entries 3 and 19, which differ in address bit 4 only, through MOVZ
+              and MAC, writes entries 24 to 26, lane 2 writes the detector's
+              ``u``, probe slot 1 watches an entry that the program never writes;
+              probe words, read-back of the entries, and the mode after a probe
+              item with data bit 2 set (mutants 6, 12, 29, 30, 97, 107)
+``apb_reset`` transfers whose setup phase starts on the second ``pclk`` edge after
+              ``presetn`` rises must be refused, after a long and a short pulse
+              (the APB reset synchronizer, mutant 25)
+============  ====================================================================
+
+Each check was seen to fail on a copy of the RTL with its fault. The ninth
+survivor (14, a table row's clock gate on the inverted clock) changes nothing
+at the pins: the row takes the same data half a cycle early, and no table
+read can meet a table write, since loads are refused from a start word on
+and a load after a stop reaches the tables after the last read. The frozen
+bench of 1.1 keeps these gaps.
+
 The wrap of the 16-bit counter is not reached in any run. A run with
 one-cycle sub-steps (PROG_LEN 0) and probes enabled gave probe words out of
 order and repeated in a review simulation; that is behaviour of release 1.1,
