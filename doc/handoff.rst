@@ -98,7 +98,7 @@ sources the procedures again, and one without the delays of the event inputs. Th
 sessions' logs and checks stay in ``build/handoff/work/``.
 
 The reference registers and slacks below come from the hand-off of the
-release run of 1.2 (layouts of T8 and E3), in ``build/handoff/work/*.check``.
+release run of 1.2 (layouts of T9 and E4), in ``build/handoff/work/*.check``.
 
 ========  ==========  ================================================
 Level     Clock       Reference register (both modes)
@@ -124,8 +124,8 @@ clocked one tree level early, to the north one, in both modes, and the tile's
 on a scan hop inside its zero-crossing detector.
 These sessions time the routed netlists with the flow's own extraction. The
 sign-off command extracts again and reads the tile at +65.2 ps setup and
-+10.7 ps hold, and the ECO revision's top at +154.4 ps and +3.0 ps (T8 and
-E3; the 1.1 top read +154.3 ps and +3.0 ps in K21).
++10.7 ps hold, and the ECO revision's top at +154.4 ps and +3.0 ps (T9 and
+E4; the 1.1 top read +154.3 ps and +3.0 ps in K22).
 
 What the views leave out or estimate
 ------------------------------------
@@ -156,8 +156,8 @@ markers stay in the GDS.
 =======  ==============  =========================================
 Level    Windows judged  Markers in rules that stock blocks break
 =======  ==============  =========================================
-tile     36 of 81        10,788 in 7 rules (T8)
-cluster  244 of 1,220    194,221 in 17 rules (E3)
+tile     36 of 81        10,788 in 7 rules (T9)
+cluster  244 of 1,220    194,221 in 17 rules (E4)
 =======  ==============  =========================================
 
 The Liberty views are abstracts of each level at one corner a session,
@@ -176,12 +176,12 @@ the 5% early and late derates of the constraints. The minimum of ``clk`` is
 set by the south trace stage and the event input register, which are clocked one
 tree level early (Mapusar-SLV specification, Timing budget).
 ``make handoff-clocks`` reads the three handed-off views, and
-``make handoff-clocks HANDOFF_RUN=E3``
+``make handoff-clocks HANDOFF_RUN=E4``
 also names the run. Its output ``build/handoff/clock_insertion.txt`` gives the
 commit and the SHA-256 of each view, which match the manifest, and the delays
 at 0 and 20 ps of input transition for both edges.
 
-The figures below come from the views of the release run of 1.2 (E3). The
+The figures below come from the views of the release run of 1.2 (E4). The
 ECO moved no clock-tree cell, so ``clk`` is as in 1.1 to the tenth of a
 picosecond, and ``pclk`` within 0.3 ps.
 

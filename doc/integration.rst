@@ -15,7 +15,7 @@ taken from its sign-off report, and those marked run T6 come in the same way
 from the tile. The release run (K20 and T7) reproduced both layouts byte for
 byte.
 
-The cluster handed off with release 1.2 is its ECO revision (run E2, and E3
+The cluster handed off with release 1.2 is its ECO revision (run E2, and E4
 in the release run of 1.2), which adds the STOP_AT register to the layout of
 K19. Its sign-off holds the outline, pins, pin order, placement and clock
 tree of K19, so every figure of those below holds for both revisions. Its

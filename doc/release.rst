@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Mapusar-SLV is commit ``7ed698e``, the ECO revision of the
+cluster. It adds the STOP_AT register, which ends a run after a chosen
+sub-step, and reads ID 0x534C5602 (Mapusar-SLV interface, Stop at a
+sub-step). The change was made as a functional ECO on the routed top of
+release 1.1: the tile, the outline, the pins, the placement and the clock tree
+of 1.1 stay, and only the changed logic was moved in. The commits that follow
+add this note, the README's figures, the pictures and the run records, and
+change no file that the build reads.
+
+A ``make signoff`` from a clean checkout of that commit, with an empty
+``build/``, the thread counts of the Makefile and the locked files beside the
+checkout, rebuilt release 1.1 from RTL to GDS and views, applied the ECO,
+and signed off all three configurations in the release run (T9, K22 and E4
+in ``runs/``):
+
+::
+
+   SIGNOFF PASS slv_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slv_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slv_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's own checks passed on both tops in the same run: round trip,
+clock skew and insertion, flat timing, reset, scan shift through every chain
+and cell mix. The routed DEFs of the tile and the 1.1 top were identical to
+those of the recording runs T6 and K19, and the ECO layout to that of E2,
+byte for byte, so the figures equal those recorded in ``runs/signoff.csv``.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* STOP_AT at 0x058 (``[15:0]`` sub-step, ``[16]`` enable, reset 0, refused
+  while running or with a start pending) stops the run at the end of the
+  matching sub-step, as a CTRL stop written in it would. ID reads 0x534C5602.
+* The RTL, testbench, model and cases of 1.1 stay frozen. The change is two
+  patches in ``eco/``, which make applies to a copy under ``build/eco/src``.
+  The ECO bench adds the STOP_AT checks to its twelve runs and closes the
+  ``event_stall`` miss of the 1.1 bench.
+* The ECO on the routed database: the patched RTL synthesized with the
+  release's script, 28 changed and 17 new registers found by comparing both
+  syntheses, their cones (448 gates) moved in, 191 dead gates removed, the
+  new flops clocked from the nearest leaf with room and stitched into chain
+  4, every start cell locked, the touched nets routed again, and the
+  release's hold ECO run with its own margins, which found nothing to repair.
+* ``signoff/slv_cluster_eco.toml`` signs off the ECO layout against the same
+  limits with a ``[frozen]`` table whose start is the 1.1 layout, and goals of
+  no start cell moved, at most 930 cells added and the 1.1 die area.
+* ``make handoff`` now hands off the ECO revision's top beside the tile.
+* A second mutant draw, run as a review probe on the first release
+  candidate (commit ``805282f``, which passed its own release run), left eight
+  survivors that show at the cluster pins. The ECO bench checks for each of
+  them in its ``host``, ``realign`` and ``apb_reset`` runs, and the release
+  was run again from the commit that holds those checks.
+
+==========================  =================  =================
+Figure                      1.1 (K22)          1.2 (E4)
+==========================  =================  =================
+cluster setup at SS         +154.3 ps          +154.4 ps
+cluster hold at FF          +3.0 ps            +3.0 ps
+flat setup / hold           +57.0 / +4.2 ps    +57.0 / +4.2 ps
+top cells, placed           25,643             25,917
+cluster power (TT)          87.0 mW            87.0 mW
+top static drop VDD / VSS   0.92% / 0.99%      0.92% / 0.99%
+worst tile, both levels     1.20% / 1.17%      1.20% / 1.17%
+chain 4 / chain 5           6,113 / 87         6,130 / 87
+die area                    115,720 um2        115,720 um2
+==========================  =================  =================
+
+Release 1.1 is rebuilt from the same checkout: ``make cluster-final`` gives
+its routed database, and its sign-off configuration
+``signoff/slv_cluster.toml`` signs it off in every ``make signoff``. Its RTL,
+bench and flow files are those of commit ``374350a``.
+
 Release 1.1
 -----------
 

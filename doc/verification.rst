@@ -273,7 +273,9 @@ Run           Check added for the second draw's survivors
               (the APB reset synchronizer, mutant 25)
 ============  ====================================================================
 
-Each check was seen to fail on a copy of the RTL with its fault. The ninth
+Each check was seen to fail on a copy of the RTL with its fault, and the
+second draw then caught 29 of 30 over all modules and 20 of 20 in control
+logic. The ninth
 survivor (14, a table row's clock gate on the inverted clock) changes nothing
 at the pins: the row takes the same data half a cycle early, and no table
 read can meet a table write, since loads are refused from a start word on

@@ -44,12 +44,28 @@ K18    cluster  routed, trial         +107.7    0         +3.1      0         0 
 K19    cluster  sign-off, routed      +154.3    0         +3.0      0         0      3,960     `Area and hold <r12_area_hold.rst>`_
 T7     tile     release, sign-off     +65.2     0         +10.7     0         0      3,858     `Release 1.1 run <r13_release.rst>`_
 K20    cluster  release, sign-off     +154.3    0         +3.0      0         0      3,960     `Release 1.1 run <r13_release.rst>`_
+E1     ECO      sign-off, routed      +154.6    0         +3.0      0         0      3,986     `Functional ECO <r14_eco.rst>`_
+E2     ECO      sign-off, routed      +154.4    0         +3.0      0         0      3,986     `Functional ECO <r14_eco.rst>`_
+T8     tile     release, sign-off     +65.2     0         +10.7     0         0      3,858     `Release 1.2 run <r15_release.rst>`_
+K21    cluster  release, sign-off     +154.3    0         +3.0      0         0      3,960     `Release 1.2 run <r15_release.rst>`_
+E3     ECO      release, sign-off     +154.4    0         +3.0      0         0      3,986     `Release 1.2 run <r15_release.rst>`_
+T9     tile     release, sign-off     +65.2     0         +10.7     0         0      3,858     `Release 1.2 run <r15_release.rst>`_
+K22    cluster  release, sign-off     +154.3    0         +3.0      0         0      3,960     `Release 1.2 run <r15_release.rst>`_
+E4     ECO      release, sign-off     +154.4    0         +3.0      0         0      3,986     `Release 1.2 run <r15_release.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
 setup and hold on the routed layout, not the flow's; the trials F1 to K18 give
 the flow's own extraction after the hold ECO. The DRC column of a trial counts
 the router's markers (F1 to F3 kept one at the clock pin, finding F-3).
+E1 to E4 are the ECO revision's top (``slv_cluster_eco``) on the layout of K19
+with the STOP_AT cones moved in. E2 recorded its figures in ``signoff.csv``.
+The first release run of 1.2 (T8, K21, E3, from a clean checkout of commit
+``805282f``) and the release run (T9, K22, E4, commit ``7ed698e``, whose ECO
+bench holds the checks for a second mutant draw) both reproduced T6, K19 and
+E2 byte for byte. E1 ran on the first ECO layout, whose one chain hop across
+leaves was then fixed, with the bench of 1.1 in the patched copy, so its
+function groups failed.
 T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
 release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
 them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that

@@ -64,13 +64,21 @@ Run time
 --------
 
 The ECO's stages against a rebuild of the top from synthesis, both with four
-threads on this machine:
+threads on this machine, in the first release run of 1.2:
 
-==========================================  ========
-Step                                        Time
-==========================================  ========
-RUNTIMES
-==========================================  ========
+====================================================  ========
+Step                                                  Time
+====================================================  ========
+ECO: patch, synthesis, comparison and cones           25 s
+ECO: cones into the database, route, hold ECO, fill   18 s
+ECO: extraction, reports and GDS                      17 s
+ECO in all (``make eco-final``)                       60 s
+top from synthesis to GDS (``make cluster-final``)    97 s
+====================================================  ========
+
+The layout tool takes the whole top through in under two minutes, so the ECO
+saves less time here than it would on a slower flow; what it keeps is the
+signed-off layout itself.
 
 What failed on the way
 ----------------------

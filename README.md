@@ -11,57 +11,69 @@ times, and the top `slv_cluster`.
 
 ![Routed cluster: three SRAMs at the west end, twelve tiles either side of the spine, trace bus through the channels](doc/images/slv_cluster_routed.png)
 
-This is release 1.1, commit `374350a`, described in the [release note](doc/release.rst).
-Release 1.1 shrinks the cluster's outline from 129,629 to 115,720 um2 and
-repairs hold at the top only where a path needs it; the tile, the RTL and the
-testbenches are those of release 1.0 (commit `435782f`), which still rebuilds
-from its own commit.
+This is release 1.2, commit `7ed698e`, described in the [release note](doc/release.rst).
+Release 1.2 is the ECO revision of the cluster: a STOP_AT register that ends
+a run after a chosen sub-step, and ID 0x534C5602, moved as a functional ECO
+into the routed top of release 1.1 with every start cell in place. The same
+checkout still rebuilds release 1.1 exactly: the frozen RTL, testbenches and
+flow give the 1.1 database (`make cluster-final`, routed DEF equal to run
+K19's), and `make eco-final` applies the patches in `eco/` to a copy and
+moves the changed logic into it ([picture](doc/images/slv_cluster_eco_west.png)
+of the new cells, in red). The tile is that of releases 1.0 and 1.1.
 
 ## Targets and results
 
 Every figure comes from the release run, a `make signoff` from a clean
-checkout of commit `374350a` (runs T7 and K20 in `runs/`, which
-reproduced the recorded runs T6 and K19). `signoff/reports/` holds excerpts of
-both sign-off runs.
+checkout of commit `7ed698e` with the locked files beside it (runs T9, K22
+and E4 in `runs/`, which reproduced the recorded runs T6, K19 and E2).
+`signoff/reports/` holds excerpts of the sign-off runs. The cluster figures
+are those of the ECO revision; release 1.1's are in the release note.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 5% OCV | setup slack: tile +65.2 ps, cluster +154.3 ps, routed | T7, K20 |
-| hold | no negative slack at any corner | tile +10.7 ps, cluster +3.0 ps, at FF; flat across both levels +4.2 ps | T7, K20 |
+| core clock | 800 MHz at SS, 5% OCV | setup slack: tile +65.2 ps, cluster +154.4 ps, routed | T9, E4 |
+| hold | no negative slack at any corner | tile +10.7 ps, cluster +3.0 ps, at FF; flat across both levels +4.2 ps | T9, E4 |
 | sub-step | 32 cycles | 32 (`FIGURE substep_cycles`) | cluster bench, workload |
 | lane round trip | at most 6 cycles | 5 cycles, 6.25 ns; worst loop stage M2 at +68.8 ps setup and +15.5 ps hold, routed | tile bench, [round-trip report](doc/tile_round_trip.rst) |
-| tile size | about 27,000 cells | 21,555 synthesized, 23,909 placed | T7 |
-| top size | about 14,000 cells, at most 28,000 | 19,089 synthesized; 19,081 logic cells as sign-off counts them (buffers and ties aside); 25,643 placed with the clock tree, repair and 622 hold buffers | K20 |
-| die area | tile at most 7,400 um2, cluster at most 130,000 um2; the project's goal for the cluster at most 120,000 um2 | 7,367 um2 and 115,720 um2 (602.456 x 192.08 um) | T7, K20 |
+| tile size | about 27,000 cells | 21,555 synthesized, 23,909 placed | T9 |
+| top size | about 14,000 cells, at most 28,000 | 19,177 synthesized; 19,169 logic cells as sign-off counts them (buffers and ties aside); 25,917 placed with the clock tree, repair and hold buffers | E4 |
+| die area | tile at most 7,400 um2, cluster at most 130,000 um2; the project's goal for the cluster at most 120,000 um2 | 7,367 um2 and 115,720 um2 (602.456 x 192.08 um) | T9, E4 |
+| ECO | no start cell moved; at most 930 cells added (twice the 465 of the new cones); the die area of 1.1 | 0 moved, 465 added, 191 removed, 0 resized, 1,109 nets routed again; die unchanged | E4 |
 | SLVT share | at most 25% of cells | tile 4.1%, cluster 0.1%, routed | `make cell-mix` |
 | tile utilization | 52% at the start | 52% after the scan swap, 55.6% routed | `make cell-mix` |
 | channels | at most 12 um | 10.00 to 10.05 um, no cell inside | floorplan check |
-| static IR drop | 1% in the tile, 2% at the top, 3% a rail in all | tile 0.46% on each rail; top 0.92% VDD, 0.99% VSS; both at the worst tile 1.20% VDD, 1.17% VSS | T7, K20 |
-| port skew | within 5% of the period of the mean | 18.4 ps at the worst corner, with the early input stages listed as clocked apart | K20 |
-| power | no limit | tile 4.99 mW, cluster 87.0 mW on the workload at TT | T7, K20 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passing | T7, K20 |
+| static IR drop | 1% in the tile, 2% at the top, 3% a rail in all | tile 0.46% on each rail; top 0.92% VDD, 0.99% VSS; both at the worst tile 1.20% VDD, 1.17% VSS | T9, E4 |
+| port skew | within 5% of the period of the mean | 18.3 ps at the worst corner, with the early input stages listed as clocked apart | E4 |
+| power | no limit | tile 4.99 mW, cluster 87.0 mW on the workload at TT | T9, E4 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for `slv_tile`, `slv_cluster` (1.1) and `slv_cluster_eco` (1.2), every project check passing on both tops | T9, K22, E4 |
 
 ## Status
 
 Closed: the specification and interface, the reference model and its cases,
 the RTL of both levels at full size, both testbenches, coverage over 97% of
 lines and branches at both levels, mutants (tile 30 of 30 and 20 of 20 in
-control logic, cluster 28 of 30 and 18 of 20; the [verification
-plan](doc/verification.rst) shows why no traffic that the interface allows
-tells the four survivors apart),
-constraints by mode, synthesis, floorplans, scan swap and stitching, clock
-trees, routing, the top's hold ECO and GDS of both levels, the hand-off
-views, and the project's own checks: round trip, clock skew and insertion,
-flat timing, reset, scan shift through every chain, cell mix. The sign-off
-command gives SIGNOFF PASS at both levels from a clean checkout, with the
-cluster's die-area goal, and `signoff/pending` holds no row. The changed
-floorplan was reviewed again before its first layout ([design
-review](doc/design_review.rst), findings F-1 to F-6), and the run record
-[Cluster area and hold at their causes](runs/r12_area_hold.rst) gives the
-figures before and after.
+control logic, cluster 28 of 30 and 18 of 20, the same in the ECO revision;
+the [verification plan](doc/verification.rst) shows why no traffic that the
+interface allows tells the four survivors apart), constraints by mode,
+synthesis, floorplans, scan swap and stitching, clock trees, routing, the
+top's hold ECO and GDS of both levels, the hand-off views, and the project's
+own checks: round trip, clock skew and insertion, flat timing, reset, scan
+shift through every chain, cell mix. The sign-off command gives SIGNOFF PASS
+for the tile, the 1.1 top and the ECO revision's top from a clean checkout,
+with the cluster's die-area goal and the ECO's own goals, and
+`signoff/pending` holds no row.
 
-RTL freeze: the RTL stands frozen as of commit `1c6c195`; no later run,
-review or test has called for a change.
+The ECO revision (release 1.2) is closed: STOP_AT and the new ID in the
+[interface](doc/interface.rst), the RTL and bench patches in `eco/`, the
+functional ECO on the routed 1.1 top with its own sign-off configuration
+`signoff/slv_cluster_eco.toml`, its review before the first signed-off layout
+([design review](doc/design_review.rst), findings E-1 to E-7), and the run
+record [Functional ECO of release 1.2](runs/r14_eco.rst). The bench's
+`event_stall` miss of 1.1 is closed in the ECO revision's bench, which passes
+every run at seeds 1 to 3 in both simulators (`make eco-sim`).
+
+RTL freeze: the RTL of release 1.1 stands frozen as of commit `1c6c195`, and
+the ECO revision changes it only through `eco/01_rtl.patch`.
 
 Open points and weak margins:
 
@@ -90,16 +102,27 @@ Open points and weak margins:
 - DRC runs on a sample of 244 of the top's 1,220 windows, and markers of the
   rules that the kit's stock blocks break too are not judged. LVS traces
   metal to the pins and extracts no device.
-- The cluster bench's `event_stall` run fails in the simulator at its default
-  seed, on its own probe-timing check with random `pr_ready`; it passes in
-  Verilator, which sign-off uses. It stays in as a listed miss in the
-  verification plan until a later change reopens the bench.
+- The frozen bench of release 1.1 keeps its `event_stall` miss: the run fails
+  in the simulator at its default seed, on its own probe-timing check with
+  random `pr_ready`, and passes in Verilator, which sign-off uses. The ECO
+  revision's bench closes it.
+- The sign-off command's default mutant draw holds no mutant in the STOP_AT
+  logic. Faults placed there by hand were all caught but two that change
+  nothing at the pins (verification plan, ECO revision). A second draw
+  (`--seed 2`), run as a probe, first caught only 23 of 30; the ECO bench now
+  checks for the eight survivors that show at the pins and catches 29 of 30
+  and 20 of 20 of that draw. The frozen bench of 1.1 keeps those gaps. The
+  16-bit counter's wrap is not reached in any run.
+- With one-cycle sub-steps (PROG_LEN 0) and probes enabled, a review
+  simulation gave probe words out of order and repeated. This is behaviour of
+  release 1.1, which no run exercises, and it was not investigated.
 
 ## Hand-off views
 
-`make handoff` collects, for each level, the GDS, LEF, Liberty at SS, TT and
-FF, the routed netlist, SPEF and the SDC of the `func` and `shift` modes as
-the timer writes them, into `build/handoff/` with a manifest. The
+`make handoff` collects, for the tile and the ECO revision's top, the GDS,
+LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the SDC of the
+`func` and `shift` modes as the timer writes them, into `build/handoff/` with
+a manifest. The
 [hand-off views](doc/handoff.rst) list every file with what it leaves out,
 and the [integration notes](doc/integration.rst) give the outline, pins,
 grid, bumps, budgets, scan chains and bring-up order.
@@ -109,15 +132,18 @@ grid, bumps, budgets, scan chains and bring-up order.
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's tests, checks that the cases regenerate unchanged, runs the sign-off
 command's function groups (lock, design, bench, mutants, coverage) at both
-levels, takes the tile through global placement with its placed checks and
+levels and on the ECO revision's patched copy, with that copy's model tests
+and cases, takes the tile through global placement with its placed checks and
 equivalence, runs early sign-off on both levels, holds both placements to the
 floorplan targets, holds the sign-off feed points to the bump plan and sees
 the floorplan and feed-point checks reject planted faults.
 
-`make signoff` rebuilds both levels to GDS and their views, hands them off,
-runs the sign-off command on the tile and then the cluster, and runs the
-project's own checks. From an empty `build/` it took 53 minutes on 15
-cores. `make tile-final`, `make cluster-place` and the other stage targets
+`make signoff` rebuilds both levels of release 1.1 and then the ECO revision
+to GDS and their views, hands them off, runs the sign-off command on the
+tile, the 1.1 top and the ECO revision's top, and runs the project's own
+checks on both tops. From an empty `build/` it took 71 to 91 minutes on 15
+cores, of which the ECO took under a minute against a minute and a half for
+a rebuild of the top from synthesis. `make tile-final`, `make cluster-place` and the other stage targets
 rebuild each stage when the content of its inputs changes. `build/` holds
 every result and is not committed.
 
@@ -140,4 +166,5 @@ OpenROAD-flow-scripts with its ASAP7 platform, and Python 3 with pytest.
 | `signoff/` | sign-off configurations, locked limits, report excerpts |
 | `scripts/` | CI, the project's own checks and the hand-off |
 | `doc/` | specification, interface, verification plan, design review, hand-off views, integration notes, release note |
+| `eco/` | patches of the ECO revision to the frozen RTL, bench, model and cases |
 | `runs/` | table and records of the runs |
