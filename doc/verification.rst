@@ -249,6 +249,9 @@ fetching ends, so it changes nothing; and a refusal that misses the cycles
 between a start word's handover and the sequencer seeing it, which no access
 at the pins can place a write into, for PROG_LEN as for STOP_AT.
 
+In the release run of 1.2 (E4) the patched copy reached 98.8% of lines
+(1,094 of 1,107) and 98.0% of branches (432 of 441); the lines and branches
+left out are those of 1.1, and every line of the STOP_AT logic is reached.
 The sign-off command's default mutant draw on the patched copy holds no
 mutant in the STOP_AT logic, and gives the same result as in 1.1 (28 of 30,
 18 of 20, the same four survivors). As a review probe, a second draw
