@@ -3,8 +3,6 @@
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
--include flow/cluster/cluster.mk
--include flow/eco/eco.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -34,18 +32,21 @@ endef
 TILE ?= build/tile
 TILE_STAMPS := $(TILE)/stamps
 TILE_RTL ?= $(shell $(PYTHON) flow/common/design_files.py designs/slv_tile.json)
-TILE_SDC := constraints/slv_tile_func.sdc
-TILE_SHIFT_SDC := constraints/slv_tile_shift.sdc
+TILE_SDC ?= constraints/slv_tile_func.sdc
+TILE_SHIFT_SDC ?= constraints/slv_tile_shift.sdc
+TILE_SDC_STEM ?= constraints/slv_tile_
 TILE_NETLIST := $(TILE)/synth/slv_tile.v
 TILE_RESULTS := $(TILE)/orfs/results/asap7/slv_tile/base
-TILE_CONFIG := flow/tile/config.mk
+TILE_CONFIG ?= flow/tile/config.mk
+TILE_LIMITS ?= signoff/slv_tile.limits.toml
 TILE_SIZE := $(TILE)/floorplan/size.mk
 # The kit's platform sets DONT_USE_CELLS over the design's own value, so it
 # must stand on the command line: the platform's list and DFFHQx4, which has
 # no scan twin.
 TILE_FLOW_VARS := TILE_NETLIST=$(abspath $(TILE_NETLIST)) FLOORPLAN_SIZE=$(abspath $(TILE_SIZE)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
-TILE_FLOW_FILES := $(TILE_CONFIG) flow/tile/parasitics.tcl tools/tools.mk tools/hooks/layout_settings.tcl
+TILE_FLOW_FILES := $(sort $(TILE_CONFIG) flow/tile/config.mk) flow/tile/parasitics.tcl tools/tools.mk \
+	tools/hooks/layout_settings.tcl
 
 TILE_SYNTH_HASH := $(call file_hash,synth,designs/slv_tile.json $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk)
 TILE_FLOORPLAN_HASH := $(call file_hash,$(TILE_SYNTH_HASH) $(TILE_FLOW_VARS),$(TILE_FLOW_FILES) flow/tile/floorplan_size.py \
@@ -142,6 +143,14 @@ $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/final.done
 	cp $(TILE)/views/* $(TILE_RESULTS)/
 	touch $@
 
+# The top's stages key on this hash, not on the views' content: make takes
+# every hash when it reads its files, before the tile's views exist.
+TILE_VIEWS_HASH := $(call file_hash,$(TILE_FINAL_HASH),)
+
+# The top and its ECO revision read the tile's views, so they come after it.
+-include flow/cluster/cluster.mk
+-include flow/eco/eco.mk
+
 # placed checks: constraints in both modes, macros, supplies
 TILE_CHECK_VARS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CHECK_LEVEL=flow/tile/check_tile.tcl \
 	CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_PARASITICS=flow/tile/parasitics.tcl \
@@ -164,11 +173,12 @@ tile-equiv: tile-check
 		$(TILE)/libs.slow,$(TILE)/synth/files.f,scan_en=0 scan_out=-)
 
 .PHONY: tile-early tile-signoff
+TILE_SIGNOFF ?= signoff/slv_tile.toml
 tile-early: $(TILE_STAMPS)/gplace.done
-	$(SIGNOFF) run signoff/slv_tile.toml --early $(TILE)/3_3_place_gp.def
+	$(SIGNOFF) run $(TILE_SIGNOFF) --early $(TILE)/3_3_place_gp.def
 
 tile-signoff: $(TILE_STAMPS)/final.done
-	$(SIGNOFF) run signoff/slv_tile.toml
+	$(SIGNOFF) run $(TILE_SIGNOFF)
 
 # picture of the latest DEF
 TILE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -184,7 +194,7 @@ tile-picture:
 .PHONY: tile-floorplan-check
 tile-floorplan-check: $(TILE_STAMPS)/gplace.done
 	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE)/3_3_place_gp.def \
-		$(addprefix --lef ,$(TILE_LEFS)) --config $(TILE_CONFIG) --limits signoff/slv_tile.limits.toml
+		$(addprefix --lef ,$(TILE_LEFS)) --config $(TILE_CONFIG) --limits $(TILE_LIMITS)
 
 # ---------------------------------------------------------------------------
 # continuous integration: the tile through global placement
@@ -200,7 +210,8 @@ ci:
 
 CHECKS ?= build/checks
 TILE_TIMING = TIMING_NETLISTS=$(TILE_RESULTS)/6_final.v TIMING_TOP=slv_tile TIMING_SPEF=$(TILE_RESULTS)/6_final.spef
-CLUSTER_FINAL := $(CLUSTER_RESULTS)/6_final
+CLUSTER_FINAL ?= $(CLUSTER_RESULTS)/6_final
+CHECK_TOP ?= $(CLUSTER)
 timing_script = env $(1) $(TIMER) -no_splash -exit $(2)
 
 .PHONY: check-libs tile-round-trip tile-round-trip-fault tile-clock-report cluster-clock-report clock-report-fault
@@ -215,7 +226,7 @@ check-libs:
 
 # The document names the commit it was made from, and says so when the tree
 # held uncommitted changes.
-ROUND_TRIP_DOC := doc/tile_round_trip.rst
+ROUND_TRIP_DOC ?= doc/tile_round_trip.rst
 ROUND_TRIP_BENCH := $(SIM_DIR)/slv_tile_tb.round_trip.log
 
 # corner, timing variables, step, output stem
@@ -308,10 +319,11 @@ clock-report-fault: $(CHECKS)/fault/slv_tile_cut.spef check-libs
 # with the clocks at both corners
 FLAT_TIMING_FILES = CLUSTER_NETLIST=$(CLUSTER_FINAL).v CLUSTER_SPEF=$(CLUSTER_FINAL).spef \
 	TILE_NETLIST=$(TILE_RESULTS)/6_final.v SLOW_LIBS="$$(cat $(CHECKS)/libs.slow)" FAST_LIBS="$$(cat $(CHECKS)/libs.fast)" \
-	TILE_SLOW_VIEW=$(CLUSTER_TILE_SLOW_LIB) TILE_FAST_VIEW=$(CLUSTER_TILE_FAST_LIB) SRAM_LIB=$(CLUSTER_SRAM_LIB) TIMER=$(TIMER)
+	TILE_SLOW_VIEW=$(CLUSTER_TILE_SLOW_LIB) TILE_FAST_VIEW=$(CLUSTER_TILE_FAST_LIB) SRAM_LIB=$(CLUSTER_SRAM_LIB) TIMER=$(TIMER) \
+	FLAT_SDC=$(CLUSTER_SDC)
 flat-timing: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(TILE_STAMPS)/final.done check-libs
-	env $(FLAT_TIMING_FILES) scripts/flat_timing.sh $(CHECKS)/flat $(CLUSTER)/flat_timing.rpt $(TILE_RESULTS)/6_final.spef \
-		$(CLUSTER)/clock.rpt
+	env $(FLAT_TIMING_FILES) scripts/flat_timing.sh $(CHECKS)/flat $(CHECK_TOP)/flat_timing.rpt $(TILE_RESULTS)/6_final.spef \
+		$(CHECK_TOP)/clock.rpt
 
 # the same cut in every tile copy, in one flat session
 flat-timing-fault: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(CHECKS)/fault/slv_tile_cut.spef check-libs
@@ -321,9 +333,9 @@ flat-timing-fault: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(CHECKS)/fault/slv_
 	grep 'timing: 12 loaded nets without parasitics' $(CHECKS)/fault/flat_cut.log
 
 # threshold flavours and utilization of each routed level
-cell-mix: $(TILE_STAMPS)/final.done $(CLUSTER)/6_final.def
+cell-mix: $(TILE_STAMPS)/final.done $(CHECK_TOP)/6_final.def
 	$(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(TILE_LEFS)) | tee $(TILE)/cell_mix.rpt
-	$(PYTHON) scripts/cell_mix.py --def $(CLUSTER)/6_final.def $(addprefix --lef ,$(CLUSTER_LEFS)) | tee $(CLUSTER)/cell_mix.rpt
+	$(PYTHON) scripts/cell_mix.py --def $(CHECK_TOP)/6_final.def $(addprefix --lef ,$(CLUSTER_LEFS)) | tee $(CHECK_TOP)/cell_mix.rpt
 
 # Coupling of the trace bus, which runs unbuffered through the channels. The
 # router repairs no crosstalk and sign-off measures none, so this is a report
@@ -348,7 +360,7 @@ clean:
 
 # make handoff packs the routed results as they stand, and make signoff
 # rebuilds both levels first.
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := slv_tile slv_cluster
 HANDOFF_MODES := func shift
@@ -366,8 +378,9 @@ HANDOFF_COPIES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typ.lib 
 endef
 $(eval $(call handoff_copies,slv_tile,$(TILE)/6_final.gds,$(TILE)/views,$(TILE_RESULTS)))
 # The top's views are those of the ECO revision, release 1.2.
-HANDOFF_CLUSTER_RESULTS := $(ECO_RESULTS)
-$(eval $(call handoff_copies,slv_cluster,$(ECO)/6_final.gds,$(ECO)/views,$(HANDOFF_CLUSTER_RESULTS)))
+HANDOFF_CLUSTER ?= $(ECO)
+HANDOFF_CLUSTER_RESULTS ?= $(ECO_RESULTS)
+$(eval $(call handoff_copies,slv_cluster,$(HANDOFF_CLUSTER)/6_final.gds,$(HANDOFF_CLUSTER)/views,$(HANDOFF_CLUSTER_RESULTS)))
 
 $(HANDOFF_COPIES):
 	mkdir -p $(@D)
@@ -406,7 +419,7 @@ handoff_check = env $(1) HANDOFF_SDC=$(strip $(2)) HANDOFF_SLACK=$(strip $(3)) $
 HANDOFF_SCRIPTS := scripts/handoff_sdc.tcl scripts/check_handoff_sdc.tcl scripts/handoff_common.tcl \
 	scripts/timing_common.tcl
 
-$(HANDOFF)/slv_tile/slv_tile_%.sdc: constraints/slv_tile_%.sdc $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+$(HANDOFF)/slv_tile/slv_tile_%.sdc: $(TILE_SDC_STEM)%.sdc $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
 		$(HANDOFF_SCRIPTS)
 	$(call handoff_libraries,$(HANDOFF_WORK)/slv_tile_$*,$(TILE_CONFIG),$(TILE_FLOW_VARS))
 	$(call handoff_write,$(call TILE_HANDOFF_TIMING,$(HANDOFF_WORK)/slv_tile_$*) TIMING_SDC=$<,$(HANDOFF_WORK)/slv_tile_$*)
@@ -460,25 +473,86 @@ handoff-clocks: $(HANDOFF_CLUSTER_VIEWS)
 	$(PYTHON) scripts/clock_insertion.py --view SS=$(word 1,$^) --view TT=$(word 2,$^) --view FF=$(word 3,$^) \
 		--pin clk --pin pclk --slew 0 --slew 20 --run '$(HANDOFF_RUN)' | tee $(HANDOFF)/clock_insertion.txt
 
-# Both levels of release 1.1 and the ECO revision are rebuilt to GDS and
-# views first. The tops' runs read the tile's verdict, so the tile goes
-# first. Every step runs even when an earlier one fails, and the target fails
-# if any does.
+# ---------------------------------------------------------------------------
+# 900 MHz grade
+
+# The grade runs this file's own stages and checks in folders of its own,
+# with its constraints, flow settings and sign-off configurations. Its top is
+# built from the sources of release 1.2 (the frozen copy with the patches in
+# eco/). Any target runs for the grade with the prefix grade-, as in
+# make grade-tile-final or make grade-flat-timing.
+GRADE_TILE := build/tile_900
+GRADE_CLUSTER := build/cluster_900
+GRADE_VARS = TILE=$(GRADE_TILE) TILE_CONFIG=flow/tile_900/config.mk TILE_SDC=constraints/slv_tile_900_func.sdc \
+	TILE_SHIFT_SDC=constraints/slv_tile_900_shift.sdc TILE_SDC_STEM=constraints/slv_tile_900_ \
+	TILE_LIMITS=signoff/slv_tile_900.limits.toml TILE_SIGNOFF=signoff/slv_tile_900.toml \
+	CLUSTER=$(GRADE_CLUSTER) CLUSTER_CONFIG=flow/cluster_900/config.mk CLUSTER_SDC=constraints/slv_cluster_900.sdc \
+	CLUSTER_LIMITS=signoff/slv_cluster_900.limits.toml CLUSTER_SIGNOFF=signoff/slv_cluster_900.toml CLUSTER_PATCHED=1 \
+	CLUSTER_TILE_RESULTS=$(GRADE_TILE)/orfs/results/asap7/slv_tile/base CLUSTER_TILE_GDS=$(GRADE_TILE)/6_final.gds \
+	HANDOFF=$(HANDOFF)/grade_900 HANDOFF_CLUSTER=$(GRADE_CLUSTER) \
+	HANDOFF_CLUSTER_RESULTS=$(GRADE_CLUSTER)/flow/results/asap7/slv_cluster/base \
+	CHECKS=build/checks_900 ROUND_TRIP_DOC=doc/tile_round_trip_900.rst \
+	CHECK_TILE_NETLIST=$(GRADE_TILE)/orfs/results/asap7/slv_tile/base/6_final.v \
+	CHECK_CLUSTER_NETLIST=$(GRADE_CLUSTER)/flow/results/asap7/slv_cluster/base/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)"
+
+grade-%: FORCE
+	$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+# The routed tile and ECO top of release 1.2 timed at the grade's period,
+# unchanged, with every endpoint sorted by class. Its paths are spelled out,
+# because the grade's variables name the grade's own layouts.
+BUDGET := build/budget
+.PHONY: budget-900
+budget-900: $(TILE_STAMPS)/views.done $(ECO_STAMPS)/final.done check-libs
+	mkdir -p $(BUDGET)
+	$(call run_flow,$(TILE_CONFIG),$(BUDGET)/flow,print-TYP_LIB_FILES,$(TILE_FLOW_VARS)) \
+		| sed -n 's/^TYP_LIB_FILES: //p' > $(BUDGET)/libs.typ
+	test -s $(BUDGET)/libs.typ
+	env TIMER=$(TIMER) TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+		TILE_SLOW_VIEW=$(TILE_RESULTS)/slv_tile_slow.lib TILE_TYP_VIEW=$(TILE_RESULTS)/slv_tile_typ.lib \
+		TILE_FAST_VIEW=$(TILE_RESULTS)/slv_tile_fast.lib \
+		CLUSTER_NETLIST=$(ECO_RESULTS)/6_final.v CLUSTER_SPEF=$(ECO_RESULTS)/6_final.spef \
+		SLOW_LIBS="$$(cat $(CHECKS)/libs.slow)" TYP_LIBS="$$(cat $(BUDGET)/libs.typ)" FAST_LIBS="$$(cat $(CHECKS)/libs.fast)" \
+		SRAM_LIB=$(CLUSTER_SRAM_LIB) TILE_SDC=constraints/slv_tile_900_func.sdc \
+		TILE_SHIFT_SDC=constraints/slv_tile_shift.sdc CLUSTER_SDC=constraints/slv_cluster_900.sdc \
+		scripts/grade_budget.sh $(BUDGET)
+
+# ---------------------------------------------------------------------------
+# release sign-off
+
+# Both levels of release 1.1, the ECO revision and both levels of the grade
+# are rebuilt to GDS and views first. The tops' runs read their tile's
+# verdict, so the tiles go first. Runs that don't depend on each other go
+# side by side. Every step runs even when an earlier one fails, and the
+# target fails if any does.
 PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
 	scan-shift-cluster cell-mix
-SIGNOFF_JOBS ?= 10
-signoff: tile-views cluster-views eco-views
+SIGNOFF_JOBS ?= 7
+
+# configuration, then its verdict in build/signoff
+run_signoff = { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) > build/signoff/$(1).txt 2>&1; \
+	echo $$? > build/signoff/$(1).status; }
+signoff_status = for run in $(1); do cat build/signoff/$$run.txt; test "$$(cat build/signoff/$$run.status)" = 0 || status=1; done
+
+signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory grade-handoff
 	mkdir -p build/signoff
+	rm -f build/signoff/*.status
 	status=0; \
-	$(SIGNOFF) run signoff/slv_tile.toml -j $(SIGNOFF_JOBS) | tee build/signoff/slv_tile.txt || status=1; \
-	$(SIGNOFF) run signoff/slv_cluster.toml -j $(SIGNOFF_JOBS) | tee build/signoff/slv_cluster.txt || status=1; \
+	$(call run_signoff,slv_tile) & $(call run_signoff,slv_tile_900) & wait; \
+	$(call signoff_status,slv_tile slv_tile_900); \
+	$(call run_signoff,slv_cluster) & $(call run_signoff,slv_cluster_900) & wait; \
+	$(call signoff_status,slv_cluster slv_cluster_900); \
 	$(MAKE) --no-print-directory eco-except-check || status=1; \
-	$(SIGNOFF) run signoff/slv_cluster_eco.toml -j $(SIGNOFF_JOBS) | tee build/signoff/slv_cluster_eco.txt || status=1; \
+	$(call run_signoff,slv_cluster_eco) & \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+		$(MAKE) --no-print-directory grade-$$check || { echo "signoff: grade-$$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
+	wait; \
+	$(call signoff_status,slv_cluster_eco); \
 	exit $$status
 
 # ---------------------------------------------------------------------------

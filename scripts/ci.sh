@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: model, sign-off function groups of both levels and of the
 # ECO revision, tile flow to global placement with equivalence, early
-# sign-off of both levels, floorplan targets.
+# sign-off of both levels and of both grade levels, floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -49,6 +49,10 @@ cluster_jobs=${CI_CLUSTER_JOBS:-6}
   echo $? > "$log_dir/cluster_function.status" ) &
 cluster_function=$!
 
+# The patched copy serves the ECO revision and the grade's top, so it is made
+# before either starts.
+make eco-src > "$log_dir/eco_src_first.log" 2>&1
+
 # The ECO revision's function groups run on its patched copy, after its
 # model's tests and cases.
 ( step eco_src make eco-src
@@ -74,6 +78,14 @@ step floorplan_fault make floorplan-fault
 step cluster_flow make cluster-check
 step cluster_sources make sources-check sources-fault
 step cluster_early make cluster-early
+
+# The 900 MHz grade has the RTL and benches of the tile and of the ECO
+# revision, whose function groups run above, so only its configurations and
+# early sign-off of both levels run here.
+step grade_config signoff_step build/signoff/ci_tile_900 signoff/slv_tile_900.toml --only lock,design
+step grade_cluster_config signoff_step build/signoff/ci_cluster_900 signoff/slv_cluster_900.toml --only lock,design
+step grade_tile_early make grade-tile-early
+step grade_cluster_early make grade-cluster-early
 
 wait $cluster_function
 if [ "$(cat "$log_dir/cluster_function.status" 2>/dev/null)" = 0 ]; then

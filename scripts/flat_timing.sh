@@ -11,7 +11,7 @@ script_dir=$(dirname "$0")
 mkdir -p "$work"
 rm -f "$work"/*.rpt "$work"/*.log
 
-for name in CLUSTER_NETLIST CLUSTER_SPEF TILE_NETLIST SLOW_LIBS FAST_LIBS TILE_SLOW_VIEW TILE_FAST_VIEW SRAM_LIB; do
+for name in CLUSTER_NETLIST CLUSTER_SPEF TILE_NETLIST SLOW_LIBS FAST_LIBS TILE_SLOW_VIEW TILE_FAST_VIEW SRAM_LIB FLAT_SDC; do
   if [ -z "${!name:-}" ]; then
     echo "FLAT TIMING FAIL: $name is not set"
     exit 1
@@ -38,13 +38,13 @@ for mode in func shift; do
     [ "$mode" = func ] && clock="$work/clock_$corner.rpt"
     env CLOCK_REPORT="$clock" CLOCK_CORNER=$corner TIMING_LIBS="$libs" TIMING_NETLISTS="$CLUSTER_NETLIST $TILE_NETLIST" TIMING_TOP=slv_cluster \
       TIMING_SPEF="$CLUSTER_SPEF" TIMING_BLOCK=slv_tile TIMING_BLOCK_SPEF="$tile_spef" \
-      TIMING_SDC=constraints/slv_cluster.sdc SIGNOFF_MODE=$mode FLAT_VIEW=flat FLAT_CHECK=$check FLAT_TILES=12 \
+      TIMING_SDC="$FLAT_SDC" SIGNOFF_MODE=$mode FLAT_VIEW=flat FLAT_CHECK=$check FLAT_TILES=12 \
       FLAT_RESULT="$work/flat_${mode}_$check.rpt" \
       "$timer" -no_splash -exit "$script_dir/flat_timing.tcl" > "$work/flat_${mode}_$check.log" 2>&1 || status=1
 
     # the top alone, the tile by its timing view
     env TIMING_LIBS="$libs $view_lib" TIMING_NETLISTS="$CLUSTER_NETLIST" TIMING_TOP=slv_cluster \
-      TIMING_SPEF="$CLUSTER_SPEF" TIMING_SDC=constraints/slv_cluster.sdc SIGNOFF_MODE=$mode \
+      TIMING_SPEF="$CLUSTER_SPEF" TIMING_SDC="$FLAT_SDC" SIGNOFF_MODE=$mode \
       FLAT_VIEW=top FLAT_CHECK=$check FLAT_RESULT="$work/top_${mode}_$check.rpt" \
       "$timer" -no_splash -exit "$script_dir/flat_timing.tcl" > "$work/top_${mode}_$check.log" 2>&1 || status=1
 

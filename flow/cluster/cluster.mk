@@ -8,8 +8,9 @@ CLUSTER ?= build/cluster
 CLUSTER_STAMPS := $(CLUSTER)/stamps
 CLUSTER_PYTHON ?= python3
 CLUSTER_FLOW_HOME ?= /opt/orfs/flow
-CLUSTER_CONFIG := flow/cluster/config.mk
-CLUSTER_SDC := constraints/slv_cluster.sdc
+CLUSTER_CONFIG ?= flow/cluster/config.mk
+CLUSTER_LIMITS ?= signoff/slv_cluster.limits.toml
+CLUSTER_SDC ?= constraints/slv_cluster.sdc
 CLUSTER_NETLIST := $(CLUSTER)/synth/slv_cluster.v
 CLUSTER_RESULTS := $(CLUSTER)/flow/results/asap7/slv_cluster/base
 CLUSTER_PLAN := $(CLUSTER)/plan
@@ -36,7 +37,7 @@ CLUSTER_FLOW_VARS = CLUSTER_BUILD=$(abspath $(CLUSTER)) SYNTH_NETLIST_FILES=$(ab
 	TILE_LEF=$(abspath $(CLUSTER_TILE_LEF)) TILE_SLOW_LIB=$(abspath $(CLUSTER_TILE_SLOW_LIB)) \
 	TILE_FAST_LIB=$(abspath $(CLUSTER_TILE_FAST_LIB)) TILE_GDS=$(abspath $(CLUSTER_TILE_GDS)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
-CLUSTER_FLOW_FILES = $(CLUSTER_CONFIG) $(CLUSTER_SDC) flow/cluster/parasitics.tcl tools/tools.mk \
+CLUSTER_FLOW_FILES = $(sort $(CLUSTER_CONFIG) flow/cluster/config.mk) $(CLUSTER_SDC) flow/cluster/parasitics.tcl tools/tools.mk \
 	tools/hooks/layout_settings.tcl tools/hooks/hold_repair.tcl
 
 # content hashes and stamps
@@ -47,8 +48,19 @@ $(1).want: FORCE
 	@echo '$(2)' | cmp -s - $$@ || echo '$(2)' > $$@
 endef
 
-CLUSTER_SYNTH_HASH = $(call cluster_hash,synth,$(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_TILE_SLOW_LIB) tools/synth.tcl tools/tools.mk)
-CLUSTER_FLOORPLAN_HASH = $(call cluster_hash,$(CLUSTER_SYNTH_HASH),$(CLUSTER_FLOW_FILES) $(CLUSTER_TILE_VIEWS) \
+# Stages that read the tile's views key on the tile's own stage hash, which
+# make takes from committed files, so that a clean build runs each stage once
+# and a changed tile rebuilds the top in the same call.
+CLUSTER_TILE_HASH ?= $(TILE_VIEWS_HASH)
+
+# With CLUSTER_PATCHED set, the top is built from the copy of the sources
+# with the patches in eco/, whose content the hash takes from the patches.
+CLUSTER_PATCHES = $(if $(CLUSTER_PATCHED),$(sort $(wildcard eco/*rtl*.patch)))
+CLUSTER_SYNTH_RTL = $(if $(CLUSTER_PATCHED),$(patsubst rtl/%,$(abspath build/eco/src)/rtl/%,$(CLUSTER_RTL)),$(abspath $(CLUSTER_RTL)))
+
+CLUSTER_SYNTH_HASH = $(call cluster_hash,synth $(CLUSTER_TILE_HASH),$(CLUSTER_RTL) $(CLUSTER_PATCHES) $(CLUSTER_SDC) \
+	tools/synth.tcl tools/tools.mk)
+CLUSTER_FLOORPLAN_HASH = $(call cluster_hash,$(CLUSTER_SYNTH_HASH),$(CLUSTER_FLOW_FILES) \
 	flow/cluster/floorplan.py flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/cluster/scan_swap.tcl)
 CLUSTER_GPLACE_HASH = $(call cluster_hash,$(CLUSTER_FLOORPLAN_HASH),flow/cluster/scan_stitch.tcl)
 CLUSTER_PLACE_HASH = $(call cluster_hash,$(CLUSTER_GPLACE_HASH),)
@@ -57,7 +69,7 @@ CLUSTER_CTS_HASH = $(call cluster_hash,$(CLUSTER_PLACE_HASH),flow/cluster/cts_pr
 CLUSTER_GRT_HASH = $(call cluster_hash,$(CLUSTER_CTS_HASH),flow/cluster/global_route.tcl $(LAYOUT_SETTINGS_TCL))
 CLUSTER_ROUTE_HASH = $(call cluster_hash,$(CLUSTER_GRT_HASH),)
 CLUSTER_ECO_HASH = $(call cluster_hash,$(CLUSTER_ROUTE_HASH),flow/cluster/eco_hold.tcl)
-CLUSTER_FINAL_HASH = $(call cluster_hash,$(CLUSTER_ECO_HASH),flow/cluster/upper_layers_rc.tcl $(CLUSTER_TILE_GDS))
+CLUSTER_FINAL_HASH = $(call cluster_hash,$(CLUSTER_ECO_HASH),flow/cluster/upper_layers_rc.tcl)
 
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/synth,$(CLUSTER_SYNTH_HASH)))
 $(eval $(call cluster_stamp,$(CLUSTER_STAMPS)/floorplan,$(CLUSTER_FLOORPLAN_HASH)))
@@ -85,10 +97,10 @@ cluster-eco: $(CLUSTER_STAMPS)/eco.done
 cluster-final: $(CLUSTER_STAMPS)/final.done
 
 # synthesis at the slow corner with the tile as a black box
-$(CLUSTER_STAMPS)/synth.done: $(CLUSTER_STAMPS)/synth.want | tile-views
+$(CLUSTER_STAMPS)/synth.done: $(CLUSTER_STAMPS)/synth.want | tile-views $(if $(CLUSTER_PATCHED),eco-src)
 	rm -rf $(CLUSTER)/synth $(CLUSTER)/flow
 	mkdir -p $(CLUSTER)/synth
-	printf '%s\n' $(CLUSTER_SRAM_MODEL) $(abspath $(CLUSTER_RTL)) > $(CLUSTER)/synth/files.f
+	printf '%s\n' $(CLUSTER_SRAM_MODEL) $(CLUSTER_SYNTH_RTL) > $(CLUSTER)/synth/files.f
 	$(call run_synthesis,slv_cluster,$(CLUSTER)/synth,$(CLUSTER_SDC),$(CLUSTER)/synth/files.f,slv_tile fakeram_256x64,\
 		$(CLUSTER_SRAM_LIB) $(abspath $(CLUSTER_TILE_SLOW_LIB)))
 	$(call cluster_flow,do-yosys do-1_synth)
@@ -193,11 +205,12 @@ cluster-check: $(CLUSTER_STAMPS)/place.done
 	$(call run_layout_script,flow/common/check_placed.tcl,$(CLUSTER_CHECK_VARS) SIGNOFF_MODE=shift) \
 		| tee $(CLUSTER)/check_shift.log
 	$(CLUSTER_PYTHON) scripts/check_floorplan.py --level cluster --def $(CLUSTER)/3_place.def \
-		$(addprefix --lef ,$(CLUSTER_LEFS)) --config $(CLUSTER_CONFIG) --limits signoff/slv_cluster.limits.toml \
+		$(addprefix --lef ,$(CLUSTER_LEFS)) --config $(CLUSTER_CONFIG) --limits $(CLUSTER_LIMITS) \
 		| tee $(CLUSTER)/check_floorplan.log
 
+CLUSTER_SIGNOFF ?= signoff/slv_cluster.toml
 cluster-early: $(CLUSTER_STAMPS)/place.done
-	$(SIGNOFF) run signoff/slv_cluster.toml --early $(CLUSTER)/3_place.def -D tile_views=$(CLUSTER_TILE_RESULTS)
+	$(SIGNOFF) run $(CLUSTER_SIGNOFF) --early $(CLUSTER)/3_place.def -D tile_views=$(CLUSTER_TILE_RESULTS)
 
 cluster-picture: $(CLUSTER_STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CLUSTER_LEFS)" PICTURE_DEF=$(CLUSTER)/3_place.def \
@@ -221,7 +234,7 @@ sources-fault:
 # each planted floorplan fault must be rejected by the floorplan check
 floorplan-fault: $(CLUSTER_STAMPS)/place.done
 	$(CLUSTER_PYTHON) scripts/floorplan_fault.py --def $(CLUSTER)/3_place.def \
-		$(addprefix --lef ,$(CLUSTER_LEFS)) --config $(CLUSTER_CONFIG) --limits signoff/slv_cluster.limits.toml
+		$(addprefix --lef ,$(CLUSTER_LEFS)) --config $(CLUSTER_CONFIG) --limits $(CLUSTER_LIMITS)
 
 # Hold slack of the routed top before its ECO, by the estimates that the
 # repairs before routing use and by extraction, for each endpoint class

@@ -138,7 +138,7 @@ eco-except-fault: $(ECO_STAMPS)/route.done
 ECO_CHECKS ?= build/checks_eco
 ECO_CHECK_RTL = $(ECO_SRC)/rtl/slv_pkg.sv $(filter-out $(ECO_SRC)/rtl/slv_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/slv_*.sv))) \
 	$(sort $(wildcard $(ECO_SRC)/tb/models/*.sv))
-ECO_CHECK_VARS = CLUSTER=$(ECO) CLUSTER_FINAL=$(ECO_RESULTS)/6_final CHECKS=$(ECO_CHECKS) \
+ECO_CHECK_VARS = CHECK_TOP=$(ECO) CLUSTER_FINAL=$(ECO_RESULTS)/6_final CHECKS=$(ECO_CHECKS) \
 	CHECK_CLUSTER_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)"
 ECO_PROJECT_CHECKS := flat-timing reset-check scan-shift-cluster cell-mix
 eco-checks: $(ECO_STAMPS)/final.done
