@@ -38,6 +38,8 @@ TILE_SDC_STEM ?= constraints/slv_tile_
 TILE_NETLIST := $(TILE)/synth/slv_tile.v
 TILE_RESULTS := $(TILE)/orfs/results/asap7/slv_tile/base
 TILE_CONFIG ?= flow/tile/config.mk
+# width and height of a fixed outline, in place of one sized from synthesis
+TILE_OUTLINE ?=
 TILE_LIMITS ?= signoff/slv_tile.limits.toml
 TILE_SIZE := $(TILE)/floorplan/size.mk
 # The kit's platform sets DONT_USE_CELLS over the design's own value, so it
@@ -49,7 +51,8 @@ TILE_FLOW_FILES := $(sort $(TILE_CONFIG) flow/tile/config.mk) flow/tile/parasiti
 	tools/hooks/layout_settings.tcl
 
 TILE_SYNTH_HASH := $(call file_hash,synth,designs/slv_tile.json $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk)
-TILE_FLOORPLAN_HASH := $(call file_hash,$(TILE_SYNTH_HASH) $(TILE_FLOW_VARS),$(TILE_FLOW_FILES) flow/tile/floorplan_size.py \
+TILE_FLOORPLAN_HASH := $(call file_hash,$(TILE_SYNTH_HASH) $(TILE_FLOW_VARS) $(TILE_OUTLINE),$(TILE_FLOW_FILES) \
+	flow/tile/floorplan_size.py \
 	flow/tile/pdn.tcl flow/common/scan_swap.tcl)
 TILE_GPLACE_HASH := $(call file_hash,$(TILE_FLOORPLAN_HASH),flow/tile/stitch.tcl flow/tile/pins.tcl \
 	flow/tile/scan_enable.tcl flow/common/scan_stitch.tcl)
@@ -90,7 +93,7 @@ $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.want
 # outline from the synthesized area, scan swap, taps and grid
 $(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/floorplan.want | $(TILE_STAMPS)/synth.done
 	mkdir -p $(TILE)/floorplan
-	$(PYTHON) flow/tile/floorplan_size.py $(TILE)/synth/slv_tile.counts $(TILE_SIZE)
+	$(PYTHON) flow/tile/floorplan_size.py $(TILE)/synth/slv_tile.counts $(TILE_SIZE) $(if $(TILE_OUTLINE),--die $(TILE_OUTLINE))
 	$(call tile_flow,do-floorplan)
 	$(call tile_def,2_floorplan)
 	touch $@
@@ -256,7 +259,8 @@ tile-round-trip: $(TILE_STAMPS)/final.done check-libs $(ROUND_TRIP_BENCH)
 tile-round-trip-fault: $(TILE_STAMPS)/final.done check-libs
 	mkdir -p $(CHECKS)/fault
 	rm -f $(CHECKS)/fault/round_trip_*
-	sed 's/^set period 1250$$/set period 1000/' $(TILE_SDC) > $(CHECKS)/fault/slv_tile_fast_clock.sdc
+	sed 's/^set period [0-9]*$$/set period 1000/' $(TILE_SDC) > $(CHECKS)/fault/slv_tile_fast_clock.sdc
+	! cmp -s $(TILE_SDC) $(CHECKS)/fault/slv_tile_fast_clock.sdc
 	! $(call round_trip_timing,slow,$(TILE_TIMING) TIMING_SDC=$(CHECKS)/fault/slv_tile_fast_clock.sdc,setup,\
 		$(CHECKS)/fault/round_trip_clock) > $(CHECKS)/fault/round_trip_clock.log
 	grep '^FAIL [A-Z][A-Z0-9 ]*: setup slack' $(CHECKS)/fault/round_trip_clock.log
@@ -344,12 +348,16 @@ cell-mix: $(TILE_STAMPS)/final.done $(CHECK_TOP)/6_final.def
 coupling-report: $(CLUSTER_FINAL).spef
 	$(PYTHON) scripts/coupling_report.py --spef $< --nets '^tr_(in|out)_data' --count 12 | tee $(CLUSTER)/coupling.rpt
 
-# without the SLVT cells' LEF the tile must fail
+# Without the SLVT cells' LEF the tile must fail, and so must it against an
+# SLVT limit below its share.
 cell-mix-fault: $(TILE_STAMPS)/final.done
 	mkdir -p $(CHECKS)/fault
 	! $(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(filter-out %_SL_1x_220121a.lef,$(TILE_LEFS))) \
 		> $(CHECKS)/fault/cell_mix.log
-	grep 'CELL MIX FAIL' $(CHECKS)/fault/cell_mix.log
+	grep 'CELL MIX FAIL: masters missing' $(CHECKS)/fault/cell_mix.log
+	! $(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(TILE_LEFS)) --max-slvt 1 \
+		> $(CHECKS)/fault/cell_mix_slvt.log
+	grep 'CELL MIX FAIL: SLVT' $(CHECKS)/fault/cell_mix_slvt.log
 
 .PHONY: clean
 clean:
@@ -480,10 +488,11 @@ handoff-clocks: $(HANDOFF_CLUSTER_VIEWS)
 # with its constraints, flow settings and sign-off configurations. Its top is
 # built from the sources of release 1.2 (the frozen copy with the patches in
 # eco/). Any target runs for the grade with the prefix grade-, as in
-# make grade-tile-final or make grade-flat-timing.
+# make grade-tile-final or make grade-flat-timing. The tile keeps the outline
+# of release 1.1, so that the top keeps its floorplan.
 GRADE_TILE := build/tile_900
 GRADE_CLUSTER := build/cluster_900
-GRADE_VARS = TILE=$(GRADE_TILE) TILE_CONFIG=flow/tile_900/config.mk TILE_SDC=constraints/slv_tile_900_func.sdc \
+GRADE_VARS = TILE=$(GRADE_TILE) TILE_CONFIG=flow/tile_900/config.mk TILE_OUTLINE="85.806 85.860" TILE_SDC=constraints/slv_tile_900_func.sdc \
 	TILE_SHIFT_SDC=constraints/slv_tile_900_shift.sdc TILE_SDC_STEM=constraints/slv_tile_900_ \
 	TILE_LIMITS=signoff/slv_tile_900.limits.toml TILE_SIGNOFF=signoff/slv_tile_900.toml \
 	CLUSTER=$(GRADE_CLUSTER) CLUSTER_CONFIG=flow/cluster_900/config.mk CLUSTER_SDC=constraints/slv_cluster_900.sdc \
@@ -520,6 +529,12 @@ budget-900: $(TILE_STAMPS)/views.done $(ECO_STAMPS)/final.done check-libs
 # ---------------------------------------------------------------------------
 # release sign-off
 
+# The routed DEFs of the tile, the 1.1 top and the ECO revision must equal
+# those of their recording runs T6, K19 and E2 byte for byte.
+.PHONY: release-defs
+release-defs: $(TILE_STAMPS)/final.done $(CLUSTER_STAMPS)/final.done $(ECO_STAMPS)/final.done
+	sha256sum --strict -c runs/routed_defs.sha256
+
 # Both levels of release 1.1, the ECO revision and both levels of the grade
 # are rebuilt to GDS and views first. The tops' runs read their tile's
 # verdict, so the tiles go first. Runs that don't depend on each other go
@@ -535,6 +550,7 @@ run_signoff = { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) > build/sign
 signoff_status = for run in $(1); do cat build/signoff/$$run.txt; test "$$(cat build/signoff/$$run.status)" = 0 || status=1; done
 
 signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views
+	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory grade-handoff
 	mkdir -p build/signoff

@@ -167,3 +167,59 @@ handover cycle, which the interface leaves undefined, or the ECO's sign-off
 run. It saw probe words out of order and repeated with one-cycle sub-steps
 (PROG_LEN 0) and probes enabled, which is behaviour of release 1.1 and was
 not investigated further.
+
+900 MHz grade
+-------------
+
+The plan of the 900 MHz grade (specification, 900 MHz grade) was reviewed
+before the grade's first layout by a reviewer who had no part in it, given the
+requirements, the interface and that section. The reviewer worked each port
+budget at 1,111 ps against its registers' places and clock arrivals, the
+round-trip stages, hold at FF, the combined static drop at the worst tile, the
+SLVT share as the cell-mix check counts it, the exceptions of the grade's
+constraints, and what a rebuild of 1.1 and 1.2 still needs, partly by timing
+sessions of its own on the layouts of release 1.2 and bench runs at 1.111 ns.
+
+========  ========  ===========================================  ================================================  =======================================
+Finding   Severity  Failing case                                 Fix                                               Covered by
+========  ========  ===========================================  ================================================  =======================================
+G-1       high      The grade's tile outline was sized again     The grade keeps the outline of 1.1               sign-off goal ``die_area_um2`` of
+                    from its own synthesis: 22,069 cells give    (``TILE_OUTLINE``, ``floorplan_size.py --die``),  ``slv_tile_900``; the top's floorplan
+                    86.778 x 86.940 um, 7,544 um2 against the    which starts at 52.7% utilization.                check on the grade's tile
+                    7,400 um2 limit, and a new top floorplan.
+G-2       high      The grade's top configuration asked 125 ps   The scan ports' functional budget is 10% of      sign-off ``sdc`` of ``slv_cluster_900``
+                    outside for the scan ports, where its SDC    each clock's period (``input_pct``).
+                    sets a tenth of 1,111 ps, 111.1 ps: the
+                    ``sdc`` check fails at every corner.
+G-3       medium    The FIFO output registers that drive         The plan drops the early clock. Both sides are    project flat timing and sign-off
+                    ``pr_data`` also capture ``pr_ready``: for   repaired by cell speed, and the top repairs to    ``slack`` of the grade's top
+                    bit 17 the input has +21.1 ps and the        30 ps, which covers the 28 ps by which the flat
+                    output -26.2 ps, so clocking the registers   check reads port inputs worse. The table gives
+                    early cannot close both, and ``pr_ready``    the probe input and the flat figures.
+                    already fails flat at -7.0 ps.
+G-4       medium    No check enforced the 25% SLVT limit: the    ``cell_mix.py`` fails above 25% (``--max-slvt``); ``make cell-mix`` on every routed
+                    cell-mix check printed PASS at any share.    ``make cell-mix-fault`` sets a limit under the    level, ``make cell-mix-fault``
+                                                                 tile's share and must fail.
+G-5       medium    The grade's top read the typical view of     The top's flow gets the typical view from the     the grade top's views and hand-off SDC
+                    the 800 MHz tile, so its TT views and        tile results that it is given, as it gets the     at TT
+                    hand-off depended on ``build/tile``.         slow and fast ones.
+G-6       medium    The plan's second cures (early clocks, a     Every cure of the grade stands in its own         ``make release-defs`` in the release
+                    skew bound) would edit files that the 1.1    settings or variables; the routed DEFs of T6,     run
+                    and 1.2 flows hash, and change their DEFs;   K19 and E2 are checked against committed
+                    the DEF checksums were not committed.        checksums.
+G-7       low       The plan said 516 ps from the event pin to   Corrected: the path takes 286 ps of the 516 ps    specification, 900 MHz grade
+                    its register (it is the window; the path     window; the APB inputs are listed; the
+                    takes 286 ps), left out the APB inputs'      interface gives the grade's clock; the round-trip
+                    5.6 ps of hold, and the round-trip fault     fault takes any period.
+                    looked for a 1,250 ps period only.
+========  ========  ===========================================  ================================================  =======================================
+
+The reviewer found no fault in the trace and APB budgets (over 230 ps of
+setup at 1,111 ps in both views), in the tile's split of its port cycles
+(711 ps outside, 35 ps minimum), in the port skew (registers on port paths
+within -10.8 and +13.2 ps of the mean, against 55.6 ps), in the round trip
+(5 cycles, under the cap of 6) and the sub-step (32 cycles), in the Vt
+arithmetic of the plan, in the drop at the worst tile (about 1.35%), in the
+exceptions' reasons at 1,111 ps, or in the workload's period, which the
+simulator ran at 1.111 ns with every functional run passing. It did not check
+a layout or a sign-off run of the grade.

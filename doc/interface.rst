@@ -28,7 +28,7 @@ Cluster ports
 =================  =====  =====  ==============================================================
 Port               Dir    Width  Meaning
 =================  =====  =====  ==============================================================
-``clk``            in     1      core clock, 800 MHz
+``clk``            in     1      core clock, 800 MHz (900 MHz in the grade of release 1.3)
 ``rst_n``          in     1      core reset, active low, asynchronous at the pin
 ``pclk``           in     1      APB clock, 100 MHz, asynchronous to ``clk``
 ``presetn``        in     1      APB reset, active low, asynchronous at the pin
@@ -417,6 +417,10 @@ blocking, 01 positive, 11 negative), ``[15:8]`` event drop count (saturating),
 APB registers
 -------------
 
+The 900 MHz grade of release 1.3 has the function and ID of release 1.2, so
+software cannot read the grade from the block. The grade is known from the
+part it is built into.
+
 Every register is 32 bits. Addresses are byte addresses. ``ID`` lives in the
 ``pclk`` domain; all others are core registers, reached through the
 handshake described below. An access to an address not listed completes with
@@ -425,7 +429,7 @@ handshake described below. An access to an address not listed completes with
 =======  ==============  ====  =============================================================
 Addr     Name            Acc   Content
 =======  ==============  ====  =============================================================
-0x000    ID              R     0x534C5601 in release 1.1, 0x534C5602 in the ECO revision (release 1.2)
+0x000    ID              R     0x534C5601 in release 1.1, 0x534C5602 in the ECO revision (release 1.2) and its 900 MHz grade (release 1.3)
 0x004    CTRL            W     ``[0]`` stop at the end of the running sub-step
 0x008    STATUS          R     ``[0]`` running, ``[1]`` start pending, ``[2]`` loader busy
 0x00C    PROG_LEN        RW    ``[7:0]`` program length minus one (reset 31)

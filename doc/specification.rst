@@ -401,6 +401,152 @@ resized none, and routed 1,109 nets again; setup at SS stayed at +154.4 ps
 and hold at FF at +3.0 ps. The run record Functional ECO of release 1.2 gives
 the figures before and after.
 
+900 MHz grade
+-------------
+
+Release 1.3 is a speed grade of release 1.2: the same function (the frozen
+tile, and the top with the patches in ``eco/``, ID 0x534C5602), closed at
+900 MHz (1,111 ps) at both levels within the outlines, the Vt limit and the IR
+shares of release 1.1. The core clock's period is the only requirement that
+changes. The outside port delays stay in nanoseconds, so the block's own share
+of each port's cycle shrinks by the whole 139 ps, and each SRAM counts 3.4 mW
+(3 mW at 800 MHz, scaled). The ID does not tell the grades apart.
+
+The grade has constraints, flow settings, build folders and sign-off
+configurations of its own (``constraints/*_900*.sdc``, ``flow/tile_900``,
+``flow/cluster_900``, ``build/tile_900``, ``build/cluster_900``,
+``slv_tile_900`` and ``slv_cluster_900``). Its constraints are those of
+800 MHz with the grade's period: the tile keeps 36% of the cycle for its own
+side of each port (400 ps) and leaves the top 711 ps, and the two
+``set_max_delay`` bounds of the top stay at one core period. The top is built
+from synthesis on the grade's tile views, not as an ECO. ``make
+grade-TARGET`` runs any stage or check of the Makefile for the grade.
+
+Budget
+~~~~~~
+
+At SS a stage now has 1,111 ps. Uncertainty takes 35 ps, a scan flop's clock
+to output 105 to 130 ps, its setup about 40 ps and the derates about 50 ps,
+which leaves about 870 ps of logic and wire (990 ps at 800 MHz).
+
+The routed tile and ECO top of release 1.2 were timed unchanged at 1,111 ps in
+both modes at SS, TT and FF, alone and flat (``make budget-900``, run B1),
+with every endpoint sorted by the class of its worst path. Nothing fails at
+TT or FF, in the shift mode, or anywhere at 1,250 ps. Every core-clock class
+loses exactly 139 ps; the tile's ports lose 50 ps, because their budget is a
+share of the cycle. Hold does not depend on the period. The classes that fail
+setup at SS:
+
+=====================  ========  ======  =====  ==============================================
+Class                  Slack ps  Ends    Needs  Worst path at 1,111 ps
+=====================  ========  ======  =====  ==============================================
+tile P                 -82.0     214     92     PWL row value to the multiplicand: a carry
+                                                chain of eleven FAx1, 17 of 22 cells RVT, 21
+                                                at x1; launch 32 ps after capture net of CRPR
+tile M2                -70.2     84      80     partial-product adder into ``a_product``:
+                                                FAx1 LVT with SLVT inverters, 10 ps of skew
+tile zero-crossing     -69.6     35      80     divider step, FAx1 and MAJx2 in SLVT and LVT,
+                                                ending in three RVT cells
+tile A                 -52.9     39      63     saturating add, 30 of 41 cells SLVT, ending in
+                                                an RVT AOI21x1 and OA22x2
+tile entry monitors    -42.7     69      53     ``run`` decode, 17 cells nearly all RVT
+tile averager          -38.7     5       49     event buffer read to the bridge voltage, 16 of
+                                                25 cells RVT
+tile load port         -4.6      1       15     the same ``run`` decode as the monitors
+top probe output       -32.5     31      43     probe FIFO output register to ``pr_data``
+                       (flat                    (SDFHx1 and four RVT inverters and buffers);
+                       -15.5)                   the register's clock arrives 91 ps after the
+                                                mean, late derate included
+top probe input        +21.1     (flat   38     ``pr_ready`` through nine cells (321 ps) into
+                       (flat     3)             the same FIFO output registers
+                       -7.0)
+=====================  ========  ======  =====  ==============================================
+
+"Needs" is the deficit plus 10 ps: a tile is read 4 to 6 ps worse flat than
+alone, and the flow's estimates after routing stray by a few more. The top's
+slacks are those of the top on the tile's timing views, as sign-off times it.
+The project's flat check reads the port budgets from the mean arrival of every
+register of the clock, the tiles' included, which lies 17 to 28 ps later: port
+outputs read that much better flat and port inputs that much worse. So the
+probe input, which passes in the top's own view, fails flat at -7.0 ps, and the
+top's port inputs need 28 ps of margin in the top's view. Every other class
+meets 1,111 ps unchanged. The thinnest are the tile's register-file read
+(+19.1 ps), its outputs (+55.6 ps) and, at the top, the event input (+54.5 ps,
++26.4 ps flat; the path from the pin to its register at the west edge takes
+286 ps of its 516), the operation broadcast along the spine (+77.2 ps) and the
+paths between top and tile (+88.5 ps). The trace bus keeps over 230 ps each way
+in both views, the SRAM paths 294 ps, and the reset and APB crossing bounds 380
+and 856 ps.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+Every failing class is a ripple-carry or decode chain of x1 cells, most of
+them RVT, so the grade is closed by Vt and sizing on those chains, not by
+structure. A FAx1 loses about 25% of its delay from RVT to LVT and about 20%
+more to SLVT: the eleven RVT adders of P (about 620 ps) give back about 150 ps
+in LVT, and the twelve LVT adders of M2 (about 420 ps) about 80 ps in SLVT. The tile is
+synthesized again at 1,111 ps (a trial gave 22,069 cells from 21,555 and 8.1%
+SLVT from 6.7%), and the flow's repair after the clock tree works to its 40 ps
+setup margin with all three flavours, so the cells on these chains change and
+the rest keep theirs. M2 and A also lose 10 to 30 ps to the tile's clock skew.
+If a class is still short after repair, its worst paths' launch and capture
+arrivals are read from the routed tile, and only a report that shows the
+skew at fault justifies a bound on the tree's skew or a useful-skew buffer.
+
+At the top, the probe output path has 451 ps from its register's clock to
+the pin (1,111 less 625 and 35 of uncertainty), and the same FIFO output
+registers capture ``pr_ready``, whose budget is 625 ps too. Both sides of these
+registers are short together: for bit 17, ``pr_ready`` to the register has
++21.1 ps and the register to the pin -26.2 ps, so moving the registers' clock
+cannot help, and the cure is the speed of the cells on both sides. The flow's
+repair at 1,111 ps swaps and sizes the five cells of the output path (about
+80 ps) and the nine of the input path. The grade's top repairs to a setup
+margin of 30 ps, which covers the 28 ps by which the flat check reads port
+inputs worse. The FIFO's output registers stand 72 to 220 um west of the
+east pins (x from 382 to 530 um on the ECO layout), so the output path carries
+four repeater stages. A placement region nearer the pins would shorten it, but
+it lengthens the FIFO's read path into the same registers, which has only
++35.7 ps at 1,111 ps, so it is the second cure, if repair falls short.
+
+Every cure of the grade stands in the grade's own settings
+(``flow/tile_900/config.mk``, ``flow/cluster_900/config.mk``) or in its own
+variables, never in a file that the flows of 1.1 and 1.2 read, so that their
+routed DEFs stay byte for byte those of T6, K19 and E2. The release run checks
+them against ``runs/routed_defs.sha256``.
+
+Vt, hold and power
+~~~~~~~~~~~~~~~~~~
+
+SLVT may take at most 25% of the cells at each level. Release 1.2 has 4.1% in
+the tile and 0.1% at the top. The grade's tile starts from the 8.1% of its
+synthesis; the failing classes hold about 450 endpoints, whose chains are a
+few thousand cells at most, so the tile is planned at no more than 18% and the
+top at no more than 2%. The cell-mix check counts the logic cells of each
+routed level (fill and taps aside) and fails above 25%.
+
+Faster cells shorten hold paths too. Hold at FF is met in every class at
+1,111 ps unchanged, and thinnest at the top's trace stages (4.2 ps), scan
+chain (4.5 ps), APB inputs (5.6 ps) and SRAM inputs (7.3 ps). The tile's flow repairs hold to
+10 ps, and the top's hold ECO keeps its margins of 3, 6 and 10 ps; the grade's
+recording run measures again how far sign-off's hold lies below the flow's, and
+the margins follow from that.
+
+Dynamic power scales with the clock, so the workload at 1,111 ps takes about
+12.5% more than release 1.2's 87.0 mW, and the added LVT and SLVT cells add
+leakage. The static drop scales with the current: the top's 0.92% (VDD) and
+0.99% (VSS) of release 1.2 become about 1.05% and 1.13% of its 2% share, and
+the worst tile with its own drop about 1.38% and 1.35% of the 3%. The grade's
+sign-off measures both on its own workload, which runs the clock at 1,111 ps.
+
+The outlines of release 1.1 stay: the tile 85.806 x 85.860 um, the top
+602.456 x 192.08 um with its west block, spine and channels. The tile's outline
+is not sized again from the grade's synthesis, which would make it 7,544 um2
+against the 7,400 um2 limit and move the top's floorplan. The grade's 22,069
+synthesized cells then start at 52.7% utilization, against 52% for 1.1. No
+class needs area, since every failing path is a chain of cells whose wires are
+under 2 ps.
+
 Verification
 ------------
 

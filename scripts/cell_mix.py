@@ -15,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--max-slvt", type=float, default=25.0, help="largest SLVT share of the logic cells, in percent")
     args = parser.parse_args()
 
     try:
@@ -69,6 +70,10 @@ def main():
         print(f"{name:8} {counts[key]:8d} {100 * counts[key] / cells:6.1f}% {areas[key]:10.1f} {100 * areas[key] / area:6.1f}%")
     print(f"utilization {100 * cell_area / (core_area - block_area):.1f}% of the free core "
           f"({cell_area:.1f} of {core_area - block_area:.1f} um2, taps included)")
+    slvt = 100 * counts["SL"] / cells
+    if slvt > args.max_slvt:
+        print(f"CELL MIX FAIL: SLVT {slvt:.1f}% of the logic cells, at most {args.max_slvt:g}%")
+        return 1
     print("CELL MIX PASS")
     return 0
 

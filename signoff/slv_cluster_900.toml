@@ -42,8 +42,8 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.125]
-output_ns = [0.0, 0.125]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -35,7 +35,8 @@ CLUSTER_SRAM_LIB = $(CLUSTER_FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.
 # DONT_USE_CELLS goes on the command line, since the platform sets it over the config.
 CLUSTER_FLOW_VARS = CLUSTER_BUILD=$(abspath $(CLUSTER)) SYNTH_NETLIST_FILES=$(abspath $(CLUSTER_NETLIST)) \
 	TILE_LEF=$(abspath $(CLUSTER_TILE_LEF)) TILE_SLOW_LIB=$(abspath $(CLUSTER_TILE_SLOW_LIB)) \
-	TILE_FAST_LIB=$(abspath $(CLUSTER_TILE_FAST_LIB)) TILE_GDS=$(abspath $(CLUSTER_TILE_GDS)) \
+	TILE_FAST_LIB=$(abspath $(CLUSTER_TILE_FAST_LIB)) TILE_TYP_LIB=$(abspath $(CLUSTER_TILE_RESULTS)/slv_tile_typ.lib) \
+	TILE_GDS=$(abspath $(CLUSTER_TILE_GDS)) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 CLUSTER_FLOW_FILES = $(sort $(CLUSTER_CONFIG) flow/cluster/config.mk) $(CLUSTER_SDC) flow/cluster/parasitics.tcl tools/tools.mk \
 	tools/hooks/layout_settings.tcl tools/hooks/hold_repair.tcl

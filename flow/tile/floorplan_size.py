@@ -30,6 +30,8 @@ def main():
     parser.add_argument("counts")
     parser.add_argument("output")
     parser.add_argument("--utilization", type=float, default=0.52)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this outline and report the utilization it gives")
     args = parser.parse_args()
 
     # cell counts as written by synthesis: count, area, cell
@@ -50,13 +52,19 @@ def main():
     growth = liberty_area("SDFHx1_ASAP7_75t_R") - liberty_area("DFFHQNx1_ASAP7_75t_R")
     scan_area = area + flops * growth
 
-    side = math.sqrt(scan_area / args.utilization)
-    sites = math.ceil(side / SITE_WIDTH)
-    rows = math.ceil(side / ROW_HEIGHT)
-    core_width = sites * SITE_WIDTH
-    core_height = rows * ROW_HEIGHT
-    die_width = core_width + 2 * MARGIN
-    die_height = core_height + 2 * MARGIN
+    if args.die:
+        die_width, die_height = args.die
+        core_width = die_width - 2 * MARGIN
+        core_height = die_height - 2 * MARGIN
+        print(f"floorplan: outline kept, {100 * scan_area / (core_width * core_height):.1f}% starting utilization")
+    else:
+        side = math.sqrt(scan_area / args.utilization)
+        sites = math.ceil(side / SITE_WIDTH)
+        rows = math.ceil(side / ROW_HEIGHT)
+        core_width = sites * SITE_WIDTH
+        core_height = rows * ROW_HEIGHT
+        die_width = core_width + 2 * MARGIN
+        die_height = core_height + 2 * MARGIN
 
     with open(args.output, "w") as output:
         output.write(f"# cells {area:.1f} um2, {flops} flops, {scan_area:.1f} um2 with scan flops\n")
