@@ -176,9 +176,11 @@ tile-equiv: tile-check
 		$(TILE)/libs.slow,$(TILE)/synth/files.f,scan_en=0 scan_out=-)
 
 .PHONY: tile-early tile-signoff
+# The early run has a folder of its own, since a run empties its folder and
+# the tops read the tile's full run from build/signoff.
 TILE_SIGNOFF ?= signoff/slv_tile.toml
 tile-early: $(TILE_STAMPS)/gplace.done
-	$(SIGNOFF) run $(TILE_SIGNOFF) --early $(TILE)/3_3_place_gp.def
+	$(SIGNOFF) run $(TILE_SIGNOFF) --early $(TILE)/3_3_place_gp.def --out $(TILE)/early
 
 tile-signoff: $(TILE_STAMPS)/final.done
 	$(SIGNOFF) run $(TILE_SIGNOFF)
@@ -230,6 +232,7 @@ check-libs:
 # The document names the commit it was made from, and says so when the tree
 # held uncommitted changes.
 ROUND_TRIP_DOC ?= doc/tile_round_trip.rst
+ROUND_TRIP_TARGET ?= tile-round-trip
 ROUND_TRIP_BENCH := $(SIM_DIR)/slv_tile_tb.round_trip.log
 
 # corner, timing variables, step, output stem
@@ -237,7 +240,8 @@ round_trip_timing = $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.$(1)
 	ROUND_TRIP_REPORT=$(strip $(4)).rpt ROUND_TRIP_RESULT=$(strip $(4)).result,scripts/round_trip.tcl)
 
 # setup result, hold result, bench log, document
-round_trip_document = $(call timing_script,ROUND_TRIP_STEP=document ROUND_TRIP_SETUP=$(strip $(1)) \
+round_trip_document = $(call timing_script,ROUND_TRIP_STEP=document ROUND_TRIP_TARGET=$(ROUND_TRIP_TARGET) \
+	ROUND_TRIP_SETUP=$(strip $(1)) \
 	ROUND_TRIP_HOLD=$(strip $(2)) ROUND_TRIP_BENCH=$(strip $(3)) ROUND_TRIP_DOC=$(strip $(4)) \
 	ROUND_TRIP_SOURCE="$$source",scripts/round_trip.tcl)
 
@@ -450,8 +454,13 @@ HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES
 HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 
 # Files of an earlier hand-off that this one no longer carries are removed.
-.PHONY: handoff handoff-fault handoff-clocks signoff
-handoff: $(HANDOFF_FILES)
+# make handoff gives the views of release 1.2 and, in a folder of their own,
+# those of the 900 MHz grade.
+.PHONY: handoff handoff-views handoff-fault handoff-clocks signoff
+handoff: handoff-views
+	$(MAKE) --no-print-directory grade-handoff-views
+
+handoff-views: $(HANDOFF_FILES)
 	for file in $(addsuffix /*,$(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))); do \
 		case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) rm -v $$file ;; esac; \
 	done
@@ -500,7 +509,7 @@ GRADE_VARS = TILE=$(GRADE_TILE) TILE_CONFIG=flow/tile_900/config.mk TILE_OUTLINE
 	CLUSTER_TILE_RESULTS=$(GRADE_TILE)/orfs/results/asap7/slv_tile/base CLUSTER_TILE_GDS=$(GRADE_TILE)/6_final.gds \
 	HANDOFF=$(HANDOFF)/grade_900 HANDOFF_CLUSTER=$(GRADE_CLUSTER) \
 	HANDOFF_CLUSTER_RESULTS=$(GRADE_CLUSTER)/flow/results/asap7/slv_cluster/base \
-	CHECKS=build/checks_900 ROUND_TRIP_DOC=doc/tile_round_trip_900.rst \
+	CHECKS=build/checks_900 ROUND_TRIP_DOC=doc/tile_round_trip_900.rst ROUND_TRIP_TARGET=grade-tile-round-trip \
 	CHECK_TILE_NETLIST=$(GRADE_TILE)/orfs/results/asap7/slv_tile/base/6_final.v \
 	CHECK_CLUSTER_NETLIST=$(GRADE_CLUSTER)/flow/results/asap7/slv_cluster/base/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)"
 
@@ -552,7 +561,6 @@ signoff_status = for run in $(1); do cat build/signoff/$$run.txt; test "$$(cat b
 signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views
 	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory grade-handoff
 	mkdir -p build/signoff
 	rm -f build/signoff/*.status
 	status=0; \

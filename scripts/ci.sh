@@ -55,7 +55,8 @@ make eco-src > "$log_dir/eco_src_first.log" 2>&1
 
 # The ECO revision's function groups run on its patched copy, after its
 # model's tests and cases.
-( step eco_src make eco-src
+( passed=0; failed=0; failures=()
+  step eco_src make eco-src
   step eco_model bash -c 'cd build/eco/src && python3 -m pytest -q -p no:cacheprovider tests'
   step eco_cases bash -c 'rm -rf build/eco/cases_check && cp -r build/eco/src build/eco/cases_check &&
     cd build/eco/cases_check && python3 -m model.make_cases && diff -r ../src/tests/cases tests/cases'
@@ -64,6 +65,17 @@ make eco-src > "$log_dir/eco_src_first.log" 2>&1
     --only lock,design,bench,mutants,coverage
   echo "$passed $failed ${failures[*]}" > "$log_dir/eco.status" ) > "$log_dir/eco.log" 2>&1 &
 eco_function=$!
+
+# The 900 MHz grade has the RTL and benches of the tile and of the ECO
+# revision, whose function groups run here too, so only its configurations
+# and early sign-off of both levels run for it, in build folders of its own.
+( passed=0; failed=0; failures=(); jobs=2
+  step grade_config signoff_step build/signoff/ci_tile_900 signoff/slv_tile_900.toml --only lock,design
+  step grade_cluster_config signoff_step build/signoff/ci_cluster_900 signoff/slv_cluster_900.toml --only lock,design
+  step grade_tile_early make grade-tile-early
+  step grade_cluster_early make grade-cluster-early
+  echo "$passed $failed ${failures[*]}" > "$log_dir/grade.status" ) > "$log_dir/grade.log" 2>&1 &
+grade_steps=$!
 
 # function groups of sign-off on the tile's RTL
 step tile_function signoff_step build/signoff/ci_tile signoff/slv_tile.toml --only lock,design,bench,mutants,coverage
@@ -79,13 +91,6 @@ step cluster_flow make cluster-check
 step cluster_sources make sources-check sources-fault
 step cluster_early make cluster-early
 
-# The 900 MHz grade has the RTL and benches of the tile and of the ECO
-# revision, whose function groups run above, so only its configurations and
-# early sign-off of both levels run here.
-step grade_config signoff_step build/signoff/ci_tile_900 signoff/slv_tile_900.toml --only lock,design
-step grade_cluster_config signoff_step build/signoff/ci_cluster_900 signoff/slv_cluster_900.toml --only lock,design
-step grade_tile_early make grade-tile-early
-step grade_cluster_early make grade-cluster-early
 
 wait $cluster_function
 if [ "$(cat "$log_dir/cluster_function.status" 2>/dev/null)" = 0 ]; then
@@ -105,6 +110,15 @@ passed=$((passed + eco_passed))
 failed=$((failed + eco_failed))
 if [ "$eco_failed" -ne 0 ]; then
   failures+=($eco_failures)
+fi
+
+wait $grade_steps
+cat "$log_dir/grade.log"
+read -r grade_passed grade_failed grade_failures < "$log_dir/grade.status" || { grade_passed=0; grade_failed=1; grade_failures=grade; }
+passed=$((passed + grade_passed))
+failed=$((failed + grade_failed))
+if [ "$grade_failed" -ne 0 ]; then
+  failures+=($grade_failures)
 fi
 
 echo "ci: $passed passed, $failed failed"

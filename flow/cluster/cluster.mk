@@ -211,7 +211,8 @@ cluster-check: $(CLUSTER_STAMPS)/place.done
 
 CLUSTER_SIGNOFF ?= signoff/slv_cluster.toml
 cluster-early: $(CLUSTER_STAMPS)/place.done
-	$(SIGNOFF) run $(CLUSTER_SIGNOFF) --early $(CLUSTER)/3_place.def -D tile_views=$(CLUSTER_TILE_RESULTS)
+	$(SIGNOFF) run $(CLUSTER_SIGNOFF) --early $(CLUSTER)/3_place.def -D tile_views=$(CLUSTER_TILE_RESULTS) \
+		--out $(CLUSTER)/early
 
 cluster-picture: $(CLUSTER_STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CLUSTER_LEFS)" PICTURE_DEF=$(CLUSTER)/3_place.def \
