@@ -345,6 +345,19 @@ cell-mix: $(TILE_STAMPS)/final.done $(CHECK_TOP)/6_final.def
 	$(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(TILE_LEFS)) | tee $(TILE)/cell_mix.rpt
 	$(PYTHON) scripts/cell_mix.py --def $(CHECK_TOP)/6_final.def $(addprefix --lef ,$(CLUSTER_LEFS)) | tee $(CHECK_TOP)/cell_mix.rpt
 
+# Static drop of both levels at each tile, from the sign-off runs of the top
+# and of its tile. A limit below the drop must fail.
+IR_TOP_RUN ?= build/signoff/slv_cluster
+IR_TILE_RUN ?= build/signoff/slv_tile
+.PHONY: ir-combined ir-combined-fault
+ir-combined:
+	$(PYTHON) scripts/combined_ir.py --top-run $(IR_TOP_RUN) --tile-run $(IR_TILE_RUN) | tee $(CHECK_TOP)/combined_ir.txt
+
+ir-combined-fault:
+	! $(PYTHON) scripts/combined_ir.py --top-run $(IR_TOP_RUN) --tile-run $(IR_TILE_RUN) --limit 1.0 \
+		> $(CHECK_TOP)/combined_ir_fault.txt
+	grep '^COMBINED IR FAIL' $(CHECK_TOP)/combined_ir_fault.txt
+
 # Coupling of the trace bus, which runs unbuffered through the channels. The
 # router repairs no crosstalk and sign-off measures none, so this is a report
 # for chip integration, not a check.
@@ -511,7 +524,8 @@ GRADE_VARS = TILE=$(GRADE_TILE) TILE_CONFIG=flow/tile_900/config.mk TILE_OUTLINE
 	HANDOFF_CLUSTER_RESULTS=$(GRADE_CLUSTER)/flow/results/asap7/slv_cluster/base \
 	CHECKS=build/checks_900 ROUND_TRIP_DOC=doc/tile_round_trip_900.rst ROUND_TRIP_TARGET=grade-tile-round-trip \
 	CHECK_TILE_NETLIST=$(GRADE_TILE)/orfs/results/asap7/slv_tile/base/6_final.v \
-	CHECK_CLUSTER_NETLIST=$(GRADE_CLUSTER)/flow/results/asap7/slv_cluster/base/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)"
+	CHECK_CLUSTER_NETLIST=$(GRADE_CLUSTER)/flow/results/asap7/slv_cluster/base/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)" \
+	IR_TOP_RUN=build/signoff/slv_cluster_900 IR_TILE_RUN=build/signoff/slv_tile_900
 
 grade-%: FORCE
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
@@ -550,7 +564,7 @@ release-defs: $(TILE_STAMPS)/final.done $(CLUSTER_STAMPS)/final.done $(ECO_STAMP
 # side by side. Every step runs even when an earlier one fails, and the
 # target fails if any does.
 PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
-	scan-shift-cluster cell-mix
+	scan-shift-cluster cell-mix ir-combined
 SIGNOFF_JOBS ?= 7
 
 # configuration, then its verdict in build/signoff
@@ -574,9 +588,9 @@ signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 		$(MAKE) --no-print-directory grade-$$check || { echo "signoff: grade-$$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
 	wait; \
 	$(call signoff_status,slv_cluster_eco); \
+	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

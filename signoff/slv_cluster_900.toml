@@ -27,12 +27,12 @@ sdc = ["constraints/slv_cluster_900.sdc"]
 figure = "die_area_um2"
 max = 120000
 
-# macros
+# macros; the grade's tile is judged by its own run, not by the 800 MHz tile's
 [[macro]]
 name = "slv_tile"
 lef = "$tile_views/slv_tile.lef"
 gds = "$tile/6_final.gds"
-report = "build/signoff/slv_tile_900"
+report = "build/signoff/slv_tile_900/report.json"
 lib = { slow = "$tile_views/slv_tile_slow.lib", typical = "$tile_views/slv_tile_typ.lib", fast = "$tile_views/slv_tile_fast.lib" }
 
 [[macro]]

@@ -134,13 +134,14 @@ eco-except-fault: $(ECO_STAMPS)/route.done
 
 # The project's own checks on the ECO layout: flat timing with the tiles and
 # the clocks, the reset check of the patched RTL, scan shift through every
-# chain of the routed netlist, and the cell mix.
+# chain of the routed netlist, the cell mix, and the static drop of both
+# levels at each tile.
 ECO_CHECKS ?= build/checks_eco
 ECO_CHECK_RTL = $(ECO_SRC)/rtl/slv_pkg.sv $(filter-out $(ECO_SRC)/rtl/slv_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/slv_*.sv))) \
 	$(sort $(wildcard $(ECO_SRC)/tb/models/*.sv))
 ECO_CHECK_VARS = CHECK_TOP=$(ECO) CLUSTER_FINAL=$(ECO_RESULTS)/6_final CHECKS=$(ECO_CHECKS) \
-	CHECK_CLUSTER_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)"
-ECO_PROJECT_CHECKS := flat-timing reset-check scan-shift-cluster cell-mix
+	CHECK_CLUSTER_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)" IR_TOP_RUN=build/signoff/slv_cluster_eco
+ECO_PROJECT_CHECKS := flat-timing reset-check scan-shift-cluster cell-mix ir-combined
 eco-checks: $(ECO_STAMPS)/final.done
 	status=0; \
 	for check in $(ECO_PROJECT_CHECKS); do \
