@@ -560,15 +560,17 @@ release-defs: $(TILE_STAMPS)/final.done $(CLUSTER_STAMPS)/final.done $(ECO_STAMP
 
 # Both levels of release 1.1, the ECO revision and both levels of the grade
 # are rebuilt to GDS and views first. The tops' runs read their tile's
-# verdict, so the tiles go first. Runs that don't depend on each other go
-# side by side. Every step runs even when an earlier one fails, and the
-# target fails if any does.
+# verdict, so the tiles go first, and then the three tops side by side (a
+# top's run takes about 7 GB) with the project's checks beside them. The
+# combined drop reads the tops' runs, so it comes last. Every step runs even
+# when an earlier one fails, and the target fails if any does.
 PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
-	scan-shift-cluster cell-mix ir-combined
-SIGNOFF_JOBS ?= 7
+	scan-shift-cluster cell-mix
+TILE_SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 
-# configuration, then its verdict in build/signoff
-run_signoff = { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) > build/signoff/$(1).txt 2>&1; \
+# configuration, cores; its verdict goes to build/signoff
+run_signoff = { $(SIGNOFF) run signoff/$(1).toml -j $(2) > build/signoff/$(1).txt 2>&1; \
 	echo $$? > build/signoff/$(1).status; }
 signoff_status = for run in $(1); do cat build/signoff/$$run.txt; test "$$(cat build/signoff/$$run.status)" = 0 || status=1; done
 
@@ -578,19 +580,21 @@ signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views
 	mkdir -p build/signoff
 	rm -f build/signoff/*.status
 	status=0; \
-	$(call run_signoff,slv_tile) & $(call run_signoff,slv_tile_900) & wait; \
+	$(call run_signoff,slv_tile,$(TILE_SIGNOFF_JOBS)) & $(call run_signoff,slv_tile_900,$(TILE_SIGNOFF_JOBS)) & wait; \
 	$(call signoff_status,slv_tile slv_tile_900); \
-	$(call run_signoff,slv_cluster) & $(call run_signoff,slv_cluster_900) & wait; \
-	$(call signoff_status,slv_cluster slv_cluster_900); \
 	$(MAKE) --no-print-directory eco-except-check || status=1; \
-	$(call run_signoff,slv_cluster_eco) & \
+	$(call run_signoff,slv_cluster,$(SIGNOFF_JOBS)) & $(call run_signoff,slv_cluster_900,$(SIGNOFF_JOBS)) & \
+	$(call run_signoff,slv_cluster_eco,$(SIGNOFF_JOBS)) & \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 		$(MAKE) --no-print-directory grade-$$check || { echo "signoff: grade-$$check failed"; status=1; }; \
 	done; \
-	wait; \
-	$(call signoff_status,slv_cluster_eco); \
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
+	wait; \
+	$(call signoff_status,slv_cluster slv_cluster_900 slv_cluster_eco); \
+	for check in ir-combined grade-ir-combined eco-ir-combined; do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -118,7 +118,7 @@ $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/final.done
 	touch $@
 
 # The sign-off configuration must list exactly the gates that the ECO removed.
-.PHONY: eco-except-check eco-except-fault eco-checks eco-picture
+.PHONY: eco-except-check eco-except-fault eco-checks eco-ir-combined eco-picture
 eco-except-check: $(ECO_STAMPS)/route.done
 	$(CLUSTER_PYTHON) flow/eco/frozen_except.py --removed $(ECO)/removed.txt --config signoff/slv_cluster_eco.toml
 
@@ -134,14 +134,14 @@ eco-except-fault: $(ECO_STAMPS)/route.done
 
 # The project's own checks on the ECO layout: flat timing with the tiles and
 # the clocks, the reset check of the patched RTL, scan shift through every
-# chain of the routed netlist, the cell mix, and the static drop of both
-# levels at each tile.
+# chain of the routed netlist and the cell mix. eco-ir-combined reads the
+# static drop of the ECO's own sign-off run.
 ECO_CHECKS ?= build/checks_eco
 ECO_CHECK_RTL = $(ECO_SRC)/rtl/slv_pkg.sv $(filter-out $(ECO_SRC)/rtl/slv_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/slv_*.sv))) \
 	$(sort $(wildcard $(ECO_SRC)/tb/models/*.sv))
 ECO_CHECK_VARS = CHECK_TOP=$(ECO) CLUSTER_FINAL=$(ECO_RESULTS)/6_final CHECKS=$(ECO_CHECKS) \
 	CHECK_CLUSTER_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)" IR_TOP_RUN=build/signoff/slv_cluster_eco
-ECO_PROJECT_CHECKS := flat-timing reset-check scan-shift-cluster cell-mix ir-combined
+ECO_PROJECT_CHECKS := flat-timing reset-check scan-shift-cluster cell-mix
 eco-checks: $(ECO_STAMPS)/final.done
 	status=0; \
 	for check in $(ECO_PROJECT_CHECKS); do \
@@ -162,3 +162,6 @@ eco-picture: $(ECO_STAMPS)/final.done
 	done
 	convert $(PICTURES)/slv_cluster_eco_marked.png -resize 1600x -colors 128 -strip PNG8:doc/images/slv_cluster_eco.png
 	convert $(PICTURES)/slv_cluster_eco_west_marked.png -resize 900x -colors 128 -strip PNG8:doc/images/slv_cluster_eco_west.png
+
+eco-ir-combined:
+	$(MAKE) --no-print-directory ir-combined $(ECO_CHECK_VARS)
