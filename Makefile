@@ -522,6 +522,7 @@ GRADE_VARS = TILE=$(GRADE_TILE) TILE_CONFIG=flow/tile_900/config.mk TILE_OUTLINE
 	CLUSTER_TILE_RESULTS=$(GRADE_TILE)/orfs/results/asap7/slv_tile/base CLUSTER_TILE_GDS=$(GRADE_TILE)/6_final.gds \
 	HANDOFF=$(HANDOFF)/grade_900 HANDOFF_CLUSTER=$(GRADE_CLUSTER) \
 	HANDOFF_CLUSTER_RESULTS=$(GRADE_CLUSTER)/flow/results/asap7/slv_cluster/base \
+	PICTURES=build/pictures_900 PICTURE_SUFFIX=_900 \
 	CHECKS=build/checks_900 ROUND_TRIP_DOC=doc/tile_round_trip_900.rst ROUND_TRIP_TARGET=grade-tile-round-trip \
 	CHECK_TILE_NETLIST=$(GRADE_TILE)/orfs/results/asap7/slv_tile/base/6_final.v \
 	CHECK_CLUSTER_NETLIST=$(GRADE_CLUSTER)/flow/results/asap7/slv_cluster/base/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)" \
@@ -600,7 +601,9 @@ signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views
 # ---------------------------------------------------------------------------
 # pictures for the documents, drawn from the placed and routed layouts and scaled down
 
-PICTURES := build/pictures
+PICTURES ?= build/pictures
+# The grade's pictures take the suffix _900.
+PICTURE_SUFFIX ?=
 
 # LEFs, DEF, picture name, further variables, script
 draw_picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_FILE=$(PICTURES)/$(3).png $(4) \
@@ -617,9 +620,9 @@ doc-pictures: $(TILE)/3_3_place_gp.def $(TILE)/6_final.def $(CLUSTER)/3_place.de
 	$(call draw_picture,$(TILE_LEFS),$(TILE)/6_final.def,slv_tile_routed,PICTURE_RESOLUTION=0.05,scripts/routed_picture.tcl)
 	$(call draw_picture,$(CLUSTER_LEFS),$(CLUSTER)/6_final.def,slv_cluster_grid,\
 		PICTURE_RESOLUTION=0.25 PICTURE_GRID_LAYERS="M8 V8 M9",scripts/routed_picture.tcl)
-	convert $(PICTURES)/slv_cluster_placed.png -resize 1200x -strip doc/images/slv_cluster_placed.png
-	convert $(PICTURES)/slv_tile_placed.png -resize 500x -strip doc/images/slv_tile_placed.png
-	convert $(PICTURES)/slv_cluster_routed.png -resize 1600x -colors 128 -strip PNG8:doc/images/slv_cluster_routed.png
-	convert $(PICTURES)/slv_tile_routed.png -resize 800x -colors 128 -strip PNG8:doc/images/slv_tile_routed.png
-	convert $(PICTURES)/slv_cluster_grid.png -resize 1600x -colors 128 -strip PNG8:doc/images/slv_cluster_grid.png
+	convert $(PICTURES)/slv_cluster_placed.png -resize 1200x -strip doc/images/slv_cluster_placed$(PICTURE_SUFFIX).png
+	convert $(PICTURES)/slv_tile_placed.png -resize 500x -strip doc/images/slv_tile_placed$(PICTURE_SUFFIX).png
+	convert $(PICTURES)/slv_cluster_routed.png -resize 1600x -colors 128 -strip PNG8:doc/images/slv_cluster_routed$(PICTURE_SUFFIX).png
+	convert $(PICTURES)/slv_tile_routed.png -resize 800x -colors 128 -strip PNG8:doc/images/slv_tile_routed$(PICTURE_SUFFIX).png
+	convert $(PICTURES)/slv_cluster_grid.png -resize 1600x -colors 128 -strip PNG8:doc/images/slv_cluster_grid$(PICTURE_SUFFIX).png
 	ls -l doc/images/*.png

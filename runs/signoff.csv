@@ -15,6 +15,22 @@ slv_cluster,setup_slack_ns,0.154344
 slv_cluster,synth_cells,19089
 slv_cluster,timed_endpoints,30218
 slv_cluster,wire_length_um,458118
+slv_cluster_900,bench_substep_cycles,32
+slv_cluster_900,bench_workload_end_ns,33616
+slv_cluster_900,bench_workload_start_ns,26342
+slv_cluster_900,cell_area_um2,3970.06
+slv_cluster_900,core_area_um2,112446
+slv_cluster_900,die_area_um2,115720
+slv_cluster_900,excepted_endpoints,372
+slv_cluster_900,exceptions,7
+slv_cluster_900,hold_slack_ns,0.003129
+slv_cluster_900,max_delays_ns,1.111
+slv_cluster_900,period_ns,1.111
+slv_cluster_900,power_mw,98.5966
+slv_cluster_900,setup_slack_ns,0.078681
+slv_cluster_900,synth_cells,19149
+slv_cluster_900,timed_endpoints,30286
+slv_cluster_900,wire_length_um,462497
 slv_cluster_eco,bench_substep_cycles,32
 slv_cluster_eco,bench_workload_end_ns,36334
 slv_cluster_eco,bench_workload_start_ns,28169
@@ -44,3 +60,16 @@ slv_tile,setup_slack_ns,0.065216
 slv_tile,synth_cells,21555
 slv_tile,timed_endpoints,20994
 slv_tile,wire_length_um,161961
+slv_tile_900,bench_round_trip_cycles,5
+slv_tile_900,cell_area_um2,3895.16
+slv_tile_900,core_area_um2,7001.17
+slv_tile_900,die_area_um2,7367.3
+slv_tile_900,excepted_endpoints,0
+slv_tile_900,exceptions,1
+slv_tile_900,hold_slack_ns,0.011775
+slv_tile_900,period_ns,1.111
+slv_tile_900,power_mw,5.66013
+slv_tile_900,setup_slack_ns,0.054958
+slv_tile_900,synth_cells,22069
+slv_tile_900,timed_endpoints,20994
+slv_tile_900,wire_length_um,161268
