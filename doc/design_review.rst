@@ -146,7 +146,8 @@ E-4       low       "65,541 sub-steps in the worst case"         A run stops aft
 E-5       low       ``stop_at_substep[14]`` joined the chain in  A new flop now joins in front of the nearest      sign-off ``slack`` in shift mode,
                     front of a flop whose predecessor hangs on   flop whose predecessor hangs on the same leaf.    ``make eco-checks`` (scan shift)
                     another leaf, so one hop crossed leaves
-                    (+23.6 ps of hold, safe only by the repair).
+                    (+23.6 ps of hold, safe only by the
+                    repair).
 E-6       low       The plan called the STOP_AT path about five  The specification gives the routed path: eight    sign-off ``slack``
                     gates; routed, it is eight cells with 580    cells, 580 ps of setup slack at SS.
                     ps of slack at SS.
@@ -183,12 +184,12 @@ sessions of its own on the layouts of release 1.2 and bench runs at 1.111 ns.
 ========  ========  ===========================================  ================================================  =======================================
 Finding   Severity  Failing case                                 Fix                                               Covered by
 ========  ========  ===========================================  ================================================  =======================================
-G-1       high      The grade's tile outline was sized again     The grade keeps the outline of 1.1               sign-off goal ``die_area_um2`` of
+G-1       high      The grade's tile outline was sized again     The grade keeps the outline of 1.1                sign-off goal ``die_area_um2`` of
                     from its own synthesis: 22,069 cells give    (``TILE_OUTLINE``, ``floorplan_size.py --die``),  ``slv_tile_900``; the top's floorplan
                     86.778 x 86.940 um, 7,544 um2 against the    which starts at 52.7% utilization.                check on the grade's tile
                     7,400 um2 limit, and a new top floorplan.
-G-2       high      The grade's top configuration asked 125 ps   The scan ports' functional budget is 10% of      sign-off ``sdc`` of ``slv_cluster_900``
-                    outside for the scan ports, where its SDC    each clock's period (``input_pct``).
+G-2       high      The grade's top configuration asked 125 ps   The scan ports' functional budget is 10% of each  sign-off ``sdc`` of ``slv_cluster_900``
+                    outside for the scan ports, where its SDC    clock's period (``input_pct``).
                     sets a tenth of 1,111 ps, 111.1 ps: the
                     ``sdc`` check fails at every corner.
 G-3       medium    The FIFO output registers that drive         The plan drops the early clock. Both sides are    project flat timing and sign-off
@@ -197,9 +198,9 @@ G-3       medium    The FIFO output registers that drive         The plan drops 
                     output -26.2 ps, so clocking the registers   check reads port inputs worse. The table gives
                     early cannot close both, and ``pr_ready``    the probe input and the flat figures.
                     already fails flat at -7.0 ps.
-G-4       medium    No check enforced the 25% SLVT limit: the    ``cell_mix.py`` fails above 25% (``--max-slvt``); ``make cell-mix`` on every routed
-                    cell-mix check printed PASS at any share.    ``make cell-mix-fault`` sets a limit under the    level, ``make cell-mix-fault``
-                                                                 tile's share and must fail.
+G-4       medium    No check enforced the 25% SLVT limit: the    ``cell_mix.py`` fails above 25%                   ``make cell-mix`` on every routed
+                    cell-mix check printed PASS at any share.    (``--max-slvt``); ``make cell-mix-fault`` sets a  level, ``make cell-mix-fault``
+                                                                 limit under the tile's share and must fail.
 G-5       medium    The grade's top read the typical view of     The top's flow gets the typical view from the     the grade top's views and hand-off SDC
                     the 800 MHz tile, so its TT views and        tile results that it is given, as it gets the     at TT
                     hand-off depended on ``build/tile``.         slow and fast ones.
@@ -208,10 +209,10 @@ G-6       medium    The plan's second cures (early clocks, a     Every cure of t
                     and 1.2 flows hash, and change their DEFs;   K19 and E2 are checked against committed
                     the DEF checksums were not committed.        checksums.
 G-7       low       The plan said 516 ps from the event pin to   Corrected: the path takes 286 ps of the 516 ps    specification, 900 MHz grade
-                    its register (it is the window; the path     window; the APB inputs are listed; the
-                    takes 286 ps), left out the APB inputs'      interface gives the grade's clock; the round-trip
-                    5.6 ps of hold, and the round-trip fault     fault takes any period.
-                    looked for a 1,250 ps period only.
+                    its register (it is the window; the path     window; the APB inputs are listed; the interface
+                    takes 286 ps), left out the APB inputs' 5.6  gives the grade's clock; the round-trip fault
+                    ps of hold, and the round-trip fault looked  takes any period.
+                    for a 1,250 ps period only.
 ========  ========  ===========================================  ================================================  =======================================
 
 The reviewer found no fault in the trace and APB budgets (over 230 ps of

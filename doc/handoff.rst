@@ -15,6 +15,16 @@ revision to GDS and views first and then hands off. The views of the 1.1 top
 still come from ``make cluster-views`` into ``build/cluster/views/``, beside
 its GDS, netlist and SPEF under ``build/cluster/``.
 
+The 900 MHz grade of release 1.3 goes as a set of its own. ``make handoff``
+writes the same files of the grade's tile and top into
+``build/handoff/grade_900/slv_tile/`` and ``build/handoff/grade_900/slv_cluster/``,
+with their own manifest, from the stages ``grade-tile-final``,
+``grade-tile-views``, ``grade-cluster-final`` and ``grade-cluster-views``.
+The names of the files and cells are those of 800 MHz, so the two sets must
+not be mixed: each set's SDC sets its own period (1,250 or 1,111 ps), and
+the grade's Liberty views carry the grade's timing. ``make
+grade-handoff-clocks`` gives the grade's insertion delays.
+
 Files
 -----
 
@@ -196,6 +206,20 @@ Clock     Corner  Minimum  Maximum
 ``pclk``  SS      61.6     67.8
 ``pclk``  TT      43.7     48.1
 ``pclk``  FF      33.5     37.1
+========  ======  =======  =======
+
+The grade's views (GK1, ``make grade-handoff-clocks HANDOFF_RUN=GK1``), in
+the same way:
+
+========  ======  =======  =======
+Clock     Corner  Minimum  Maximum
+========  ======  =======  =======
+``clk``   SS      406.0    542.6
+``clk``   TT      306.5    402.2
+``clk``   FF      243.3    326.6
+``pclk``  SS      50.7     56.4
+``pclk``  TT      36.4     40.4
+``pclk``  FF      28.6     31.6
 ========  ======  =======  =======
 
 Each 10 ps of input transition adds between 2.9 and 3.7 ps to either clock.

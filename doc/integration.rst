@@ -24,6 +24,31 @@ timing and power barely move: setup +154.4 ps at SS against +154.3, hold
 TT against 86.99. The static drop is the same to the hundredth of a percent.
 Its chain 4 holds seventeen more flops (Scan).
 
+The 900 MHz grade of release 1.3 (runs GT2 and GK1) is built from
+synthesis with the same floorplan scripts, so its outline, pins, power grid,
+bumps and scan chains are those given below, and its chains hold the same
+numbers of flops as the ECO revision's. Its views stand in
+``build/handoff/grade_900``. What differs is timing and power:
+
+==========================================  ===================  ===================
+Figure                                      1.2 (K19, E2)        grade (GK1)
+==========================================  ===================  ===================
+``clk``                                     800 MHz              900 MHz
+port budgets (ps)                           as below             as below; the scan
+                                                                 ports keep 111 ps,
+                                                                 a tenth of 1,111
+reset and APB crossing bounds               1,250 ps             1,111 ps
+``clk`` mean arrival, SS / TT / FF          498 / 368 / 291 ps   520 / 385 / 306 ps
+``pclk`` mean arrival, SS / TT / FF         76 / 54 / 41 ps      72 / 50 / 38 ps
+port registers from their mean              18.4 ps              25.5 ps
+power on the workload (TT)                  87.0 mW              98.6 mW
+one tile on its own workload (TT)           4.99 mW              5.66 mW
+static drop VDD / VSS (limit 2%)            0.92% / 0.99%        1.03% / 1.12%
+==========================================  ===================  ===================
+
+The chip must time the grade's cluster with its own views and SDC, and
+balance the flops that talk to it to the grade's arrivals.
+
 Outline and pins
 ----------------
 

@@ -547,6 +547,20 @@ synthesized cells then start at 52.7% utilization, against 52% for 1.1. No
 class needs area, since every failing path is a chain of cells whose wires are
 under 2 ps.
 
+Result
+~~~~~~
+
+The first layout of each level met every target (runs GT2 and GK1, run
+record 900 MHz grade of release 1.3), so none of the second cures was
+needed. Synthesis at 1,111 ps rebuilt the P stage's add with three full
+adders and a majority cell in place of a chain of eleven, and repair did the
+rest with Vt and sizing. The tile signs off at +55.0 ps of setup and +11.8 ps
+of hold with 4.6% SLVT, and the top at +78.7 ps and +3.1 ps with 5.5% SLVT,
+above the planned 2%, because the 30 ps repair margin took every path under
+it. Flat across both levels the grade has +45.0 ps of setup and +3.8 ps of
+hold. The workload takes 98.6 mW at TT (87.0 mW in 1.2), and the static drop
+of both levels at the worst tile is 1.39% on VDD and 1.40% on VSS.
+
 Verification
 ------------
 

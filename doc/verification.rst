@@ -259,9 +259,9 @@ mutant in the STOP_AT logic, and gives the same result as in 1.1 (28 of 30,
 patched. Eight of its nine survivors show at the cluster pins under traffic
 that the interface allows, and the ECO bench now checks for each of them:
 
-============  ====================================================================
+============= ====================================================================
 Run           Check added for the second draw's survivors
-============  ====================================================================
+============= ====================================================================
 ``host``      a mid-run register write to every tile in its own sub-step, timed
               between two host slots, with HOST_STEP after each and the counters
               after the stop (tile 4's host-slot flag, mutant 11)
@@ -274,7 +274,7 @@ Run           Check added for the second draw's survivors
 ``apb_reset`` transfers whose setup phase starts on the second ``pclk`` edge after
               ``presetn`` rises must be refused, after a long and a short pulse
               (the APB reset synchronizer, mutant 25)
-============  ====================================================================
+============= ====================================================================
 
 Each check was seen to fail on a copy of the RTL with its fault, and the
 second draw then caught 29 of 30 over all modules and 20 of 20 in control
@@ -289,3 +289,19 @@ The wrap of the 16-bit counter is not reached in any run. A run with
 one-cycle sub-steps (PROG_LEN 0) and probes enabled gave probe words out of
 order and repeated in a review simulation; that is behaviour of release 1.1,
 which no run exercises, and it was not investigated.
+
+900 MHz grade
+-------------
+
+The grade of release 1.3 has the RTL and benches of the tile and of the ECO
+revision: the frozen tile with its bench, and the patched cluster with the
+ECO bench. Its sign-off configurations run the same function groups (bench,
+mutants, coverage, gate-level simulation) on those sources, so their results
+are those of ``slv_tile`` and ``slv_cluster_eco``, and CI runs them once,
+under those two configurations. For the grade CI runs the ``lock`` and
+``design`` checks of both configurations and early sign-off of both levels.
+The workload that gives the grade's power runs the clock at 1.111 ns
+(``+period_ns=1.111``); the bench counts latencies in cycles, so every
+other run is the same at either period. The tile's round trip is reported
+from the routed 900 MHz tile in the grade's own round-trip report
+(``make grade-tile-round-trip``).

@@ -52,6 +52,12 @@ E3     ECO      release, sign-off     +154.4    0         +3.0      0         0 
 T9     tile     release, sign-off     +65.2     0         +10.7     0         0      3,858     `Release 1.2 run <r15_release.rst>`_
 K22    cluster  release, sign-off     +154.3    0         +3.0      0         0      3,960     `Release 1.2 run <r15_release.rst>`_
 E4     ECO      release, sign-off     +154.4    0         +3.0      0         0      3,986     `Release 1.2 run <r15_release.rst>`_
+B1     tile     1.2 at 1,111 ps       -82.0     -14,873   +10.7     n/a       n/a    3,858     `900 MHz grade <r16_grade.rst>`_
+B1     cluster  1.2 at 1,111 ps       -32.5     -420      +3.0      n/a       n/a    3,986     `900 MHz grade <r16_grade.rst>`_
+T10    tile     sign-off, routed      +65.2     0         +10.7     0         0      3,858     `900 MHz grade <r16_grade.rst>`_
+GT1    tile900  sign-off, routed      +55.0     0         +11.8     0         0      3,895     `900 MHz grade <r16_grade.rst>`_
+GT2    tile900  sign-off, routed      +55.0     0         +11.8     0         0      3,895     `900 MHz grade <r16_grade.rst>`_
+GK1    top900   sign-off, routed      +78.7     0         +3.1      0         0      3,970     `900 MHz grade <r16_grade.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
@@ -66,6 +72,17 @@ bench holds the checks for a second mutant draw) both reproduced T6, K19 and
 E2 byte for byte. E1 ran on the first ECO layout, whose one chain hop across
 leaves was then fixed, with the bench of 1.1 in the patched copy, so its
 function groups failed.
+B1 times the routed layouts of release 1.2 unchanged at the grade's 1,111 ps
+with the flow's extraction (``make budget-900``); its hold is that of
+1.2's sign-off, which the period does not change. T10 signed off the tile of
+1.1 as rebuilt on a new machine, and its ``record`` check held every figure
+to T6. GT1 and GT2 are the grade's tile (``slv_tile_900``): GT1 failed only
+``record``, which had no row for the new configuration, and GT2 recorded
+the figures on the same layout. GK1 is the grade's top (``slv_cluster_900``)
+and recorded its figures. Its ``power``, ``ir`` and ``levels`` checks
+failed, because the configuration named the tile run's folder where the
+report file was meant; with that fixed, the three checks passed on the same
+layout and renewed their figures in the record.
 T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
 release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
 them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that
