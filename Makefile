@@ -554,7 +554,9 @@ budget-900: $(TILE_STAMPS)/views.done $(ECO_STAMPS)/final.done check-libs
 # release sign-off
 
 # The routed DEFs of the tile, the 1.1 top and the ECO revision must equal
-# those of their recording runs T6, K19 and E2 byte for byte.
+# those of their recording runs T6, K19 and E2 byte for byte, and those of
+# the grade those of GT2 and GK1. make signoff builds the grade first; on its
+# own this target fails while the grade is not built.
 .PHONY: release-defs
 release-defs: $(TILE_STAMPS)/final.done $(CLUSTER_STAMPS)/final.done $(ECO_STAMPS)/final.done
 	sha256sum --strict -c runs/routed_defs.sha256

@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Mapusar-SLV is commit ``8760735``, a 900 MHz speed grade
+of release 1.2. It has the function of 1.2 (the frozen RTL with
+``eco/01_rtl.patch``, ID 0x534C5602, which does not tell the grades apart) and
+is closed at 1.111 ns at both levels in the outlines of release 1.1. The
+grade has its own constraints (``constraints/*_900*.sdc``), flow settings
+(``flow/tile_900``, ``flow/cluster_900``), build folders and sign-off
+configurations (``slv_tile_900``, ``slv_cluster_900``), whose limits are
+locked. Its top is built from synthesis on the grade's tile, not as an ECO.
+The commits that follow add this note, the README's figures, the report
+excerpts and the run records, and the grade's DEF checksums to
+``runs/routed_defs.sha256``; they change no file that a stage reads.
+
+A ``make signoff`` from a clean checkout of that commit, with an empty
+``build/``, the thread counts of the Makefile and the locked files beside the
+checkout, rebuilt releases 1.1 and 1.2 and both levels of the grade from RTL
+to GDS and views and signed off all five configurations (T11, K23, E5, GT3 and GK2 in
+``runs/``):
+
+::
+
+   SIGNOFF PASS slv_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slv_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slv_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slv_cluster_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slv_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's own checks passed on every top and on both tiles in the same
+run: round trip (5 cycles on both tiles), clock skew and insertion, flat
+timing, reset, scan shift through every chain, cell mix with the 25% SLVT
+limit and the drop of both levels at each tile. The routed DEFs of 1.1 and
+1.2 matched their committed checksums, the grade's were those of GT2 and
+GK1, and every run's ``record`` check passed. The run took 129 minutes and
+built each of its 42 stages once (run record Release 1.3 run).
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* The grade: the tile and the top at 1,111 ps. The routed layouts of 1.2,
+  timed unchanged at that period, failed in seven tile classes (worst P at
+  -82.0 ps) and in the probe port at the top (run B1). Synthesis at the
+  shorter period and the flow's repair with all three Vt flavours closed
+  every class on the first layout of each level, in the same outlines.
+  The tile starts at 52.7% utilization in the outline of 1.1.
+* The build: the top's stages take the tile's own stage hash, so a clean
+  build runs each stage once and a changed tile rebuilds the top in the same
+  call. ``make grade-TARGET`` runs any target for the grade.
+* The project's checks: the cell-mix check fails above 25% SLVT, and the
+  static drop of both levels at each tile is a check of its own
+  (``make ir-combined``). ``make release-defs`` holds the routed DEFs of 1.1
+  and 1.2 to ``runs/routed_defs.sha256``.
+* ``make handoff`` gives the grade's views in ``build/handoff/grade_900``
+  beside those of 1.2.
+
+============================  ==================  ==================
+Figure                        1.2 (T9, E4)        1.3 (GT2, GK1)
+============================  ==================  ==================
+clock                         800 MHz             900 MHz
+tile setup at SS / hold FF    +65.2 / +10.7 ps    +55.0 / +11.8 ps
+cluster setup / hold          +154.4 / +3.0 ps    +78.7 / +3.1 ps
+flat setup / hold             +57.0 / +4.2 ps     +45.0 / +3.8 ps
+port skew                     18.3 ps             25.5 ps
+tile / cluster SLVT           4.1% / 0.1%         4.6% / 5.5%
+tile / cluster power (TT)     4.99 / 87.0 mW      5.66 / 98.6 mW
+top static drop VDD / VSS     0.92% / 0.99%       1.03% / 1.12%
+worst tile, both levels       1.20% / 1.18%       1.39% / 1.40%
+die areas                     7,367 / 115,720     7,367 / 115,720
+============================  ==================  ==================
+
+Releases 1.1 and 1.2 are rebuilt from the same checkout: ``make
+cluster-final`` gives the 1.1 top, ``make eco-final`` the ECO revision, and
+``make tile-final`` the 800 MHz tile of both. Their RTL, benches,
+constraints and flow settings are those of commit ``7ed698e``. The build and
+the project's scripts changed only in ways that leave each stage's output the
+same (the stage keys, new options), and every ``make signoff`` checks their
+routed DEFs against the committed checksums and signs them off beside the
+grade.
+
 Release 1.2
 -----------
 

@@ -58,6 +58,11 @@ T10    tile     sign-off, routed      +65.2     0         +10.7     0         0 
 GT1    tile900  sign-off, routed      +55.0     0         +11.8     0         0      3,895     `900 MHz grade <r16_grade.rst>`_
 GT2    tile900  sign-off, routed      +55.0     0         +11.8     0         0      3,895     `900 MHz grade <r16_grade.rst>`_
 GK1    top900   sign-off, routed      +78.7     0         +3.1      0         0      3,970     `900 MHz grade <r16_grade.rst>`_
+T11    tile     release, sign-off     +65.2     0         +10.7     0         0      3,858     `Release 1.3 run <r17_release.rst>`_
+GT3    tile900  release, sign-off     +55.0     0         +11.8     0         0      3,895     `Release 1.3 run <r17_release.rst>`_
+K23    cluster  release, sign-off     +154.3    0         +3.0      0         0      3,960     `Release 1.3 run <r17_release.rst>`_
+E5     ECO      release, sign-off     +154.4    0         +3.0      0         0      3,986     `Release 1.3 run <r17_release.rst>`_
+GK2    top900   release, sign-off     +78.7     0         +3.1      0         0      3,970     `Release 1.3 run <r17_release.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
@@ -83,6 +88,8 @@ and recorded its figures. Its ``power``, ``ir`` and ``levels`` checks
 failed, because the configuration named the tile run's folder where the
 report file was meant; with that fixed, the three checks passed on the same
 layout and renewed their figures in the record.
+The release run of 1.3 (T11, GT3, K23, E5, GK2, commit ``8760735``)
+reproduced T6, GT2, K19, E2 and GK1 byte for byte.
 T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
 release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
 them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that

@@ -77,7 +77,7 @@ tile power (own workload, TT)     4.99 mW              5.66 mW
 top power (workload, TT)          87.0 mW              98.6 mW
 static drop, tile alone           0.46%                0.59%
 static drop, top VDD / VSS        0.92% / 0.99%        1.03% / 1.12%
-both levels, worst tile           1.20% / 1.17%        1.39% / 1.40%
+both levels, worst tile           1.20% / 1.18%        1.39% / 1.40%
 mutants caught, tile / top        30 of 30 / 28 of 30  30 of 30 / 28 of 30
 ================================  ===================  ====================
 

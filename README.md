@@ -4,30 +4,64 @@ Mapusar-SLV is the solver cluster of a hardware-in-the-loop simulator for EV
 on-board chargers and server power supplies. Twelve tiles each advance one
 resonant converter (full bridge, series LC, transformer with magnetizing
 branch, diode rectifier, output capacitor) by one explicit sub-step every 32
-cycles of an 800 MHz clock, in lockstep under a microcode sequencer with its
-own SRAM, two curve-library SRAMs, an APB register bank, gate-event input and
-probe output. It is hardened on ASAP7 in two levels: `slv_tile`, placed twelve
-times, and the top `slv_cluster`.
+cycles of an 800 MHz clock (900 MHz in the speed grade of release 1.3), in
+lockstep under a microcode sequencer with its own SRAM, two curve-library
+SRAMs, an APB register bank, gate-event input and probe output. It is
+hardened on ASAP7 in two levels: `slv_tile`, placed twelve times, and the top
+`slv_cluster`.
 
 ![Routed cluster: three SRAMs at the west end, twelve tiles either side of the spine, trace bus through the channels](doc/images/slv_cluster_routed.png)
 
-This is release 1.2, commit `7ed698e`, described in the [release note](doc/release.rst).
-Release 1.2 is the ECO revision of the cluster: a STOP_AT register that ends
-a run after a chosen sub-step, and ID 0x534C5602, moved as a functional ECO
-into the routed top of release 1.1 with every start cell in place. The same
-checkout still rebuilds release 1.1 exactly: the frozen RTL, testbenches and
-flow give the 1.1 database (`make cluster-final`, routed DEF equal to run
-K19's), and `make eco-final` applies the patches in `eco/` to a copy and
-moves the changed logic into it ([picture](doc/images/slv_cluster_eco_west.png)
-of the new cells, in red). The tile is that of releases 1.0 and 1.1.
+This is release 1.3, commit `8760735`, described in the
+[release note](doc/release.rst). Release 1.3 is a 900 MHz speed grade of
+release 1.2: the same function (ID 0x534C5602), closed at 1.111 ns at both
+levels in the outlines of release 1.1, with constraints, flow settings and
+sign-off configurations of its own (`slv_tile_900`, `slv_cluster_900`). Its
+top is built from synthesis on the grade's tile; the plan stands in the
+[specification](doc/specification.rst) (900 MHz grade) and the runs in
+[900 MHz grade of release 1.3](runs/r16_grade.rst)
+([picture](doc/images/slv_cluster_routed_900.png)).
+
+The same checkout still rebuilds releases 1.1 and 1.2 exactly. Release 1.2
+is the ECO revision of the cluster: a STOP_AT register that ends a run after
+a chosen sub-step, and ID 0x534C5602, moved as a functional ECO into the
+routed top of release 1.1 with every start cell in place. The frozen RTL,
+testbenches and flow give the 1.1 database (`make cluster-final`, routed DEF
+equal to run K19's), `make eco-final` applies the patches in `eco/` to a copy
+and moves the changed logic into it
+([picture](doc/images/slv_cluster_eco_west.png) of the new cells, in red),
+and `make grade-cluster-final` builds the grade's top from that patched copy.
+The 800 MHz tile is that of releases 1.0 and 1.1.
 
 ## Targets and results
 
-Every figure comes from the release run, a `make signoff` from a clean
-checkout of commit `7ed698e` with the locked files beside it (runs T9, K22
-and E4 in `runs/`, which reproduced the recorded runs T6, K19 and E2).
-`signoff/reports/` holds excerpts of the sign-off runs. The cluster figures
-are those of the ECO revision; release 1.1's are in the release note.
+Every figure comes from the release run of 1.3, a `make signoff` from a clean
+checkout of commit `8760735` with the locked files beside it (runs
+T11, K23, E5, GT3 and GK2 in `runs/`), which reproduced the recording runs of the grade
+(GT2, GK1) and the routed DEFs of releases 1.1 and 1.2 (T6, K19, E2) byte for
+byte. `signoff/reports/` holds excerpts of the sign-off runs.
+
+### 900 MHz grade (release 1.3)
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, both modes | setup slack: tile +55.0 ps, cluster +78.7 ps, routed; flat across both levels +45.0 ps | GT2, GK1 |
+| hold | no negative slack at any corner | tile +11.8 ps, cluster +3.1 ps, at FF; flat +3.8 ps | GT2, GK1 |
+| port skew | within 5% of 1.111 ns (55.6 ps) of the mean | 25.5 ps, with the early input stages listed as clocked apart | GK1 |
+| lane round trip | at most 6 cycles | 5 cycles, 5.555 ns; worst loop stage M2 at +45.0 ps setup, routed 900 MHz tile | [round-trip report](doc/tile_round_trip_900.rst) |
+| sub-step | 32 cycles | 32 (`FIGURE substep_cycles`), 28.1 M sub-steps/s | cluster bench, workload |
+| SLVT share | at most 25% of cells at each level | tile 4.6%, cluster 5.5%, routed | `make grade-cell-mix` |
+| static IR drop | 1% in the tile, 2% at the top, 3% a rail in all | tile 0.59%; top 1.03% VDD, 1.12% VSS; both at the worst tile 1.39% VDD, 1.40% VSS | GT2, GK1, `make grade-ir-combined` |
+| die area | tile at most 7,400 um2, cluster at most 120,000 um2 | 7,367 um2 and 115,720 um2, the outlines of release 1.1 | GT2, GK1 |
+| tile utilization | 52% at the start in release 1.1's outline | 52.7% at the start (22,069 cells synthesized in the outline of 1.1), 56.1% routed | GT2 |
+| power | recorded against release 1.2 | tile 5.66 mW (4.99), cluster 98.6 mW (87.0) on the workload at TT, clock at 1.111 ns; leakage under 1% | GT2, GK1 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for `slv_tile_900` and `slv_cluster_900` in the release run, which also signed off `slv_tile`, `slv_cluster` and `slv_cluster_eco`; every project check passing on every top and both tiles | GT3, GK2, T11, K23, E5 |
+
+### Release 1.2 (800 MHz)
+
+The cluster figures are those of the ECO revision; release 1.1's are in the
+release note. They come from the release run of 1.2 (T9, K22, E4), whose
+layouts the release run of 1.3 rebuilt byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +76,7 @@ are those of the ECO revision; release 1.1's are in the release note.
 | SLVT share | at most 25% of cells | tile 4.1%, cluster 0.1%, routed | `make cell-mix` |
 | tile utilization | 52% at the start | 52% after the scan swap, 55.6% routed | `make cell-mix` |
 | channels | at most 12 um | 10.00 to 10.05 um, no cell inside | floorplan check |
-| static IR drop | 1% in the tile, 2% at the top, 3% a rail in all | tile 0.46% on each rail; top 0.92% VDD, 0.99% VSS; both at the worst tile 1.20% VDD, 1.17% VSS | T9, E4 |
+| static IR drop | 1% in the tile, 2% at the top, 3% a rail in all | tile 0.46% on each rail; top 0.92% VDD, 0.99% VSS; both at the worst tile 1.20% VDD, 1.18% VSS (`make eco-ir-combined`, release run of 1.3) | T9, E4, E5 |
 | port skew | within 5% of the period of the mean | 18.3 ps at the worst corner, with the early input stages listed as clocked apart | E4 |
 | power | no limit | tile 4.99 mW, cluster 87.0 mW on the workload at TT | T9, E4 |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for `slv_tile`, `slv_cluster` (1.1) and `slv_cluster_eco` (1.2), every project check passing on both tops | T9, K22, E4 |
@@ -52,28 +86,40 @@ are those of the ECO revision; release 1.1's are in the release note.
 Closed: the specification and interface, the reference model and its cases,
 the RTL of both levels at full size, both testbenches, coverage over 97% of
 lines and branches at both levels, mutants (tile 30 of 30 and 20 of 20 in
-control logic, cluster 28 of 30 and 18 of 20, the same in the ECO revision;
-the [verification plan](doc/verification.rst) shows why no traffic that the
-interface allows tells the four survivors apart), constraints by mode,
-synthesis, floorplans, scan swap and stitching, clock trees, routing, the
-top's hold ECO and GDS of both levels, the hand-off views, and the project's
-own checks: round trip, clock skew and insertion, flat timing, reset, scan
-shift through every chain, cell mix. The sign-off command gives SIGNOFF PASS
-for the tile, the 1.1 top and the ECO revision's top from a clean checkout,
-with the cluster's die-area goal and the ECO's own goals, and
+control logic, cluster 28 of 30 and 18 of 20, the same in the ECO revision
+and the grade; the [verification plan](doc/verification.rst) shows why no
+traffic that the interface allows tells the four survivors apart),
+constraints by mode, synthesis, floorplans, scan swap and stitching, clock
+trees, routing, the top's hold ECO and GDS of both levels, the hand-off
+views, and the project's own checks: round trip, clock skew and insertion,
+flat timing, reset, scan shift through every chain, cell mix with the 25%
+SLVT limit, and the static drop of both levels at each tile. The sign-off
+command gives SIGNOFF PASS for the tile, the 1.1 top, the ECO revision's top
+and both levels of the 900 MHz grade from a clean checkout, and
 `signoff/pending` holds no row.
+
+The 900 MHz grade (release 1.3) is closed: its budget from release 1.2's
+layouts (run B1), its plan in the specification, the review of that plan
+before the first layout ([design review](doc/design_review.rst), findings
+G-1 to G-7), its constraints, flow settings and sign-off configurations, its
+own round-trip report, hand-off views and pictures. Each level met every
+target on its first layout, so no second attempt was needed. The grade's
+function groups are those of `slv_tile` and `slv_cluster_eco`, which run on
+the same RTL and benches; CI runs lock, design and early sign-off of both
+grade levels.
 
 The ECO revision (release 1.2) is closed: STOP_AT and the new ID in the
 [interface](doc/interface.rst), the RTL and bench patches in `eco/`, the
 functional ECO on the routed 1.1 top with its own sign-off configuration
-`signoff/slv_cluster_eco.toml`, its review before the first signed-off layout
-([design review](doc/design_review.rst), findings E-1 to E-7), and the run
-record [Functional ECO of release 1.2](runs/r14_eco.rst). The bench's
-`event_stall` miss of 1.1 is closed in the ECO revision's bench, which passes
-every run at seeds 1 to 3 in both simulators (`make eco-sim`).
+`signoff/slv_cluster_eco.toml`, its review (findings E-1 to E-7), and the run
+record [Functional ECO of release 1.2](runs/r14_eco.rst).
+
+The build keys the top's stages on the tile's own stage hash, so a clean
+`make signoff` builds every stage once, and a changed tile rebuilds the top
+in the same call (run record of the grade, Build stages).
 
 RTL freeze: the RTL of release 1.1 stands frozen as of commit `1c6c195`, and
-the ECO revision changes it only through `eco/01_rtl.patch`.
+the ECO revision and the grade change it only through `eco/01_rtl.patch`.
 
 Open points and weak margins:
 
@@ -82,20 +128,26 @@ Open points and weak margins:
   (`tr_in_data`, `tr_out_data`), which runs about 90 um through the 10 um
   channels between tile columns, in parallel and unbuffered: in the routed
   top, coupling is a median 32.5% and at most 71.7% of a trace net's
-  capacitance (`make coupling-report`). The hold ECO keeps 10 ps of hold on
-  both trace buses for it. Chip integration should run crosstalk-aware
-  timing (delta delay at SS and FF) and a noise check on these nets with the
-  cluster's SPEF, which holds the coupling capacitors.
+  capacitance (`make coupling-report`, release 1.1). The hold ECO keeps 10 ps
+  of hold on both trace buses for it. Chip integration should run
+  crosstalk-aware timing (delta delay at SS and FF) and a noise check on
+  these nets with the cluster's SPEF, which holds the coupling capacitors.
 - The top's hold margin at sign-off is thin by design: the ECO repairs to
-  3 ps, which covers the 1.4 ps by which sign-off's extraction read hold
-  lower than the flow's on the trials, and to 6 ps at the SRAM inputs, where
-  the gap reached 3.1 ps. The cluster signs off at +3.0 ps, the trace buses
-  at 10 ps or more.
+  3 ps, which covers the gap by which sign-off's extraction read hold lower
+  than the flow's (1.4 ps on the trials of 1.1, 0.7 ps on the grade's GK1),
+  and to 6 ps at the SRAM inputs. The cluster signs off at +3.0 ps in 1.2 and
+  +3.1 ps in the grade, the trace buses at 10 ps or more.
+- The grade's top came out at 5.5% SLVT against the plan's 2%: the 30 ps
+  repair margin that covers the flat check's port reference took every path
+  under it. It stays under the 25% limit.
 - The south trace stage and the event input register are clocked one tree
   level early to take the derates out of the inputs' hold. At SS they stand
-  up to 70 ps before the mean arrival, beyond the 62.5 ps port skew bound,
-  and the sign-off configuration lists them as clocked apart; their port
-  paths are still timed against their own arrivals.
+  up to 70 ps before the mean arrival, beyond the port skew bound, and the
+  sign-off configurations list them as clocked apart; their port paths are
+  still timed against their own arrivals.
+- The project's flat check reads port budgets from the mean arrival of every
+  register, the tiles' included, which lies 17 to 28 ps later than sign-off's
+  reference at the top, so port inputs read worse there and outputs better.
 - The SRAM has a typical view only. Timing through the SRAMs, power and the
   IR drop rest on it with a 10% derate (see the [hand-off views](doc/handoff.rst)).
   The worst hold at the top is on the microcode SRAM's write data.
@@ -105,7 +157,7 @@ Open points and weak margins:
 - The frozen bench of release 1.1 keeps its `event_stall` miss: the run fails
   in the simulator at its default seed, on its own probe-timing check with
   random `pr_ready`, and passes in Verilator, which sign-off uses. The ECO
-  revision's bench closes it.
+  revision's bench, which the grade uses, closes it.
 - The sign-off command's default mutant draw holds no mutant in the STOP_AT
   logic. Faults placed there by hand were all caught but two that change
   nothing at the pins (verification plan, ECO revision). A second draw
@@ -116,13 +168,19 @@ Open points and weak margins:
 - With one-cycle sub-steps (PROG_LEN 0) and probes enabled, a review
   simulation gave probe words out of order and repeated. This is behaviour of
   release 1.1, which no run exercises, and it was not investigated.
+- The machine that made releases 1.0 to 1.2 was replaced, and the routed DEFs
+  of T6, K19 and E2 were not kept. Their checksums in `runs/routed_defs.sha256`
+  come from a rebuild of the same commit on the new machine, whose sign-off
+  of the tile (T10) held every recorded figure of T6; the release run of 1.3
+  held the tops' figures to K19 and E2 in the same way.
 
 ## Hand-off views
 
 `make handoff` collects, for the tile and the ECO revision's top, the GDS,
 LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the SDC of the
 `func` and `shift` modes as the timer writes them, into `build/handoff/` with
-a manifest. The
+a manifest, and the same views of both levels of the 900 MHz grade into
+`build/handoff/grade_900/` with a manifest of their own. The
 [hand-off views](doc/handoff.rst) list every file with what it leaves out,
 and the [integration notes](doc/integration.rst) give the outline, pins,
 grid, bumps, budgets, scan chains and bring-up order.
@@ -134,18 +192,22 @@ model's tests, checks that the cases regenerate unchanged, runs the sign-off
 command's function groups (lock, design, bench, mutants, coverage) at both
 levels and on the ECO revision's patched copy, with that copy's model tests
 and cases, takes the tile through global placement with its placed checks and
-equivalence, runs early sign-off on both levels, holds both placements to the
-floorplan targets, holds the sign-off feed points to the bump plan and sees
-the floorplan and feed-point checks reject planted faults.
+equivalence, runs early sign-off on both levels and on both levels of the
+900 MHz grade, with lock and design of the grade's configurations, holds both
+placements to the floorplan targets, holds the sign-off feed points to the
+bump plan and sees the floorplan and feed-point checks reject planted faults.
+The grade's function groups are those of `slv_tile` and `slv_cluster_eco`,
+which CI runs, because the grade has the same RTL and benches.
 
-`make signoff` rebuilds both levels of release 1.1 and then the ECO revision
-to GDS and their views, hands them off, runs the sign-off command on the
-tile, the 1.1 top and the ECO revision's top, and runs the project's own
-checks on both tops. From an empty `build/` it took 71 to 91 minutes on 15
-cores, of which the ECO took under a minute against a minute and a half for
-a rebuild of the top from synthesis. `make tile-final`, `make cluster-place` and the other stage targets
-rebuild each stage when the content of its inputs changes. `build/` holds
-every result and is not committed.
+`make signoff` rebuilds both levels of release 1.1, the ECO revision and
+both levels of the grade to GDS and their views, checks the routed DEFs of
+1.1 and 1.2 against `runs/routed_defs.sha256`, hands off the views, runs the
+sign-off command on the two tiles and then on the three tops side by side,
+and runs the project's own checks on every top and on both tiles. From an
+empty `build/` it took 129 minutes on 15 cores. `make tile-final`,
+`make cluster-place` and the other stage targets rebuild each stage when the
+content of its inputs changes, and `make grade-TARGET` runs any of them for
+the grade. `build/` holds every result and is not committed.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -160,8 +222,8 @@ OpenROAD-flow-scripts with its ASAP7 platform, and Python 3 with pytest.
 | `model/` | bit-exact reference model, microcode assembler and converter program |
 | `tb/` | tile and cluster testbenches, simulation models of two kit cells |
 | `tests/` | model tests and the generated cases that both benches read |
-| `constraints/` | SDC of both levels by mode |
-| `flow/` | layout settings and scripts of each level |
+| `constraints/` | SDC of both levels by mode, and of the 900 MHz grade |
+| `flow/` | layout settings and scripts of each level, the ECO, and the grade's settings |
 | `tools/` | everything that names the tools, and their versions |
 | `signoff/` | sign-off configurations, locked limits, report excerpts |
 | `scripts/` | CI, the project's own checks and the hand-off |
