@@ -340,6 +340,19 @@ flat-timing-fault: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(CHECKS)/fault/slv_
 		FLAT_RESULT=$(CHECKS)/fault/flat_cut.rpt,scripts/flat_timing.tcl) > $(CHECKS)/fault/flat_cut.log 2>&1
 	grep 'timing: 12 loaded nets without parasitics' $(CHECKS)/fault/flat_cut.log
 
+# the core clock's budgets taken against a register of the first tile copy
+.PHONY: flat-reference-fault
+flat-reference-fault: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(TILE_STAMPS)/final.done check-libs
+	mkdir -p $(CHECKS)/fault
+	sed 's#\[at_mean_arrival $$core_clock\]#[lindex [lmap pin [all_registers -rise_clock $$core_clock -clock_pins] {if {[string match u_tile_0/* [get_full_name $$pin]]} {list -clock $$core_clock -reference_pin $$pin} else continue}] 0]#' \
+		$(CLUSTER_SDC) > $(CHECKS)/fault/slv_cluster_tile_reference.sdc
+	! cmp -s $(CLUSTER_SDC) $(CHECKS)/fault/slv_cluster_tile_reference.sdc
+	! $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.slow) $(CLUSTER_SRAM_LIB)" $(CLUSTER_FLAT) \
+		TIMING_SDC=$(CHECKS)/fault/slv_cluster_tile_reference.sdc TIMING_BLOCK_SPEF=$(TILE_RESULTS)/6_final.spef \
+		FLAT_VIEW=flat FLAT_CHECK=setup FLAT_TILES=12 FLAT_RESULT=$(CHECKS)/fault/flat_reference.rpt,scripts/flat_timing.tcl) \
+		> $(CHECKS)/fault/flat_reference.log 2>&1
+	grep '^FAIL core_clk port budget against u_tile_0/.*, a register of u_tile_0$$' $(CHECKS)/fault/flat_reference.log
+
 # threshold flavours and utilization of each routed level
 cell-mix: $(TILE_STAMPS)/final.done $(CHECK_TOP)/6_final.def
 	$(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(TILE_LEFS)) | tee $(TILE)/cell_mix.rpt

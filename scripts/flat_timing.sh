@@ -9,7 +9,7 @@ clock_report=$4
 timer=${TIMER:?FLAT TIMING FAIL: TIMER is not set}
 script_dir=$(dirname "$0")
 mkdir -p "$work"
-rm -f "$work"/*.rpt "$work"/*.log
+rm -f "$work"/*.rpt "$work"/*.log "$work"/*.sdc
 
 for name in CLUSTER_NETLIST CLUSTER_SPEF TILE_NETLIST SLOW_LIBS FAST_LIBS TILE_SLOW_VIEW TILE_FAST_VIEW SRAM_LIB FLAT_SDC; do
   if [ -z "${!name:-}" ]; then
