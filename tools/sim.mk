@@ -76,3 +76,42 @@ $(ECO_SIM_DIR)/seed%.log: FORCE
 	  > $@.part 2>&1 || (tail -5 $@.part; false)
 	@test "$$(tail -1 $@.part)" = "BENCH PASS" || (tail -5 $@.part; false)
 	@mv $@.part $@
+
+# Release 1.2 at short program lengths: the short-program bench on the ECO
+# revision's copy, one run a length with the model's reference data, and
+# the counter's wrap at two lengths. Lengths below the minimum are expected
+# to fail; the table records each verdict, and the target fails only when a
+# run ends without one.
+SHORT_DIR ?= build/short_program
+SHORT_SRC ?= build/eco/src
+SHORT_PROG_LENS ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 31
+SHORT_WRAP_LENS ?= 10 31
+SHORT_RTL = $(SHORT_SRC)/rtl/slv_pkg.sv $(filter-out $(SHORT_SRC)/rtl/slv_pkg.sv,$(sort $(wildcard $(SHORT_SRC)/rtl/slv_*.sv))) \
+	$(sort $(wildcard $(SHORT_SRC)/tb/models/*.sv))
+SHORT_LOGS = $(foreach n,$(SHORT_PROG_LENS),$(SHORT_DIR)/prog_len_$(n).log) \
+	$(foreach n,$(SHORT_WRAP_LENS),$(SHORT_DIR)/wrap_$(n).log)
+
+.PHONY: short-program
+short-program: $(SHORT_LOGS)
+	@for log in $(SHORT_LOGS); do \
+		grep -h '^SHORT PROGRAM [0-9]* \(PASS\|FAIL\)' $$log | sed "s|^|$$(basename $$log .log): |"; \
+	done | tee $(SHORT_DIR)/table.txt
+	@test "$$(wc -l < $(SHORT_DIR)/table.txt)" = "$(words $(SHORT_LOGS))"
+
+# prog_len or wrap, PROG_LEN, further plusargs
+define short_program_run
+	@mkdir -p $(SHORT_DIR)/cases
+	$(PYTHON) scripts/short_program_cases.py --source $(SHORT_SRC) --length $$(( $(2) + 1 )) \
+		--out $(SHORT_DIR)/cases/$(1)_$(2) > $(SHORT_DIR)/cases/$(1)_$(2).txt
+	$(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --cache $(SHORT_DIR)/cache_$(1)_$(2) --seed 1 \
+	  $(SHORT_RTL) tb/slv_short_program_tb.sv --top slv_short_program_tb +prog_len=$(2) \
+	  +case=$(abspath $(SHORT_DIR))/cases/$(1)_$(2) +period_ns=$(SIM_PERIOD_NS) $(3) > $@.part 2>&1 || true
+	@test "$$(tail -1 $@.part)" = "BENCH DONE" || (tail -5 $@.part; false)
+	@mv $@.part $@
+endef
+
+$(SHORT_DIR)/prog_len_%.log: tb/slv_short_program_tb.sv scripts/short_program_cases.py | eco-src
+	$(call short_program_run,prog_len,$*)
+
+$(SHORT_DIR)/wrap_%.log: tb/slv_short_program_tb.sv scripts/short_program_cases.py | eco-src
+	$(call short_program_run,wrap,$*,+wrap)
