@@ -37,17 +37,73 @@ log_file: 'eqcheck.log'
 JOB
 
 cd "$work"
-status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep -m1 'Verdict' run.log || true
-if [ "$status" -ne 1 ] && [ "$status" -ne 2 ]; then
-  tail -20 run.log
-  echo "netlist_diff: the comparison ended with status $status"
+
+# eqcheck diagnoses one group of differing points a run, though its verdict
+# counts them all. Each diagnosed register's data pin is tied low in copies of
+# both netlists and the comparison runs again, until it proves the rest
+# equal (exit 0) or stops at unpaired registers (exit 2), whose readers the
+# cone script finds.
+cp in/old.v in/old_first.v
+cp in/new.v in/new_first.v
+: > failing.jsonl
+for round in $(seq 1 64); do
+  status=0
+  eqcheck --config job.yaml > run.log 2>&1 || status=$?
+  grep -m1 'Verdict' run.log || true
+  cp run.log "run_$round.log"
+  cp report.json "report_$round.json"
+  if [ "$status" -eq 0 ]; then
+    break
+  fi
+  if [ "$status" -eq 2 ] && grep -q 'unmatched-registers' run.log; then
+    break
+  fi
+  if [ "$status" -ne 1 ]; then
+    tail -20 run.log
+    echo "netlist_diff: the comparison ended with status $status"
+    exit 1
+  fi
+  python3 - report.json failing.jsonl in/old.v in/new.v <<'PY' || exit 1
+import json, re, sys
+report, seen_file, *netlists = sys.argv[1:]
+failing = (json.load(open(report)).get("diagnosis") or {}).get("failing", [])
+seen = {line.strip() for line in open(seen_file) if line.strip()}
+fresh = [point for point in failing if json.dumps(point, sort_keys=True) not in seen]
+if not fresh:
+    sys.exit("netlist_diff: a run named no new differing point")
+with open(seen_file, "a") as handle:
+    for point in fresh:
+        handle.write(json.dumps(point, sort_keys=True) + "\n")
+for netlist in netlists:
+    text = open(netlist).read()
+    for point in fresh:
+        for side in ("golden", "candidate"):
+            register, _, kind = point[side].rpartition(":")
+            if kind != "data":
+                sys.exit(f"netlist_diff: a differing point that is not a register's data: {point[side]}")
+            pattern = re.compile(r"(\\" + re.escape(register) + r"\s*\([^;]*?\.D\()[^)]*(\))", re.S)
+            text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text)
+            if count != 1:
+                sys.exit(f"netlist_diff: {register} found {count} times in {netlist}")
+    open(netlist, "w").write(text)
+PY
+done
+if [ "$status" -eq 1 ]; then
+  echo "netlist_diff: differences remain after 64 rounds"
   exit 1
 fi
-if [ "$status" -eq 2 ] && ! grep -q 'unmatched-registers' run.log; then
-  tail -20 run.log
-  echo "netlist_diff: no answer for a reason other than unpaired registers"
-  exit 1
-fi
-cp report.json "$report"
+
+# the last run's report, with the differing points of every round
+python3 - report.json failing.jsonl "$report" <<'PY'
+import json, sys
+last, seen_file, out = sys.argv[1:]
+report = json.load(open(last))
+failing = [json.loads(line) for line in open(seen_file) if line.strip()]
+diagnosis = report.get("diagnosis") or {}
+if failing:
+    diagnosis["failing"] = failing + [point for point in diagnosis.get("failing", []) if point not in failing]
+    diagnosis["failing_found"] = len(diagnosis["failing"])
+    report["diagnosis"] = diagnosis
+json.dump(report, open(out, "w"), indent=1)
+print(f"netlist_diff: {len(failing)} differing points over the rounds, last verdict {report.get('verdict')}")
+PY
