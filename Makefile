@@ -229,8 +229,10 @@ check-libs:
 	$(call tile_flow,print-FAST_LIB_FILES) | sed -n 's/^FAST_LIB_FILES: //p' > $(CHECKS)/libs.fast
 	test -s $(CHECKS)/libs.slow && test -s $(CHECKS)/libs.fast
 
-# The document names the commit it was made from, and says so when the tree
-# held uncommitted changes.
+# The document names the commit it was made from, and says so when the
+# sources held uncommitted changes. Both round-trip documents are left out of
+# that test, since each is rewritten by the run of the other grade.
+ROUND_TRIP_GENERATED := ':(exclude)doc/tile_round_trip.rst' ':(exclude)doc/tile_round_trip_900.rst'
 ROUND_TRIP_DOC ?= doc/tile_round_trip.rst
 ROUND_TRIP_TARGET ?= tile-round-trip
 ROUND_TRIP_BENCH := $(SIM_DIR)/slv_tile_tb.round_trip.log
@@ -250,7 +252,7 @@ tile-round-trip: $(TILE_STAMPS)/final.done check-libs $(ROUND_TRIP_BENCH)
 		| tee $(CHECKS)/round_trip_setup.log
 	$(call round_trip_timing,fast,$(TILE_TIMING) TIMING_SDC=$(TILE_SDC),hold,$(TILE)/round_trip_hold) \
 		| tee $(CHECKS)/round_trip_hold.log
-	commit=$$(git rev-parse --short HEAD); changes=$$(git status --porcelain); \
+	commit=$$(git rev-parse --short HEAD); changes=$$(git status --porcelain -- . $(ROUND_TRIP_GENERATED)); \
 	if [ -z "$$changes" ]; then source="commit $$commit, clean tree"; \
 	else source="commit $$commit with uncommitted changes"; fi; \
 	$(call round_trip_document,$(TILE)/round_trip_setup.result,$(TILE)/round_trip_hold.result,$(ROUND_TRIP_BENCH),\
@@ -480,11 +482,13 @@ HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES
 HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 
 # Files of an earlier hand-off that this one no longer carries are removed.
-# make handoff gives the views of release 1.2 and, in a folder of their own,
-# those of the 900 MHz grade.
+# make handoff gives the views of release 1.2 and, in folders of their own,
+# those of the 900 MHz grade and of the second ECO revision at both grades.
 .PHONY: handoff handoff-views handoff-fault handoff-clocks signoff
 handoff: handoff-views
 	$(MAKE) --no-print-directory grade-handoff-views
+	$(MAKE) --no-print-directory eco2-handoff-views
+	$(MAKE) --no-print-directory grade-eco2-handoff-views
 
 handoff-views: $(HANDOFF_FILES)
 	for file in $(addsuffix /*,$(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))); do \
@@ -564,6 +568,38 @@ budget-900: $(TILE_STAMPS)/views.done $(ECO_STAMPS)/final.done check-libs
 		scripts/grade_budget.sh $(BUDGET)
 
 # ---------------------------------------------------------------------------
+# second ECO revision (release 1.4)
+
+# The patches of release 1.2 and of the second revision, moved into the
+# routed top of release 1.2 (run E2) or, with the grade's variables, into the
+# grade's routed top of release 1.3 (run GK1). Any target of the ECO stages
+# runs for it with the prefix eco2-, as in make eco2-final or
+# make grade-eco2-checks, in folders of its own.
+ECO2_PATCHES := eco/01_rtl.patch eco/02_bench.patch eco/03_rtl.patch
+ECO2_VARS = ECO_PATCHES="$(ECO2_PATCHES)" ECO_PREFIX=eco2 ECO_MARK_ALSO=none \
+	$(if $(CLUSTER_PATCHED),$(ECO2_GRADE_VARS),$(ECO2_BASE_VARS))
+ECO2_BASE_VARS = ECO=build/eco2 ECO_SIGNOFF=slv_cluster_eco2 ECO_CHECKS=build/checks_eco2 HANDOFF=build/handoff/eco2 \
+	ECO_START_RESULTS=$(ECO_RESULTS) ECO_START_NETLIST=$(ECO_NETLIST) ECO_START_HASH=$(ECO_FINAL_HASH) \
+	ECO_START_STAMP=$(ECO_STAMPS)/final.done ECO_START_DEF=$(ECO)/6_final.def \
+	HANDOFF_CLUSTER=build/eco2 HANDOFF_CLUSTER_RESULTS=build/eco2/flow/results/asap7/slv_cluster/eco
+ECO2_GRADE_VARS = ECO=build/eco2_900 ECO_SIGNOFF=slv_cluster_900_eco2 ECO_CHECKS=build/checks_eco2_900 \
+	HANDOFF=build/handoff/grade_900_eco2 HANDOFF_CLUSTER=build/eco2_900 \
+	HANDOFF_CLUSTER_RESULTS=build/eco2_900/flow/results/asap7/slv_cluster/eco
+ECO2_START = $(if $(CLUSTER_PATCHED),$(CLUSTER_STAMPS)/final.done,$(ECO_STAMPS)/final.done)
+
+.PHONY: eco2-src
+eco2-%: $(ECO2_START) FORCE
+	$(MAKE) --no-print-directory $(ECO2_VARS) eco-$*
+
+# the patched copy alone, without the start layout
+eco2-src: FORCE
+	$(MAKE) --no-print-directory $(ECO2_VARS) eco-src
+
+# hand-off views and insertion delays of the second revision's set
+eco2-handoff-%: $(ECO2_START) FORCE
+	$(MAKE) --no-print-directory $(ECO2_VARS) handoff-$*
+
+# ---------------------------------------------------------------------------
 # release sign-off
 
 # The routed DEFs of the tile, the 1.1 top and the ECO revision must equal
@@ -574,23 +610,26 @@ budget-900: $(TILE_STAMPS)/views.done $(ECO_STAMPS)/final.done check-libs
 release-defs: $(TILE_STAMPS)/final.done $(CLUSTER_STAMPS)/final.done $(ECO_STAMPS)/final.done
 	sha256sum --strict -c runs/routed_defs.sha256
 
-# Both levels of release 1.1, the ECO revision and both levels of the grade
+# Both levels of release 1.1, both ECO revisions and both levels of the grade
 # are rebuilt to GDS and views first. The tops' runs read their tile's
-# verdict, so the tiles go first, and then the three tops side by side (a
+# verdict, so the tiles go first, and then the five tops side by side (a
 # top's run takes about 7 GB) with the project's checks beside them. The
 # combined drop reads the tops' runs, so it comes last. Every step runs even
 # when an earlier one fails, and the target fails if any does.
 PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
 	scan-shift-cluster cell-mix
+TOP_CHECKS := eco-checks eco2-checks grade-eco2-checks
+TOP_SIGNOFFS := slv_cluster slv_cluster_900 slv_cluster_eco slv_cluster_eco2 slv_cluster_900_eco2
+IR_CHECKS := ir-combined grade-ir-combined eco-ir-combined eco2-ir-combined grade-eco2-ir-combined
 TILE_SIGNOFF_JOBS ?= 7
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 3
 
 # configuration, cores; its verdict goes to build/signoff
 run_signoff = { $(SIGNOFF) run signoff/$(1).toml -j $(2) > build/signoff/$(1).txt 2>&1; \
 	echo $$? > build/signoff/$(1).status; }
 signoff_status = for run in $(1); do cat build/signoff/$$run.txt; test "$$(cat build/signoff/$$run.status)" = 0 || status=1; done
 
-signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views
+signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views eco2-views grade-eco2-views
 	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory handoff
 	mkdir -p build/signoff
@@ -598,17 +637,22 @@ signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views
 	status=0; \
 	$(call run_signoff,slv_tile,$(TILE_SIGNOFF_JOBS)) & $(call run_signoff,slv_tile_900,$(TILE_SIGNOFF_JOBS)) & wait; \
 	$(call signoff_status,slv_tile slv_tile_900); \
-	$(MAKE) --no-print-directory eco-except-check || status=1; \
-	$(call run_signoff,slv_cluster,$(SIGNOFF_JOBS)) & $(call run_signoff,slv_cluster_900,$(SIGNOFF_JOBS)) & \
-	$(call run_signoff,slv_cluster_eco,$(SIGNOFF_JOBS)) & \
+	for check in eco-except-check eco2-except-check grade-eco2-except-check; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for run in $(TOP_SIGNOFFS); do \
+		$(call run_signoff,$$run,$(SIGNOFF_JOBS)) & \
+	done; \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 		$(MAKE) --no-print-directory grade-$$check || { echo "signoff: grade-$$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
+	for check in $(TOP_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	wait; \
-	$(call signoff_status,slv_cluster slv_cluster_900 slv_cluster_eco); \
-	for check in ir-combined grade-ir-combined eco-ir-combined; do \
+	$(call signoff_status,$(TOP_SIGNOFFS)); \
+	for check in $(IR_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

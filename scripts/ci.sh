@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: model, sign-off function groups of both levels and of the
-# ECO revision, tile flow to global placement with equivalence, early
+# Landing checks: model, sign-off function groups of both levels and of both
+# ECO revisions, tile flow to global placement with equivalence, early
 # sign-off of both levels and of both grade levels, floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
@@ -66,6 +66,19 @@ make eco-src > "$log_dir/eco_src_first.log" 2>&1
   echo "$passed $failed ${failures[*]}" > "$log_dir/eco.status" ) > "$log_dir/eco.log" 2>&1 &
 eco_function=$!
 
+# The second ECO revision's function groups run on its own patched copy,
+# and its two configurations, one a grade, are checked for lock and design.
+( passed=0; failed=0; failures=()
+  step eco2_src make eco2-src grade-eco2-src
+  step eco2_model bash -c 'cd build/eco2/src && python3 -m pytest -q -p no:cacheprovider tests'
+  jobs=2
+  step eco2_grade_config signoff_step build/signoff/ci_cluster_900_eco2 signoff/slv_cluster_900_eco2.toml --only lock,design
+  jobs=${CI_ECO_JOBS:-6}
+  step eco2_function signoff_step build/signoff/ci_cluster_eco2 signoff/slv_cluster_eco2.toml \
+    --only lock,design,bench,mutants,coverage
+  echo "$passed $failed ${failures[*]}" > "$log_dir/eco2.status" ) > "$log_dir/eco2.log" 2>&1 &
+eco2_function=$!
+
 # The 900 MHz grade has the RTL and benches of the tile and of the ECO
 # revision, whose function groups run here too, so only its configurations
 # and early sign-off of both levels run for it, in build folders of its own.
@@ -110,6 +123,15 @@ passed=$((passed + eco_passed))
 failed=$((failed + eco_failed))
 if [ "$eco_failed" -ne 0 ]; then
   failures+=($eco_failures)
+fi
+
+wait $eco2_function
+cat "$log_dir/eco2.log"
+read -r eco2_passed eco2_failed eco2_failures < "$log_dir/eco2.status" || { eco2_passed=0; eco2_failed=1; eco2_failures=eco2; }
+passed=$((passed + eco2_passed))
+failed=$((failed + eco2_failed))
+if [ "$eco2_failed" -ne 0 ]; then
+  failures+=($eco2_failures)
 fi
 
 wait $grade_steps

@@ -55,8 +55,8 @@ endef
 CLUSTER_TILE_HASH ?= $(TILE_VIEWS_HASH)
 
 # With CLUSTER_PATCHED set, the top is built from the copy of the sources
-# with the patches in eco/, whose content the hash takes from the patches.
-CLUSTER_PATCHES = $(if $(CLUSTER_PATCHED),$(sort $(wildcard eco/*rtl*.patch)))
+# with the RTL patch of release 1.2, whose content the hash takes.
+CLUSTER_PATCHES = $(if $(CLUSTER_PATCHED),eco/01_rtl.patch)
 CLUSTER_SYNTH_RTL = $(if $(CLUSTER_PATCHED),$(patsubst rtl/%,$(abspath build/eco/src)/rtl/%,$(CLUSTER_RTL)),$(abspath $(CLUSTER_RTL)))
 
 CLUSTER_SYNTH_HASH = $(call cluster_hash,synth $(CLUSTER_TILE_HASH),$(CLUSTER_RTL) $(CLUSTER_PATCHES) $(CLUSTER_SDC) \

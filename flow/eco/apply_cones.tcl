@@ -8,6 +8,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set touched {}
 
+# New cells and nets take a prefix of their own in each revision, so that a
+# second revision's names never meet the first one's.
+set prefix $::env(ECO_PREFIX)
+
 proc touch {net} {
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     dict set ::touched [$net getName] 1
@@ -123,7 +127,7 @@ foreach entry $eco_registers {
     utl::error FLW 166 "ECO: new register $name is a $master, which has no scan twin"
   }
   set inst [odb::dbInst_create $block [$db findMaster SDFH$flavour] $name]
-  set net [odb::dbNet_create $block eco$qn_net]
+  set net [odb::dbNet_create $block $prefix$qn_net]
   [$inst findITerm QN] connect $net
   dict set nets $qn_net $net
   dict set added $name [list $inst $d_net $clock_net]
@@ -137,13 +141,13 @@ foreach entry $eco_cells {
   if {$cell_master eq "NULL"} {
     utl::error FLW 167 "ECO: no cell $master"
   }
-  set inst [odb::dbInst_create $block $cell_master eco$name]
+  set inst [odb::dbInst_create $block $cell_master $prefix$name]
   dict set cells $name [list $inst $pins]
   foreach pin_net $pins {
     lassign $pin_net pin net_name
     set iterm [$inst findITerm $pin]
     if {[$iterm isOutputSignal]} {
-      set net [odb::dbNet_create $block eco$net_name]
+      set net [odb::dbNet_create $block $prefix$net_name]
       dict set nets $net_name $net
       $iterm connect $net
     }

@@ -1,11 +1,22 @@
-# ECO revision of the cluster: the patches in eco/ on a copy of the frozen
-# sources, and the changed cones moved into the routed top of release 1.1.
+# ECO revisions of the cluster: patches from eco/ on a copy of the frozen
+# sources, and the changed cones moved into a routed top. By default this is
+# release 1.2 on the routed top of release 1.1. The second revision runs the
+# same stages with its own patches, start and folder (make eco2-final).
 # Read after flow/cluster/cluster.mk, whose variables it uses.
 
 ECO ?= build/eco
 ECO_SRC := $(ECO)/src
 ECO_STAMPS := $(ECO)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= eco/01_rtl.patch eco/02_bench.patch
+ECO_SIGNOFF ?= slv_cluster_eco
+# start database, the netlist that it was built from, and its stage's hash and stamp
+ECO_START_RESULTS ?= $(CLUSTER_RESULTS)
+ECO_START_NETLIST ?= $(CLUSTER_NETLIST)
+ECO_START_HASH ?= $(CLUSTER_FINAL_HASH)
+ECO_START_STAMP ?= $(CLUSTER_STAMPS)/final.done
+ECO_START_DEF ?= $(CLUSTER)/6_final.def
+# name prefix of the new cells and nets
+ECO_PREFIX ?= eco
 ECO_FROZEN := $(sort $(shell git ls-files rtl tb model tests 2>/dev/null))
 ECO_NETLIST := $(ECO)/synth/slv_cluster.v
 ECO_FLOW := $(ECO)/flow
@@ -17,13 +28,13 @@ eco_flow = $(call run_flow,$(CLUSTER_CONFIG),$(ECO_FLOW),$(1),$(ECO_FLOW_VARS) $
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CLUSTER_RTL))
 
 ECO_SRC_HASH = $(call cluster_hash,src,$(ECO_PATCHES) $(ECO_FROZEN))
-# The layout follows the RTL patch alone, so a change of the bench, model or
+# The layout follows the RTL patches alone, so a change of the bench, model or
 # cases rebuilds none of it.
-ECO_RTL_PATCHES := $(sort $(wildcard eco/*rtl*.patch))
-ECO_SYNTH_HASH = $(call cluster_hash,$(CLUSTER_SYNTH_HASH),$(ECO_RTL_PATCHES) $(CLUSTER_RTL) $(CLUSTER_SDC) \
-	tools/synth.tcl tools/tools.mk)
+ECO_RTL_PATCHES = $(filter %_rtl.patch,$(ECO_PATCHES))
+ECO_SYNTH_HASH = $(call cluster_hash,$(if $(filter $(CLUSTER_NETLIST),$(ECO_START_NETLIST)),$(CLUSTER_SYNTH_HASH),$(ECO_START_HASH)),\
+	$(ECO_RTL_PATCHES) $(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth.tcl tools/tools.mk)
 ECO_CONES_HASH = $(call cluster_hash,$(ECO_SYNTH_HASH),flow/eco/cones.py tools/hooks/netlist_diff.sh)
-ECO_ROUTE_HASH = $(call cluster_hash,$(ECO_CONES_HASH) $(CLUSTER_FINAL_HASH),flow/eco/apply_cones.tcl flow/cluster/eco_hold.tcl \
+ECO_ROUTE_HASH = $(call cluster_hash,$(ECO_CONES_HASH) $(ECO_START_HASH) $(ECO_PREFIX),flow/eco/apply_cones.tcl flow/cluster/eco_hold.tcl \
 	$(CLUSTER_FLOW_FILES))
 ECO_FINAL_HASH = $(call cluster_hash,$(ECO_ROUTE_HASH),flow/cluster/upper_layers_rc.tcl)
 
@@ -51,7 +62,7 @@ $(ECO_STAMPS)/src.done: $(ECO_STAMPS)/src.want
 	touch $@
 
 # the patched RTL through the release's synthesis, script and settings alike
-$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.want | $(ECO_STAMPS)/src.done $(CLUSTER_STAMPS)/final.done
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.want | $(ECO_STAMPS)/src.done $(ECO_START_STAMP)
 	rm -rf $(ECO)/synth
 	mkdir -p $(ECO)/synth
 	printf '%s\n' $(CLUSTER_SRAM_MODEL) $(abspath $(ECO_RTL)) > $(ECO)/synth/files.f
@@ -68,24 +79,24 @@ $(ECO_STAMPS)/cones.done: $(ECO_STAMPS)/cones.want | $(ECO_STAMPS)/synth.done
 	rm -rf $(ECO)/cones
 	mkdir -p $(ECO)/cones
 	echo $(ECO_LIBS) > $(ECO)/cones/libs
-	tools/hooks/netlist_diff.sh $(ECO)/cones/compare $(CLUSTER_NETLIST) $(ECO_NETLIST) $(ECO)/cones/libs \
+	tools/hooks/netlist_diff.sh $(ECO)/cones/compare $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO)/cones/libs \
 		$(ECO)/cones/compare.json
-	$(CLUSTER_PYTHON) flow/eco/cones.py --netlist $(ECO_NETLIST) --old-netlist $(CLUSTER_NETLIST) \
+	$(CLUSTER_PYTHON) flow/eco/cones.py --netlist $(ECO_NETLIST) --old-netlist $(ECO_START_NETLIST) \
 		--changed $(ECO)/cones/compare.json $(addprefix --lib ,$(ECO_LIBS)) \
 		--out $(ECO)/cones/cones.tcl --summary $(ECO)/cones/cones.json | tee $(ECO)/cones/cones.log
 	touch $@
 
-# The release's final database is the start. The cones go in and are routed,
+# The start's final database is copied. The cones go in and are routed,
 # then the release's hold ECO runs on the result with its own margins, and
 # the fill stage puts the fillers back.
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.want | $(ECO_STAMPS)/cones.done
 	rm -rf $(ECO_FLOW)
 	mkdir -p $(ECO_RESULTS)
-	cp $(CLUSTER_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
-	cp $(CLUSTER_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	cp $(ECO_START_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
+	cp $(ECO_START_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	start=$$(date +%s); \
 	$(call eco_flow,run,RUN_SCRIPT=$(abspath flow/eco/apply_cones.tcl) RUN_LOG_NAME_STEM=5_2_route_cones \
-		ECO_CONES=$(abspath $(ECO)/cones/cones.tcl) ECO_REMOVED=$(abspath $(ECO)/removed.txt)) && \
+		ECO_CONES=$(abspath $(ECO)/cones/cones.tcl) ECO_REMOVED=$(abspath $(ECO)/removed.txt) ECO_PREFIX=$(ECO_PREFIX)) && \
 	$(call eco_flow,run,RUN_SCRIPT=$(abspath flow/cluster/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco) && \
 	$(call eco_flow,do-5_3_fillcell do-5_route do-5_route.sdc) && \
 	echo "route $$(( $$(date +%s) - start )) s" > $(ECO)/runtime_route.txt
@@ -120,14 +131,14 @@ $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/final.done
 # The sign-off configuration must list exactly the gates that the ECO removed.
 .PHONY: eco-except-check eco-except-fault eco-checks eco-ir-combined eco-picture
 eco-except-check: $(ECO_STAMPS)/route.done
-	$(CLUSTER_PYTHON) flow/eco/frozen_except.py --removed $(ECO)/removed.txt --config signoff/slv_cluster_eco.toml
+	$(CLUSTER_PYTHON) flow/eco/frozen_except.py --removed $(ECO)/removed.txt --config signoff/$(ECO_SIGNOFF).toml
 
 # a list with one removed gate left out must fail
 eco-except-fault: $(ECO_STAMPS)/route.done
 	mkdir -p $(ECO)/fault
 	sed '1d' $(ECO)/removed.txt > $(ECO)/fault/removed_short.txt
-	sed "0,/^  \"$$(sed -n 1p $(ECO)/removed.txt)\",$$/{//d}" signoff/slv_cluster_eco.toml > $(ECO)/fault/short.toml
-	! cmp -s signoff/slv_cluster_eco.toml $(ECO)/fault/short.toml
+	sed "0,/^  \"$$(sed -n 1p $(ECO)/removed.txt)\",$$/{//d}" signoff/$(ECO_SIGNOFF).toml > $(ECO)/fault/short.toml
+	! cmp -s signoff/$(ECO_SIGNOFF).toml $(ECO)/fault/short.toml
 	! $(CLUSTER_PYTHON) flow/eco/frozen_except.py --removed $(ECO)/removed.txt --config $(ECO)/fault/short.toml \
 		> $(ECO)/fault/except.log
 	grep '^FROZEN EXCEPT FAIL: 1 removed gates not listed' $(ECO)/fault/except.log
@@ -140,7 +151,7 @@ ECO_CHECKS ?= build/checks_eco
 ECO_CHECK_RTL = $(ECO_SRC)/rtl/slv_pkg.sv $(filter-out $(ECO_SRC)/rtl/slv_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/slv_*.sv))) \
 	$(sort $(wildcard $(ECO_SRC)/tb/models/*.sv))
 ECO_CHECK_VARS = CHECK_TOP=$(ECO) CLUSTER_FINAL=$(ECO_RESULTS)/6_final CHECKS=$(ECO_CHECKS) \
-	CHECK_CLUSTER_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)" IR_TOP_RUN=build/signoff/slv_cluster_eco
+	CHECK_CLUSTER_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_RTL="$(ECO_CHECK_RTL)" IR_TOP_RUN=build/signoff/$(ECO_SIGNOFF)
 ECO_PROJECT_CHECKS := flat-timing reset-check scan-shift-cluster cell-mix
 eco-checks: $(ECO_STAMPS)/final.done
 	status=0; \
@@ -149,19 +160,20 @@ eco-checks: $(ECO_STAMPS)/final.done
 	done; \
 	exit $$status
 
-# the ECO layout with the new cells marked
+# the ECO layout with the new cells marked, named after its sign-off configuration
+ECO_MARK_ALSO ?= u_core_regs.stop_at_*
 eco-picture: $(ECO_STAMPS)/final.done
 	mkdir -p $(PICTURES)
 	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CLUSTER_LEFS)" PICTURE_DEF=$(ECO)/6_final.def \
-		PICTURE_FILE=$(PICTURES)/slv_cluster_eco.png PICTURE_MARK='eco*' PICTURE_MARK_ALSO='u_core_regs.stop_at_*' \
-		openroad -no_splash -exit flow/eco/picture.tcl > $(PICTURES)/slv_cluster_eco.log 2>&1 \
-		|| { tail -5 $(PICTURES)/slv_cluster_eco.log; exit 1; }
-	for view in slv_cluster_eco slv_cluster_eco_west; do \
+		PICTURE_FILE=$(PICTURES)/$(ECO_SIGNOFF).png PICTURE_MARK='$(ECO_PREFIX)_*' PICTURE_MARK_ALSO='$(ECO_MARK_ALSO)' \
+		openroad -no_splash -exit flow/eco/picture.tcl > $(PICTURES)/$(ECO_SIGNOFF).log 2>&1 \
+		|| { tail -5 $(PICTURES)/$(ECO_SIGNOFF).log; exit 1; }
+	for view in $(ECO_SIGNOFF) $(ECO_SIGNOFF)_west; do \
 		convert $(PICTURES)/$$view.png -fill none -stroke '#ff2020' -strokewidth 2 -draw "$$(tr '\n' ' ' < $(PICTURES)/$$view.draw)" \
 			$(PICTURES)/$${view}_marked.png || exit 1; \
 	done
-	convert $(PICTURES)/slv_cluster_eco_marked.png -resize 1600x -colors 128 -strip PNG8:doc/images/slv_cluster_eco.png
-	convert $(PICTURES)/slv_cluster_eco_west_marked.png -resize 900x -colors 128 -strip PNG8:doc/images/slv_cluster_eco_west.png
+	convert $(PICTURES)/$(ECO_SIGNOFF)_marked.png -resize 1600x -colors 128 -strip PNG8:doc/images/$(ECO_SIGNOFF).png
+	convert $(PICTURES)/$(ECO_SIGNOFF)_west_marked.png -resize 900x -colors 128 -strip PNG8:doc/images/$(ECO_SIGNOFF)_west.png
 
 eco-ir-combined:
 	$(MAKE) --no-print-directory ir-combined $(ECO_CHECK_VARS)

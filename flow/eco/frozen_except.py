@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-BEGIN = "  # removed gates of the old cones, written by flow/eco/frozen_except.py from build/eco/removed.txt"
+BEGIN = "  # removed gates of the old cones, written by flow/eco/frozen_except.py"
 END = "  # end of the removed gates"
 
 
@@ -20,7 +20,7 @@ def main():
     if not names:
         sys.exit("frozen_except: the ECO removed no gate")
     text = open(args.config).read()
-    pattern = re.compile(re.escape(BEGIN) + r"\n(.*?)" + re.escape(END), flags=re.S)
+    pattern = re.compile(re.escape(BEGIN) + r"[^\n]*\n(.*?)" + re.escape(END), flags=re.S)
     match = pattern.search(text)
     if not match:
         sys.exit(f"frozen_except: {args.config} has no list of removed gates")
