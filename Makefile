@@ -575,8 +575,8 @@ budget-900: $(TILE_STAMPS)/views.done $(ECO_STAMPS)/final.done check-libs
 # grade's routed top of release 1.3 (run GK1). Any target of the ECO stages
 # runs for it with the prefix eco2-, as in make eco2-final or
 # make grade-eco2-checks, in folders of its own.
-ECO2_PATCHES := eco/01_rtl.patch eco/02_bench.patch eco/03_rtl.patch
-ECO2_VARS = ECO_PATCHES="$(ECO2_PATCHES)" ECO_PREFIX=eco2 ECO_MARK_ALSO=none \
+ECO2_PATCHES := eco/01_rtl.patch eco/02_bench.patch eco/03_rtl.patch eco/04_bench.patch
+ECO2_VARS = ECO_PATCHES="$(ECO2_PATCHES)" ECO_PREFIX=eco2 ECO_MARK_ALSO=none ECO_EXTRA_RUNS=wrap \
 	$(if $(CLUSTER_PATCHED),$(ECO2_GRADE_VARS),$(ECO2_BASE_VARS))
 ECO2_BASE_VARS = ECO=build/eco2 ECO_SIGNOFF=slv_cluster_eco2 ECO_CHECKS=build/checks_eco2 HANDOFF=build/handoff/eco2 \
 	ECO_START_RESULTS=$(ECO_RESULTS) ECO_START_NETLIST=$(ECO_NETLIST) ECO_START_HASH=$(ECO_FINAL_HASH) \
@@ -587,13 +587,16 @@ ECO2_GRADE_VARS = ECO=build/eco2_900 ECO_SIGNOFF=slv_cluster_900_eco2 ECO_CHECKS
 	HANDOFF_CLUSTER_RESULTS=build/eco2_900/flow/results/asap7/slv_cluster/eco
 ECO2_START = $(if $(CLUSTER_PATCHED),$(CLUSTER_STAMPS)/final.done,$(ECO_STAMPS)/final.done)
 
-.PHONY: eco2-src
+.PHONY: eco2-src eco2-sim
 eco2-%: $(ECO2_START) FORCE
 	$(MAKE) --no-print-directory $(ECO2_VARS) eco-$*
 
-# the patched copy alone, without the start layout
+# the patched copy and its bench runs, without the start layout
 eco2-src: FORCE
 	$(MAKE) --no-print-directory $(ECO2_VARS) eco-src
+
+eco2-sim: eco2-src
+	$(MAKE) --no-print-directory $(ECO2_VARS) eco-sim
 
 # hand-off views and insertion delays of the second revision's set
 eco2-handoff-%: $(ECO2_START) FORCE

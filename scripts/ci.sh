@@ -71,6 +71,9 @@ eco_function=$!
 ( passed=0; failed=0; failures=()
   step eco2_src make eco2-src grade-eco2-src
   step eco2_model bash -c 'cd build/eco2/src && python3 -m pytest -q -p no:cacheprovider tests'
+  step eco2_cases bash -c 'rm -rf build/eco2/cases_check && cp -r build/eco2/src build/eco2/cases_check &&
+    cd build/eco2/cases_check && python3 -m model.make_cases && diff -r ../src/tests/cases tests/cases'
+  step eco2_wrap make eco2-sim ECO_SIM_RUNS=wrap ECO_SIM_SEEDS=1
   jobs=2
   step eco2_grade_config signoff_step build/signoff/ci_cluster_900_eco2 signoff/slv_cluster_900_eco2.toml --only lock,design
   jobs=${CI_ECO_JOBS:-6}
