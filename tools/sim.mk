@@ -55,14 +55,16 @@ lint-bench:
 	$(VERILATOR) --lint-only --timing --timescale 1ns/1ps -Wall $(LINT_WAIVERS) $(SIM_DIR)/rtl_waiver.vlt \
 	  $(SIM_RTL) tb/slv_cluster_tb.sv --top slv_cluster_tb
 
-# The ECO revision's cluster bench on its patched copy of the sources, at
-# seeds 1 to 3 (make eco-sim, after make eco-src)
-ECO_SIM_DIR ?= build/sim_eco
-ECO_SIM_SRC ?= build/eco/src
+# An ECO revision's cluster bench on its patched copy of the sources, at
+# seeds 1 to 3 (make eco-sim after make eco-src, make eco2-sim for the
+# second revision, which adds the counter's wrap)
+ECO_SIM_DIR ?= $(ECO)/sim
+ECO_SIM_SRC ?= $(ECO)/src
 ECO_SIM_RTL = $(ECO_SIM_SRC)/rtl/slv_pkg.sv $(filter-out $(ECO_SIM_SRC)/rtl/slv_pkg.sv,$(sort $(wildcard $(ECO_SIM_SRC)/rtl/slv_*.sv))) \
 	$(sort $(wildcard $(ECO_SIM_SRC)/tb/models/*.sv))
 ECO_SIM_SEEDS ?= 1 2 3
-ECO_SIM_LOGS = $(foreach seed,$(ECO_SIM_SEEDS),$(foreach run,$(CLUSTER_RUNS),$(ECO_SIM_DIR)/seed$(seed)/$(run).log))
+ECO_SIM_RUNS ?= $(CLUSTER_RUNS) $(ECO_EXTRA_RUNS)
+ECO_SIM_LOGS = $(foreach seed,$(ECO_SIM_SEEDS),$(foreach run,$(ECO_SIM_RUNS),$(ECO_SIM_DIR)/seed$(seed)/$(run).log))
 
 .PHONY: eco-sim
 eco-sim: $(ECO_SIM_LOGS)
