@@ -224,3 +224,56 @@ arithmetic of the plan, in the drop at the worst tile (about 1.35%), in the
 exceptions' reasons at 1,111 ps, or in the workload's period, which the
 simulator ran at 1.111 ns with every functional run passing. It did not check
 a layout or a sign-off run of the grade.
+
+Second ECO revision
+-------------------
+
+The rule of release 1.4 (a minimum program length held at the APB
+registers, the counter's wrap stated in the interface) was reviewed before
+the RTL patch was final by a reviewer who had no part in the change, given
+the requirements, the interface and the specification's new sections. The
+reviewer worked writes of 9, 0, 255, 0x100 and 0x10A while stopped, while
+running and in the first cycle after each reset, STOP_AT at 11 microwords,
+the wrap with STOP_AT 0 and 0xFFFF, and each unit of the specification's
+Program length table at the minimum, partly in simulations of its own on the
+patched RTL.
+
+========  ========  ===========================================  ================================================  =======================================
+Finding   Severity  Failing case                                 Fix                                               Covered by
+========  ========  ===========================================  ================================================  =======================================
+P-1       high      The bench of 1.2 on the patched RTL: every   A bench patch of its own                          sign-off ``bench`` of
+                    run fails on the new ID, and ``readback``    (``eco/04_bench.patch``) with the new ID, the     ``slv_cluster_eco2`` and
+                    and ``apb_reset`` write PROG_LEN 0 and 5.    rule's cases and the old tests' lengths moved to  ``slv_cluster_900_eco2``
+                                                                 10 or more.
+P-2       medium    Old checks that wrote 9 or 7 in the first    Those checks write 10 or more, and new cases      ``cluster:prog_len``,
+                    cycle after a reset or while busy are now    write 9, 0, 0x100 and 255 (verification plan,     ``cluster:core_reset``,
+                    refused for the value and test nothing; no   Second ECO revision).                             ``cluster:busy``
+                    run wrote a value below the minimum.
+P-3       high      Two host slots closer than 11 cycles (rows   No change to the RTL. The interface makes it a    ``cluster:host``; listed as a finding
+                    0 and 31 at 32 microwords): HOST_STEP reads  rule of the program (Microword) and the table     in ``signoff/pending``
+                    one sub-step high in 11 of 12 writes, at     says what sets the limit; the APB registers
+                    every length.                                cannot hold a rule on the microcode.
+P-4       medium    The specification gave HOST_STEP off by      Corrected to ``floor(10 / L)``: 10, 5, 3, 2, 2,   run S1, reviewer's forced-length runs
+                    10, 5, 2, 2, 2 below the minimum; at three   then 1.
+                    microwords it is 3.
+P-5       medium    Which sub-step a stop or realign word ends   The interface gives the window: a word handed     reviewer's stop sweep at 11
+                    was stated only for a word at ``P(n)``; one  over in ``[P(n), P(n+1) - 5]`` acts on ``n``, a   microwords; ``cluster:realign``
+                    in the last four cycles of window ``n``      later one on ``n + 1``.
+                    acts on ``n + 1`` at every length.
+P-6       medium    The documents covered release 1.2 only       The specification gives the scope for 1.1 and     run S1
+                    below the minimum.                           1.3 and what was simulated for each.
+P-7       low       The rule was said to be held at the APB      "APB registers"; the check sits in the core       none needed
+                    bank; it sits in the core registers, behind  registers, and a refused write takes the core
+                    the handshake.                               handshake's wait states like any core write.
+========  ========  ===========================================  ================================================  =======================================
+
+The reviewer found no fault in the refusal itself: 9, 0, 0x100 and
+0xFFFFFF09 were refused with the old value kept, 255 and 0x10A accepted as
+0xFF and 0x0A, refused writes read 0, writes while running and before the
+handshake is idle after either reset were refused, and the reset value 31 is
+above the minimum. STOP_AT at 11 microwords stopped as stated (5 gave
+SUBSTEP 6, 0 gave 1, 0xFFFF with a forced counter gave 0), and a run with
+STOP_AT disabled passed the wrap. The patch adds no flop. It did not simulate
+the detector, averager, entry monitors, load port refresh, spine buffers,
+window grid, CTRL stop and realign gap at the minimum (run S1 covers them),
+HOST_STEP for reads, other seeds, release 1.1, the grade, or the ECO layouts.

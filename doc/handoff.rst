@@ -25,6 +25,15 @@ not be mixed: each set's SDC sets its own period (1,250 or 1,111 ps), and
 the grade's Liberty views carry the grade's timing. ``make
 grade-handoff-clocks`` gives the grade's insertion delays.
 
+The second ECO revision of release 1.4 adds two more sets, one a grade:
+``build/handoff/eco2/`` holds the 800 MHz tile with the second revision's
+top (stages ``eco2-final`` and ``eco2-views``), and
+``build/handoff/grade_900_eco2/`` the grade's tile with the grade's second
+revision (``grade-eco2-final`` and ``grade-eco2-views``). Each has the same
+files and its own manifest. ``make eco2-handoff-clocks`` and ``make
+grade-eco2-handoff-clocks`` give their insertion delays. A chip built from
+release 1.4 takes one of these two sets.
+
 Files
 -----
 

@@ -102,6 +102,13 @@ The microcode SRAM holds one 64-bit microword per row. Lane ``l`` takes bits
 ``[20*l+19 : 20*l]``. Bit 60 marks the host slot. Bits 63 to 61, and the fields
 of lanes above ``LANES``, are ignored.
 
+HOST_STEP is right only if a program's host slots, counted across the end of
+the sub-step, lie at least 11 cycles apart: the core registers take the
+number of the last host slot when the tile's answer returns, and a slot
+issued within 10 cycles after the performing one replaces it. A program of
+at least 11 microwords with one host slot always meets this. With two slots
+closer than that, HOST_STEP may read one sub-step high.
+
 =======  ======  ===============================================
 Bits     Field   Meaning
 =======  ======  ===============================================
@@ -288,6 +295,12 @@ Code     Command    Effect
 2        stop       The running sub-step finishes and the sequencer stops.
 =======  =========  ==============================================================
 
+The sequencer sees a control word two cycles after its handover, and the
+fetch of sub-step ``n`` ends three cycles before ``P(n+1)``. So a realign or
+stop word handed over in ``[P(n), P(n+1) - 5]`` acts on sub-step ``n``, and
+one handed over in the last four cycles of window ``n`` acts on sub-step
+``n+1``, at every program length.
+
 320 cycles is longer than the longest program (256 microwords) and the
 pipeline drain, so no sub-step is ever cut short. The window that is open when
 a realign takes effect lasts until the new grid point, and the event source
@@ -429,10 +442,10 @@ handshake described below. An access to an address not listed completes with
 =======  ==============  ====  =============================================================
 Addr     Name            Acc   Content
 =======  ==============  ====  =============================================================
-0x000    ID              R     0x534C5601 in release 1.1, 0x534C5602 in the ECO revision (release 1.2) and its 900 MHz grade (release 1.3)
+0x000    ID              R     0x534C5601 in release 1.1, 0x534C5602 in the ECO revision (release 1.2) and its 900 MHz grade (release 1.3), 0x534C5603 in the second ECO revision (release 1.4) at both grades
 0x004    CTRL            W     ``[0]`` stop at the end of the running sub-step
 0x008    STATUS          R     ``[0]`` running, ``[1]`` start pending, ``[2]`` loader busy
-0x00C    PROG_LEN        RW    ``[7:0]`` program length minus one (reset 31)
+0x00C    PROG_LEN        RW    ``[7:0]`` program length minus one (reset 31); at least 10 in the second ECO revision
 0x010    SUBSTEP         R     ``[15:0]`` sub-step counter
 0x014    HOST_STEP       R     ``[15:0]`` sub-step in which the last host register access was done
 0x018    EV_DROP         RW    ``[15:0]`` cluster-level event drops; a write clears
@@ -470,6 +483,8 @@ The following complete with ``apb_pslverr`` high and no effect, and read 0:
 
 * a write to SRAM_WHI or SRAM_READ, TILE_CONFIG or TABLE_LOAD, or a write to
   PROG_LEN or STOP_AT, while the sequencer runs or a start is pending;
+* in the second ECO revision, a write to PROG_LEN whose ``[7:0]`` is below 10,
+  at any time;
 * any access to a core register while the core domain is in reset, or before
   the handshake is idle again after a reset of either domain.
 
@@ -500,6 +515,47 @@ or TILE_CONFIG access between a stop word or CTRL stop and the STATUS read
 that shows the sequencer stopped.
 A register write in a run takes effect in the host slot of the next sub-step,
 and HOST_STEP records that sub-step.
+
+Program length
+~~~~~~~~~~~~~~
+
+A sub-step takes one cycle for each microword, PROG_LEN + 1 cycles. In the
+second ECO revision a program has at least 11 microwords: a write of PROG_LEN
+with ``[7:0]`` below 10 completes with ``apb_pslverr`` and leaves the value
+as it was, as a write while the sequencer runs does. The reset value, 31, is
+above the minimum, so the register always holds a length that every unit
+can serve, and every promise on this page holds at each accepted length, 11
+to 256 microwords, for a program that keeps the rules of this page (host
+slots at least 11 cycles apart). Releases 1.1 to 1.3 accept any value, and
+break some of these promises below 11 microwords. The specification derives
+the minimum (Program length) and lists what fails below it.
+
+Two limits stay at the accepted lengths:
+
+* A program of 11 microwords has no microword 11, so its MOVZ sees the
+  crossing fraction of the sub-step before the one just finished.
+* The twelve tiles send up to 24 probe words a sub-step and ``pr_data``
+  carries one a cycle. Below 24 cycles a sub-step, with every slot enabled,
+  the excess is dropped and counted in PR_DROP, and the tiles whose words
+  come last in the spine's merge lose most. Software enables fewer slots for
+  short programs.
+
+Sub-step counter
+~~~~~~~~~~~~~~~~
+
+The sub-step counter is 16 bits. A run that lasts more than 65,536 sub-steps
+goes on through the wrap from 65,535 to 0, and SUBSTEP, HOST_STEP and the
+probe words' sub-step field wrap with it: the words of sub-step 65,535 carry
+65,535, and those of the next sub-step carry 0. STOP_AT compares all 16 bits
+with the counter. Since every start returns the counter to 0, a run with
+STOP_AT enabled stops before it reaches the wrap (after 65,536 sub-steps for
+a number of 0xFFFF, with SUBSTEP reading 0), so only a run with STOP_AT
+disabled passes it.
+
+The tile takes the bridge voltage of every sub-step numbered 0 as 0, the one
+after a wrap included. So in a run that passes the wrap, the sub-step after
+each wrap runs with ``v`` = 0 where it should take window 65,535's value.
+This is a limitation of the tile, which the ECO revisions leave unchanged.
 
 Stop at a sub-step
 ~~~~~~~~~~~~~~~~~~

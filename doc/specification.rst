@@ -561,6 +561,90 @@ it. Flat across both levels the grade has +45.0 ps of setup and +3.8 ps of
 hold. The workload takes 98.6 mW at TT (87.0 mW in 1.2), and the static drop
 of both levels at the worst tile is 1.39% on VDD and 1.40% on VSS.
 
+Second ECO revision
+-------------------
+
+Release 1.4 makes a minimum program length a rule of the interface and holds
+it at the APB registers. It is a functional ECO on the routed tops of both grades,
+the 800 MHz top of release 1.2 (run E2) and the 900 MHz top of release 1.3
+(run GK1). The tiles stay exactly as released at both grades. The RTL change
+is ``eco/03_rtl.patch`` over those of release 1.2: a write of PROG_LEN whose
+``[7:0]`` is below 10 completes with ``apb_pslverr`` and leaves the register
+as it was, and the ID moves to 0x534C5603. The new term joins the refusal
+that already covers a write while the sequencer runs, so the ECO changes the
+cones of ``prog_last``, ``response_error`` and the ID read, and adds no flop.
+
+Program length
+~~~~~~~~~~~~~~
+
+A sub-step of a program of ``L`` microwords lasts ``L`` cycles, so the next
+window close comes ``L`` cycles after the one at the end of ``c0``. Several
+units finish the work of a sub-step in the cycles after its window close or
+its W boundary (``c0 + 5``), and each needs the next sub-step to begin late
+enough. Release 1.2 was simulated at every program length from 1 to 16
+microwords, and at 32, with both probe slots of every tile, the detector and
+gate events active, a host write, a realign and each kind of stop (run
+record Short programs in release 1.2). The table gives what each unit needs.
+
+=====================================  ===========================================================  =========
+Unit                                   Work after the window close or boundary                      Needs
+=====================================  ===========================================================  =========
+core registers, HOST_STEP              the host slot's sub-step is taken when the tile's answer     L >= 11
+                                       returns; a slot issued within 10 cycles after the
+                                       performing one replaces it
+detector                               six-step division after the boundary, restarted by a mode    L >= 6
+                                       change at the next boundary
+tile probe port, sub-step field        number loaded at the window close, sent at ``c0 + 5``        L >= 5
+sequencer, stop and realign words      seen 2 cycles after handover, acting on the sub-step being   L >= 5
+                                       fetched; a word handed over at ``P(n)`` acts on ``n``
+window grid                            the interval in which an event is always counted,            L >= 8
+                                       ``[P(n), P(n+1) - 8]``, must not be empty
+tile probe port, second word           one free cycle after a boundary                              L >= 2
+averager, entry monitors, load port    no work after the close that depends on L                    any
+refresh, STOP_AT, CTRL stop
+=====================================  ===========================================================  =========
+
+HOST_STEP sets the minimum: 11 microwords, PROG_LEN 10. Release 1.2 broke
+the probe order and the stop and realign words at 1 to 4 microwords, the
+crossing fraction at 1 to 5, and HOST_STEP at 1 to 10 (off by
+``floor(10 / L)`` sub-steps: 10, 5, 3, 2, 2 and then 1), and kept every
+promise from 11 microwords on. Release 1.3 has the same RTL and behaves
+alike. Release 1.1 lacks STOP_AT and was simulated at 1 and 32 microwords
+only, with the same failures at 1 and none at 32; its other units are those
+of 1.2. The
+probe words that left out of order and repeated at one microword had both
+suspected causes: the tile reloads the sub-step number at each window close,
+five cycles before the boundary that sends it, and its probe port replaces a
+pending second word when boundaries come in consecutive cycles. Neither sets
+the minimum. The averager, the spine's order and PR_DROP, STOP_AT, CTRL stop
+and the load port's refresh held at every length.
+
+No converter program comes near the minimum: on the tile's five-cycle round
+trip, the longest dependent chain of five operations already takes 25
+cycles. Below 24 cycles, with all 24 probe slots enabled, the probe port
+drops and counts words as the interface allows.
+
+The same runs read the 16-bit counter's wrap, with the counter forced to
+65,530 during a run. SUBSTEP, HOST_STEP and the probe words' field wrap to 0
+and the run goes on. The averager, though, takes ``v`` as 0 in every sub-step
+numbered 0, so the sub-step after a wrap loses window 65,535's bridge
+voltage. Only a change in the tile could keep that voltage, so the finding
+stays open, and the interface states the behaviour.
+
+The ECO at both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO runs the steps of release 1.2 (``make eco2-final``,
+``make grade-eco2-final``) on a start of its own: the final database of E2 at
+800 MHz, and that of GK1 at 900 MHz. The reference for the comparison is the
+netlist that each start was built from, the ECO revision's synthesis for E2
+and the grade's for GK1. New cells and nets take the prefix ``eco2``, so they
+never meet the names of release 1.2's ECO. The sign-off configurations
+``slv_cluster_eco2`` and ``slv_cluster_900_eco2`` hold each layout to its
+start in the same way, with goals of their own, and take their grade's tile
+views and tile report. Releases 1.2 and 1.3 still build from exactly
+``eco/01_rtl.patch`` and ``eco/02_bench.patch``.
+
 Verification
 ------------
 

@@ -285,10 +285,76 @@ read can meet a table write, since loads are refused from a start word on
 and a load after a stop reaches the tables after the last read. The frozen
 bench of 1.1 keeps these gaps.
 
-The wrap of the 16-bit counter is not reached in any run. A run with
-one-cycle sub-steps (PROG_LEN 0) and probes enabled gave probe words out of
-order and repeated in a review simulation; that is behaviour of release 1.1,
-which no run exercises, and it was not investigated.
+The wrap of the 16-bit counter is not reached in any run of this bench. A
+run with one-cycle sub-steps (PROG_LEN 0) and probes enabled gave probe words
+out of order and repeated in a review simulation. Both are taken up by the
+second revision below and by the run record Short programs in release 1.2.
+
+Second ECO revision
+-------------------
+
+The second ECO revision (release 1.4) applies ``eco/04_bench.patch`` over the
+bench, model and cases of release 1.2, in its own copy under
+``build/eco2/src``. The bench was written from the interface, without the
+RTL patch at hand. The model refuses a program shorter than 11
+microwords and takes ``v`` as 0 in every sub-step numbered 0, and a new case
+(``min_length``) runs the shortest accepted program. The sign-off bench keeps
+twelve runs, its limit, so two of them carry the new checks after their own:
+
+================  ====================================================================
+Run               Checks of the second revision
+================  ====================================================================
+every run         ID reads 0x534C5603
+``readback``      after its own checks: every PROG_LEN value from 0 to 9 refused with
+                  31 kept, 10 and 255 accepted and read back, 9, 0 and 0x309 refused
+                  after them; 40, 9 and 255 refused while a start is pending and while
+                  a run at 11 microwords goes on; after ``presetn`` a write on the
+                  first edge refused and, on the third, 9 refused and 10 taken; after
+                  ``rst_n`` a write during the reset refused and 9 or 0 in the first
+                  cycle after it refused
+``dcm``           after its own case: case ``min_length``, 11 microwords, both probe
+                  slots of every tile, the detector with all four mode changes and
+                  gate edges on every tile, word by word against the model; words may
+                  drop only in order and as counted in ``PR_DROP``
+``wrap``          not in the sign-off list (``make eco2-sim``): 65,536 sub-steps at 11
+                  microwords with STOP_AT disabled, no forcing; four tiles' probe
+                  words cross the wrap in order, ``v`` is 0 in the sub-step numbered
+                  0 after it, SUBSTEP and HOST_STEP on either side; then STOP_AT
+                  0xFFFF stops after 65,536 sub-steps with SUBSTEP 0 and STOP_AT 0
+                  after the first
+================  ====================================================================
+
+``wrap`` takes 12 to 22 s in the simulator, so it stays out of the sign-off
+list, whose runs must stay under 40 s together because mutants and
+gate-level simulation repeat them. ``make eco2-sim`` runs all thirteen at
+seeds 1 to 3, and CI runs ``wrap`` at seed 1.
+
+Tests of the 1.2 bench that programmed a length below the minimum, or
+relied on a write of such a value, changed with the rule:
+
+===============  ==========================================================  ==========================================
+Run              Change                                                      Reason
+===============  ==========================================================  ==========================================
+every run        expected ID 0x534C5603                                      the new ID
+``readback``     the PROG_LEN loop writes 10, 45, ... 255 in place of 0,     0 is refused now
+                 85, 170, 255
+``busy``         the write refused while busy is 12 in place of 7            7 is refused at any time, so it no longer
+                                                                             showed the busy refusal
+``apb_reset``    PROG_LEN 5 becomes 10                                       5 is refused now
+``core_reset``   writes during and just after the core reset, and the        9 is refused at any time, so these writes
+                 leftover writes, use 12 to 15 in place of 9 to 12           no longer showed the reset's own effect
+===============  ==========================================================  ==========================================
+
+No case had a program shorter than 11 microwords, so no case changed, and
+the generator still writes the old cases byte for byte. The locked bench of
+1.2 (``eco/02_bench.patch``) stays as it is.
+
+Each new check was seen to fail once: the ``readback`` additions on the RTL
+of release 1.2 (34 errors, the ID and every refusal), ``min_length`` with one
+bit flipped in its expected probe words, and ``wrap`` with the bench
+expecting ``v`` carried across the wrap. The fifteen runs (the twelve, the
+separate ``prog_len`` and ``min_length`` checks before they were folded in,
+and ``wrap``) passed at seeds 1 to 3 in the simulator.
 
 900 MHz grade
 -------------
