@@ -356,6 +356,16 @@ expecting ``v`` carried across the wrap. The fifteen runs (the twelve, the
 separate ``prog_len`` and ``min_length`` checks before they were folded in,
 and ``wrap``) passed at seeds 1 to 3 in the simulator.
 
+The sign-off command's function groups on the second revision's copy
+(``slv_cluster_eco2``, a run of its own before the release run) reached 98.8%
+of lines (1,094 of 1,107) and 98.0% of branches (432 of 441), and its
+default mutant draw caught 28 of 30 and 18 of 20 in control logic, with the
+same four survivors as release 1.2 (above). That draw holds no mutant in the
+new refusal, so faults were placed there by hand, each in a copy of the
+patched RTL, and ``readback`` failed on every one: the compare taken as
+``<=`` (10 refused), the rule left out, a minimum of 9, all 32 data bits
+compared (0x309 accepted), and the old ID.
+
 900 MHz grade
 -------------
 
