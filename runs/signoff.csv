@@ -31,6 +31,22 @@ slv_cluster_900,setup_slack_ns,0.078681
 slv_cluster_900,synth_cells,19149
 slv_cluster_900,timed_endpoints,30286
 slv_cluster_900,wire_length_um,462497
+slv_cluster_900_eco2,bench_substep_cycles,32
+slv_cluster_900_eco2,bench_workload_end_ns,33616
+slv_cluster_900_eco2,bench_workload_start_ns,26342
+slv_cluster_900_eco2,cell_area_um2,3979.93
+slv_cluster_900_eco2,core_area_um2,112446
+slv_cluster_900_eco2,die_area_um2,115720
+slv_cluster_900_eco2,excepted_endpoints,372
+slv_cluster_900_eco2,exceptions,7
+slv_cluster_900_eco2,hold_slack_ns,0.003129
+slv_cluster_900_eco2,max_delays_ns,1.111
+slv_cluster_900_eco2,period_ns,1.111
+slv_cluster_900_eco2,power_mw,98.5973
+slv_cluster_900_eco2,setup_slack_ns,0.078599
+slv_cluster_900_eco2,synth_cells,19192
+slv_cluster_900_eco2,timed_endpoints,30286
+slv_cluster_900_eco2,wire_length_um,463150
 slv_cluster_eco,bench_substep_cycles,32
 slv_cluster_eco,bench_workload_end_ns,36334
 slv_cluster_eco,bench_workload_start_ns,28169
@@ -47,6 +63,22 @@ slv_cluster_eco,setup_slack_ns,0.154448
 slv_cluster_eco,synth_cells,19177
 slv_cluster_eco,timed_endpoints,30286
 slv_cluster_eco,wire_length_um,460908
+slv_cluster_eco2,bench_substep_cycles,32
+slv_cluster_eco2,bench_workload_end_ns,36334
+slv_cluster_eco2,bench_workload_start_ns,28169
+slv_cluster_eco2,cell_area_um2,3993
+slv_cluster_eco2,core_area_um2,112446
+slv_cluster_eco2,die_area_um2,115720
+slv_cluster_eco2,excepted_endpoints,372
+slv_cluster_eco2,exceptions,7
+slv_cluster_eco2,hold_slack_ns,0.002975
+slv_cluster_eco2,max_delays_ns,1.25
+slv_cluster_eco2,period_ns,1.25
+slv_cluster_eco2,power_mw,87.0219
+slv_cluster_eco2,setup_slack_ns,0.154329
+slv_cluster_eco2,synth_cells,19177
+slv_cluster_eco2,timed_endpoints,30286
+slv_cluster_eco2,wire_length_um,461477
 slv_tile,bench_round_trip_cycles,5
 slv_tile,cell_area_um2,3857.82
 slv_tile,core_area_um2,7001.17
