@@ -561,6 +561,12 @@ it. Flat across both levels the grade has +45.0 ps of setup and +3.8 ps of
 hold. The workload takes 98.6 mW at TT (87.0 mW in 1.2), and the static drop
 of both levels at the worst tile is 1.39% on VDD and 1.40% on VSS.
 
+Since release 1.4 the flat check counts the port budgets from the top's own
+registers, as sign-off does, and reads ``pr_ready`` at +83.2 ps on this
+layout (+61.2 ps before). The 30 ps margin therefore covers nothing that the
+check still sees; the released layout keeps it, and a later grade layout can
+drop it.
+
 Second ECO revision
 -------------------
 
