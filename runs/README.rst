@@ -63,6 +63,9 @@ GT3    tile900  release, sign-off     +55.0     0         +11.8     0         0 
 K23    cluster  release, sign-off     +154.3    0         +3.0      0         0      3,960     `Release 1.3 run <r17_release.rst>`_
 E5     ECO      release, sign-off     +154.4    0         +3.0      0         0      3,986     `Release 1.3 run <r17_release.rst>`_
 GK2    top900   release, sign-off     +78.7     0         +3.1      0         0      3,970     `Release 1.3 run <r17_release.rst>`_
+S1     cluster  1.2 RTL, short progs  n/a       n/a       n/a       n/a       n/a    n/a       `Short programs <r18_short_program.rst>`_
+X1     ECO2     recorded, routed      +154.3    0         +3.0      0         n/a    3,993     `Second revision <r19_eco2.rst>`_
+GX1    ECO2900  recorded, routed      +78.6     0         +3.1      0         n/a    3,980     `Second revision <r19_eco2.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
@@ -90,6 +93,11 @@ report file was meant; with that fixed, the three checks passed on the same
 layout and renewed their figures in the record.
 The release run of 1.3 (T11, GT3, K23, E5, GK2, commit ``8760735``)
 reproduced T6, GT2, K19, E2 and GK1 byte for byte.
+S1 simulates the release 1.2 RTL at PROG_LEN 0 to 15 and 31 (``make
+short-program``). X1 and GX1 are the second revision's tops on E2 and GK1
+(``slv_cluster_eco2``, ``slv_cluster_900_eco2``); they were signed off in
+the groups that need no bench, and recorded their figures with the groups
+that give them (the power with the tiles' own runs).
 T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
 release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
 them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that

@@ -12,34 +12,61 @@ hardened on ASAP7 in two levels: `slv_tile`, placed twelve times, and the top
 
 ![Routed cluster: three SRAMs at the west end, twelve tiles either side of the spine, trace bus through the channels](doc/images/slv_cluster_routed.png)
 
-This is release 1.3, commit `8760735`, described in the
-[release note](doc/release.rst). Release 1.3 is a 900 MHz speed grade of
-release 1.2: the same function (ID 0x534C5602), closed at 1.111 ns at both
-levels in the outlines of release 1.1, with constraints, flow settings and
-sign-off configurations of its own (`slv_tile_900`, `slv_cluster_900`). Its
-top is built from synthesis on the grade's tile; the plan stands in the
-[specification](doc/specification.rst) (900 MHz grade) and the runs in
-[900 MHz grade of release 1.3](runs/r16_grade.rst)
-([picture](doc/images/slv_cluster_routed_900.png)).
+Release 1.4 is being signed off at commit `2b335d8`: its release run (a
+`make signoff` from a clean checkout) was still running when this README was
+written, so release 1.3 (commit `8760735`) is the last release signed off in
+full. Release 1.4 is the second ECO revision of
+the cluster at both grades: a program must have at least 11 microwords, so a
+write of `PROG_LEN` below 10 completes with `apb_pslverr` and leaves the
+register as it was, and the ID reads 0x534C5603. The change is a functional
+ECO on the routed tops of release 1.2 (800 MHz, run E2) and release 1.3
+(900 MHz, run GK1); both tiles stay exactly as released. The rule comes from
+simulating release 1.2 at every short length (run record
+[Short programs in release 1.2](runs/r18_short_program.rst)): HOST_STEP sets
+the minimum, and the probe words that left out of order at one microword had
+both of their suspected causes. The specification derives the minimum
+(Program length), and the [interface](doc/interface.rst) states the rule and
+what the 16-bit sub-step counter does past 65,535. The ECOs are in
+[Second ECO revision at both grades](runs/r19_eco2.rst)
+([picture](doc/images/slv_cluster_eco2_west.png) of the new cells, in red).
 
-The same checkout still rebuilds releases 1.1 and 1.2 exactly. Release 1.2
-is the ECO revision of the cluster: a STOP_AT register that ends a run after
-a chosen sub-step, and ID 0x534C5602, moved as a functional ECO into the
-routed top of release 1.1 with every start cell in place. The frozen RTL,
-testbenches and flow give the 1.1 database (`make cluster-final`, routed DEF
-equal to run K19's), `make eco-final` applies the patches in `eco/` to a copy
-and moves the changed logic into it
-([picture](doc/images/slv_cluster_eco_west.png) of the new cells, in red),
-and `make grade-cluster-final` builds the grade's top from that patched copy.
-The 800 MHz tile is that of releases 1.0 and 1.1.
+The same checkout still rebuilds releases 1.1, 1.2 and 1.3 exactly: `make
+cluster-final` gives the 1.1 top, `make eco-final` the ECO revision of 1.2
+(patches `eco/01_rtl.patch` and `eco/02_bench.patch`), `make
+grade-cluster-final` the grade's top of 1.3, and `make eco2-final` and `make
+grade-eco2-final` the second revision, which adds `eco/03_rtl.patch` and
+`eco/04_bench.patch`. Release 1.3 is the 900 MHz grade of release 1.2,
+closed at 1.111 ns at both levels in the outlines of release 1.1
+([run record](runs/r16_grade.rst)). Release 1.2 added the STOP_AT register as
+an ECO on the routed top of release 1.1.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.3, a `make signoff` from a clean
-checkout of commit `8760735` with the locked files beside it (runs
-T11, K23, E5, GT3 and GK2 in `runs/`), which reproduced the recording runs of the grade
-(GT2, GK1) and the routed DEFs of releases 1.1 and 1.2 (T6, K19, E2) byte for
-byte. `signoff/reports/` holds excerpts of the sign-off runs.
+The figures of release 1.4 come from the recording runs X1 and GX1 at commit
+`2b335d8` and from its release run, which at the time of writing had rebuilt
+every stage once, reproduced the routed DEFs of releases 1.1 to 1.3 (T6, K19,
+E2, GT2, GK1) and of X1 and GX1 byte for byte, signed off both tiles (SIGNOFF
+PASS) and passed every project check, and was running the five tops'
+sign-off. Those of releases 1.3 and 1.2 below
+come from their own release runs, whose layouts this run rebuilt unchanged.
+`signoff/reports/` holds excerpts of the sign-off runs.
+
+### Second ECO revision (release 1.4)
+
+| Target | Specification | 800 MHz (`slv_cluster_eco2`) | 900 MHz (`slv_cluster_900_eco2`) | Run |
+|---|---|---|---|---|
+| function | PROG_LEN below 10 refused, value kept; ID 0x534C5603 | refused at 0 to 9, 10 and 255 taken; bench, model and every promise of the interface at 11 microwords; counter wrap run | the same RTL and bench | S1, sign-off `bench`, `make eco2-sim` |
+| ECO | no start cell moved; at most twice the new cones added; the start's die | 0 moved, 146 added (at most 292), 57 removed, 302 nets routed again | 0 moved, 149 added (at most 298), 24 removed, 297 nets | X1, GX1 |
+| setup at SS, both modes | no negative slack | +154.3 ps (start E2 +154.4) | +78.6 ps (start GK1 +78.7) | X1, GX1 |
+| hold at FF, both modes | no negative slack | +3.0 ps | +3.1 ps | X1, GX1 |
+| flat across both levels | no negative slack | +57.0 ps setup, +4.2 ps hold | +45.0 ps setup, +4.0 ps hold | `make eco2-checks`, `make grade-eco2-checks` |
+| port skew | within 5% of the period of the mean | not yet read | not yet read | release run |
+| sub-step | 32 cycles | 32 | 32 | cluster bench, workload |
+| SLVT share | at most 25% of cells | 0.1% | 5.5% | `make eco2-checks`, `make grade-eco2-checks` |
+| static IR drop | 2% at the top, 3% a rail at the worst tile | not yet read | not yet read | release run |
+| power at TT | recorded against the start | 87.02 mW (E2 87.02) | 98.60 mW (GK1 98.60) | X1, GX1 |
+| die area | the start's | 115,720 um2 | 115,720 um2 | X1, GX1 |
+| sign-off | SIGNOFF PASS | every group without a bench passed on X1; bench, coverage, mutants (28 of 30), gate-level simulation passed in runs of their own; the whole run was under way | every group without a bench, and the bench, passed on GX1; the whole run was under way | X1, GX1, release run |
 
 ### 900 MHz grade (release 1.3)
 
@@ -94,9 +121,22 @@ trees, routing, the top's hold ECO and GDS of both levels, the hand-off
 views, and the project's own checks: round trip, clock skew and insertion,
 flat timing, reset, scan shift through every chain, cell mix with the 25%
 SLVT limit, and the static drop of both levels at each tile. The sign-off
-command gives SIGNOFF PASS for the tile, the 1.1 top, the ECO revision's top
-and both levels of the 900 MHz grade from a clean checkout, and
-`signoff/pending` holds no row.
+command gave SIGNOFF PASS for both tiles, the 1.1 top, the ECO revision's
+top and the grade's top in the release run of 1.3; the release run of 1.4,
+which adds the second revision's top at both grades, was still running at
+this commit. `signoff/pending` holds no row
+of a sign-off check, only the two findings listed below.
+
+The second ECO revision (release 1.4) is closed: the cause of the faults at
+short programs, found by simulation of release 1.2 at every length (run S1),
+the minimum program length derived in the specification and stated in the
+interface with the counter's wrap, the review of the rule before the patch
+was final (findings P-1 to P-7), the RTL and bench patches, the model's rule,
+the ECO at both grades with its own sign-off configurations
+(`slv_cluster_eco2`, `slv_cluster_900_eco2`), hand-off views in their own
+folders, pictures and run records. The project's flat check now counts the
+port budgets from the top's own registers, as sign-off does, and was run on
+every top before and after.
 
 The 900 MHz grade (release 1.3) is closed: its budget from release 1.2's
 layouts (run B1), its plan in the specification, the review of that plan
@@ -118,11 +158,17 @@ The build keys the top's stages on the tile's own stage hash, so a clean
 `make signoff` builds every stage once, and a changed tile rebuilds the top
 in the same call (run record of the grade, Build stages).
 
-RTL freeze: the RTL of release 1.1 stands frozen as of commit `1c6c195`, and
-the ECO revision and the grade change it only through `eco/01_rtl.patch`.
+RTL freeze: the RTL of release 1.1 stands frozen as of commit `1c6c195`. The
+ECO revision and the grade change it only through `eco/01_rtl.patch`, and the
+second revision through that and `eco/03_rtl.patch`.
 
 Open points and weak margins:
 
+- The release run of 1.4 (commit `2b335d8`) had not finished when this
+  README was written: the tops' mutants and DRC were still running. Its
+  verdicts, the second revision's port skew and static drop, and the DEF
+  checksums of X1 and GX1 follow when it ends; until then release 1.4 is
+  not signed off.
 - Crosstalk is not analysed. The router's crosstalk repair is off, and no
   sign-off check measures coupling. The nets at most risk are the trace bus
   (`tr_in_data`, `tr_out_data`), which runs about 90 um through the 10 um
@@ -137,17 +183,24 @@ Open points and weak margins:
   than the flow's (1.4 ps on the trials of 1.1, 0.7 ps on the grade's GK1),
   and to 6 ps at the SRAM inputs. The cluster signs off at +3.0 ps in 1.2 and
   +3.1 ps in the grade, the trace buses at 10 ps or more.
+- Two findings of release 1.4 stand open, each a row of `signoff/pending`.
+  The tile takes the bridge voltage `v` as 0 in every sub-step numbered 0, so
+  after each wrap of the 16-bit sub-step counter (a run of more than 65,536
+  sub-steps) one sub-step loses window 65,535's voltage; only a tile change
+  cures it, and the tiles stay as released. HOST_STEP reads one sub-step high
+  when two host slots lie less than 11 cycles apart, at any length (11 of 12
+  writes with host rows 0 and 31 at 32 microwords); the interface makes the
+  spacing a rule of the program, which the APB registers cannot hold.
 - The grade's top came out at 5.5% SLVT against the plan's 2%: the 30 ps
-  repair margin that covers the flat check's port reference took every path
-  under it. It stays under the 25% limit.
+  repair margin took every path under it. That margin covered the old flat
+  check's port reference, which is now the top's own, so it was not needed
+  (run record of the second revision); the released layouts keep it. It
+  stays under the 25% limit.
 - The south trace stage and the event input register are clocked one tree
   level early to take the derates out of the inputs' hold. At SS they stand
   up to 70 ps before the mean arrival, beyond the port skew bound, and the
   sign-off configurations list them as clocked apart; their port paths are
   still timed against their own arrivals.
-- The project's flat check reads port budgets from the mean arrival of every
-  register, the tiles' included, which lies 17 to 28 ps later than sign-off's
-  reference at the top, so port inputs read worse there and outputs better.
 - The SRAM has a typical view only. Timing through the SRAMs, power and the
   IR drop rest on it with a 10% derate (see the [hand-off views](doc/handoff.rst)).
   The worst hold at the top is on the microcode SRAM's write data.
@@ -164,10 +217,13 @@ Open points and weak margins:
   (`--seed 2`), run as a probe, first caught only 23 of 30; the ECO bench now
   checks for the eight survivors that show at the pins and catches 29 of 30
   and 20 of 20 of that draw. The frozen bench of 1.1 keeps those gaps. The
-  16-bit counter's wrap is not reached in any run.
-- With one-cycle sub-steps (PROG_LEN 0) and probes enabled, a review
-  simulation gave probe words out of order and repeated. This is behaviour of
-  release 1.1, which no run exercises, and it was not investigated.
+  default draw holds no mutant in the second revision's refusal either;
+  faults placed there by hand were all caught. The counter's wrap is run in
+  the second revision's bench (`make eco2-sim`), outside the sign-off list,
+  whose runs must stay short.
+- Releases 1.1 to 1.3 accept any `PROG_LEN`, and below 11 microwords they
+  break the probe order, the detector's fraction, stop and realign timing
+  and HOST_STEP (run S1); release 1.4 refuses those lengths.
 - The machine that made releases 1.0 to 1.2 was replaced, and the routed DEFs
   of T6, K19 and E2 were not kept. Their checksums in `runs/routed_defs.sha256`
   come from a rebuild of the same commit on the new machine, whose sign-off
@@ -180,7 +236,10 @@ Open points and weak margins:
 LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the SDC of the
 `func` and `shift` modes as the timer writes them, into `build/handoff/` with
 a manifest, and the same views of both levels of the 900 MHz grade into
-`build/handoff/grade_900/` with a manifest of their own. The
+`build/handoff/grade_900/`, and of the second revision with its tile at each
+grade into `build/handoff/eco2/` and `build/handoff/grade_900_eco2/`, each
+with a manifest of its own. A chip built from release 1.4 takes one of the
+last two sets. The
 [hand-off views](doc/handoff.rst) list every file with what it leaves out,
 and the [integration notes](doc/integration.rst) give the outline, pins,
 grid, bumps, budgets, scan chains and bring-up order.
@@ -190,8 +249,9 @@ grid, bumps, budgets, scan chains and bring-up order.
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's tests, checks that the cases regenerate unchanged, runs the sign-off
 command's function groups (lock, design, bench, mutants, coverage) at both
-levels and on the ECO revision's patched copy, with that copy's model tests
-and cases, takes the tile through global placement with its placed checks and
+levels and on both ECO revisions' patched copies, with each copy's model
+tests and cases and the second revision's counter-wrap run, checks lock and
+design of the second revision's grade configuration, takes the tile through global placement with its placed checks and
 equivalence, runs early sign-off on both levels and on both levels of the
 900 MHz grade, with lock and design of the grade's configurations, holds both
 placements to the floorplan targets, holds the sign-off feed points to the
@@ -199,12 +259,15 @@ bump plan and sees the floorplan and feed-point checks reject planted faults.
 The grade's function groups are those of `slv_tile` and `slv_cluster_eco`,
 which CI runs, because the grade has the same RTL and benches.
 
-`make signoff` rebuilds both levels of release 1.1, the ECO revision and
-both levels of the grade to GDS and their views, checks the routed DEFs of
-1.1 and 1.2 against `runs/routed_defs.sha256`, hands off the views, runs the
-sign-off command on the two tiles and then on the three tops side by side,
-and runs the project's own checks on every top and on both tiles. From an
-empty `build/` it took 129 minutes on 15 cores. `make tile-final`,
+`make signoff` rebuilds both levels of release 1.1, the ECO revision, both
+levels of the grade and the second revision at both grades to GDS and their
+views, checks the routed DEFs of releases 1.1 to 1.3 against
+`runs/routed_defs.sha256`, hands off the views, runs the sign-off command on
+the two tiles and then on the five tops side by side, and runs the project's
+own checks on every top and on both tiles. From an empty `build/` the run of
+release 1.3 took 129 minutes on 15 cores; with seven configurations the run
+of 1.4 takes over three hours. `make short-program` repeats the simulation of
+release 1.2 at short lengths (run S1). `make tile-final`,
 `make cluster-place` and the other stage targets rebuild each stage when the
 content of its inputs changes, and `make grade-TARGET` runs any of them for
 the grade. `build/` holds every result and is not committed.
@@ -228,5 +291,5 @@ OpenROAD-flow-scripts with its ASAP7 platform, and Python 3 with pytest.
 | `signoff/` | sign-off configurations, locked limits, report excerpts |
 | `scripts/` | CI, the project's own checks and the hand-off |
 | `doc/` | specification, interface, verification plan, design review, hand-off views, integration notes, release note |
-| `eco/` | patches of the ECO revision to the frozen RTL, bench, model and cases |
+| `eco/` | patches of both ECO revisions to the frozen RTL, bench, model and cases |
 | `runs/` | table and records of the runs |
