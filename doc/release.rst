@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Mapusar-SLV is commit ``2b335d8``, the second ECO revision of
+the cluster at both grades. A program must have at least 11 microwords: a
+write of ``PROG_LEN`` below 10 completes with ``apb_pslverr`` and leaves the
+register as it was, as a write while running does, and the ID reads
+0x534C5603 at both grades (Mapusar-SLV interface, Program length). The
+change is a functional ECO on the routed top of release 1.2 (800 MHz, run
+E2) and on the grade's routed top of release 1.3 (900 MHz, run GK1); both
+tiles stay exactly as released. The commits that follow add this note, the
+README's figures, the report excerpts, the run record, the round-trip
+reports of the release run and the second revision's DEF checksums in
+``runs/routed_defs.sha256``; they change no file that a stage reads.
+
+A ``make signoff`` from a clean checkout of that commit, with an empty
+``build/``, an empty home folder, the thread counts of the Makefile and the
+locked files beside the checkout, rebuilt releases 1.1 to 1.3 and the second
+revision at both grades from RTL to GDS and views, and signed off all seven
+configurations (T12, GT4, K24, GK3, E6, X2 and GX2 in ``runs/``):
+
+::
+
+   SIGNOFF PASS slv_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slv_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slv_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slv_cluster_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slv_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS slv_cluster_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS slv_cluster_900_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's own checks passed on every top and on both tiles in the same
+run: round trip (5 cycles on both tiles), clock skew and insertion, flat
+timing with the port budgets counted from the top's own registers, reset,
+scan shift through every chain, cell mix with the 25% SLVT limit and the
+drop of both levels at each tile. The routed DEFs of T6, K19, E2, GT2 and GK1
+matched their committed checksums, and those of the second revision were
+those of the recording runs X1 and GX1, byte for byte. The run took 110
+minutes and built each of its 54 stages once (run record Release 1.4 run).
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* The rule: a minimum program length of 11 microwords, derived in the
+  specification (Program length) from the tile's timing after a window close
+  and a W boundary. Release 1.2 simulated at every short length (run S1)
+  broke the probe port's promises at one to four microwords, with both
+  suspected causes confirmed, and HOST_STEP set the minimum. The interface states what the
+  16-bit sub-step counter, ``SUBSTEP``, ``HOST_STEP``, the probe words'
+  sub-step field and ``STOP_AT`` do past 65,535.
+* The RTL, bench, model and cases: ``eco/03_rtl.patch`` and
+  ``eco/04_bench.patch``, applied over the patches of 1.2 to a copy under
+  ``build/eco2/src``. The bench adds the refusal and acceptance cases, a run
+  at the minimum length with both probe slots of every tile checked word by
+  word against the model, and a run through the counter's wrap (``make
+  eco2-sim``, outside the sign-off list).
+* The ECO on both routed tops, with the scripts of 1.2 taking their start,
+  patches and prefix as settings: 146 cells added and 57 removed at 800 MHz,
+  149 and 24 at 900 MHz, no start cell moved, the die of its start
+  (``signoff/slv_cluster_eco2.toml``, ``signoff/slv_cluster_900_eco2.toml``).
+* The project's flat check counts the port budgets from the mean arrival at
+  the top's own port registers, as the specification does, and was run on
+  every top before and after.
+* ``make handoff`` adds ``build/handoff/eco2`` and
+  ``build/handoff/grade_900_eco2``; a chip built from release 1.4 takes one
+  of these two sets.
+
+============================  ==================  ==================
+Figure                        800 MHz (X2)        900 MHz (GX2)
+============================  ==================  ==================
+start                         E2                  GK1
+tile setup at SS / hold FF    +65.2 / +10.7 ps    +55.0 / +11.8 ps
+cluster setup / hold          +154.3 / +3.0 ps    +78.6 / +3.1 ps
+flat setup / hold             +57.0 / +4.2 ps     +45.0 / +4.0 ps
+port skew                     18.3 ps             25.5 ps
+tile / cluster SLVT           4.1% / 0.1%         4.6% / 5.5%
+tile / cluster power (TT)     4.99 / 87.02 mW     5.66 / 98.60 mW
+top static drop VDD / VSS     0.92% / 0.99%       1.03% / 1.12%
+worst tile, both levels       1.20% / 1.18%       1.39% / 1.40%
+die areas                     7,367 / 115,720     7,367 / 115,720
+============================  ==================  ==================
+
+Releases 1.1, 1.2 and 1.3 are rebuilt from the same checkout: ``make
+cluster-final`` gives the 1.1 top, ``make eco-final`` the ECO revision of 1.2
+(from exactly ``eco/01_rtl.patch`` and ``eco/02_bench.patch``), ``make
+tile-final`` the 800 MHz tile of all three, and ``make grade-tile-final`` and
+``make grade-cluster-final`` both levels of 1.3. ``make eco2-final`` and
+``make grade-eco2-final`` give the second revision. Every ``make signoff``
+checks the routed DEFs of all of them against ``runs/routed_defs.sha256``
+and signs them off beside the second revision.
+
+Two findings stand open as rows of ``signoff/pending``, since only a tile
+change would cure them and the tiles stay as released: after each wrap of the
+sub-step counter one sub-step takes the bridge voltage as 0, and
+``HOST_STEP`` reads one sub-step high when two host slots lie less than 11
+cycles apart, which the interface makes a rule of the program.
+
 Release 1.3
 -----------
 

@@ -66,6 +66,13 @@ GK2    top900   release, sign-off     +78.7     0         +3.1      0         0 
 S1     cluster  1.2 RTL, short progs  n/a       n/a       n/a       n/a       n/a    n/a       `Short programs <r18_short_program.rst>`_
 X1     ECO2     recorded, routed      +154.3    0         +3.0      0         n/a    3,993     `Second revision <r19_eco2.rst>`_
 GX1    ECO2900  recorded, routed      +78.6     0         +3.1      0         n/a    3,980     `Second revision <r19_eco2.rst>`_
+T12    tile     release, sign-off     +65.2     0         +10.7     0         0      3,858     `Release 1.4 run <r20_release.rst>`_
+GT4    tile900  release, sign-off     +55.0     0         +11.8     0         0      3,895     `Release 1.4 run <r20_release.rst>`_
+K24    cluster  release, sign-off     +154.3    0         +3.0      0         0      3,960     `Release 1.4 run <r20_release.rst>`_
+GK3    top900   release, sign-off     +78.7     0         +3.1      0         0      3,970     `Release 1.4 run <r20_release.rst>`_
+E6     ECO      release, sign-off     +154.4    0         +3.0      0         0      3,986     `Release 1.4 run <r20_release.rst>`_
+X2     ECO2     release, sign-off     +154.3    0         +3.0      0         0      3,993     `Release 1.4 run <r20_release.rst>`_
+GX2    ECO2900  release, sign-off     +78.6     0         +3.1      0         0      3,980     `Release 1.4 run <r20_release.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
@@ -98,6 +105,8 @@ short-program``). X1 and GX1 are the second revision's tops on E2 and GK1
 (``slv_cluster_eco2``, ``slv_cluster_900_eco2``); they were signed off in
 the groups that need no bench, and recorded their figures with the groups
 that give them (the power with the tiles' own runs).
+The release run of 1.4 (T12, GT4, K24, GK3, E6, X2, GX2, commit ``2b335d8``)
+reproduced T6, GT2, K19, GK1, E2, X1 and GX1 byte for byte.
 T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
 release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
 them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that

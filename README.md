@@ -12,11 +12,11 @@ hardened on ASAP7 in two levels: `slv_tile`, placed twelve times, and the top
 
 ![Routed cluster: three SRAMs at the west end, twelve tiles either side of the spine, trace bus through the channels](doc/images/slv_cluster_routed.png)
 
-Release 1.4 is being signed off at commit `2b335d8`: its release run (a
-`make signoff` from a clean checkout) was still running when this README was
-written, so release 1.3 (commit `8760735`) is the last release signed off in
-full. Release 1.4 is the second ECO revision of
-the cluster at both grades: a program must have at least 11 microwords, so a
+Release 1.4 is commit `2b335d8`, signed off: one `make signoff` from a clean
+checkout of it gave SIGNOFF PASS for all seven configurations and passed
+every project check ([release note](doc/release.rst), run record
+[Release 1.4 run](runs/r20_release.rst)). Release 1.4 is the second ECO
+revision of the cluster at both grades: a program must have at least 11 microwords, so a
 write of `PROG_LEN` below 10 completes with `apb_pslverr` and leaves the
 register as it was, and the ID reads 0x534C5603. The change is a functional
 ECO on the routed tops of release 1.2 (800 MHz, run E2) and release 1.3
@@ -42,31 +42,31 @@ an ECO on the routed top of release 1.1.
 
 ## Targets and results
 
-The figures of release 1.4 come from the recording runs X1 and GX1 at commit
-`2b335d8` and from its release run, which at the time of writing had rebuilt
-every stage once, reproduced the routed DEFs of releases 1.1 to 1.3 (T6, K19,
-E2, GT2, GK1) and of X1 and GX1 byte for byte, signed off both tiles (SIGNOFF
-PASS) and passed every project check, and was running the five tops'
-sign-off. Those of releases 1.3 and 1.2 below
-come from their own release runs, whose layouts this run rebuilt unchanged.
-`signoff/reports/` holds excerpts of the sign-off runs.
+The figures of release 1.4 come from its release run at commit `2b335d8`
+(runs T12, GT4, K24, GK3, E6, X2 and GX2), which rebuilt every stage once and
+reproduced the routed DEFs of releases 1.1 to 1.3 (T6, K19, E2, GT2, GK1) and
+of the recording runs X1 and GX1 byte for byte; the commits after it change
+documents only. Those of releases 1.3 and 1.2 below come from their own
+release runs, whose layouts this run rebuilt unchanged, so their figures
+hold for it too. `signoff/reports/` holds the sign-off command's whole
+output of each run of the release run of 1.4.
 
 ### Second ECO revision (release 1.4)
 
 | Target | Specification | 800 MHz (`slv_cluster_eco2`) | 900 MHz (`slv_cluster_900_eco2`) | Run |
 |---|---|---|---|---|
 | function | PROG_LEN below 10 refused, value kept; ID 0x534C5603 | refused at 0 to 9, 10 and 255 taken; bench, model and every promise of the interface at 11 microwords; counter wrap run | the same RTL and bench | S1, sign-off `bench`, `make eco2-sim` |
-| ECO | no start cell moved; at most twice the new cones added; the start's die | 0 moved, 146 added (at most 292), 57 removed, 302 nets routed again | 0 moved, 149 added (at most 298), 24 removed, 297 nets | X1, GX1 |
-| setup at SS, both modes | no negative slack | +154.3 ps (start E2 +154.4) | +78.6 ps (start GK1 +78.7) | X1, GX1 |
-| hold at FF, both modes | no negative slack | +3.0 ps | +3.1 ps | X1, GX1 |
-| flat across both levels | no negative slack | +57.0 ps setup, +4.2 ps hold | +45.0 ps setup, +4.0 ps hold | `make eco2-checks`, `make grade-eco2-checks` |
-| port skew | within 5% of the period of the mean | not yet read | not yet read | release run |
+| ECO | no start cell moved; at most twice the new cones added; the start's die | 0 moved, 146 added (at most 292), 57 removed, 302 nets routed again | 0 moved, 149 added (at most 298), 24 removed, 297 nets | X2, GX2 |
+| setup at SS, both modes | no negative slack | +154.3 ps (start E2 +154.4) | +78.6 ps (start GK1 +78.7) | X2, GX2 |
+| hold at FF, both modes | no negative slack | +3.0 ps | +3.1 ps | X2, GX2 |
+| flat across both levels | no negative slack | +57.0 ps setup, +4.2 ps hold | +45.0 ps setup, +4.0 ps hold | `make eco2-checks`, `make grade-eco2-checks`, release run |
+| port skew | within 5% of the period of the mean | 18.3 ps (62.5 allowed), the early input stages listed as clocked apart | 25.5 ps (55.6 allowed), the same | X2, GX2 |
 | sub-step | 32 cycles | 32 | 32 | cluster bench, workload |
-| SLVT share | at most 25% of cells | 0.1% | 5.5% | `make eco2-checks`, `make grade-eco2-checks` |
-| static IR drop | 2% at the top, 3% a rail at the worst tile | not yet read | not yet read | release run |
-| power at TT | recorded against the start | 87.02 mW (E2 87.02) | 98.60 mW (GK1 98.60) | X1, GX1 |
-| die area | the start's | 115,720 um2 | 115,720 um2 | X1, GX1 |
-| sign-off | SIGNOFF PASS | every group without a bench passed on X1; bench, coverage, mutants (28 of 30), gate-level simulation passed in runs of their own; the whole run was under way | every group without a bench, and the bench, passed on GX1; the whole run was under way | X1, GX1, release run |
+| SLVT share | at most 25% of cells | tile 4.1%, top 0.1% | tile 4.6%, top 5.5% | `make eco2-checks`, `make grade-eco2-checks`, release run |
+| static IR drop | 1% in the tile, 2% at the top, 3% a rail at the worst tile | tile 0.46%; top 0.92% VDD, 0.99% VSS; both at the worst tile 1.20% VDD, 1.18% VSS | tile 0.59%; top 1.03% VDD, 1.12% VSS; both 1.39% VDD, 1.40% VSS | T12, GT4, X2, GX2, `make eco2-ir-combined`, `make grade-eco2-ir-combined` |
+| power at TT | recorded against the start | 87.02 mW (E2 87.02) | 98.60 mW (GK1 98.60) | X2, GX2 |
+| die area | the start's | 115,720 um2 | 115,720 um2 | X2, GX2 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS for `slv_cluster_eco2` (31 passed), with its tile `slv_tile` | SIGNOFF PASS for `slv_cluster_900_eco2` (31 passed), with its tile `slv_tile_900` | X2, GX2, T12, GT4 |
 
 ### 900 MHz grade (release 1.3)
 
@@ -121,10 +121,9 @@ trees, routing, the top's hold ECO and GDS of both levels, the hand-off
 views, and the project's own checks: round trip, clock skew and insertion,
 flat timing, reset, scan shift through every chain, cell mix with the 25%
 SLVT limit, and the static drop of both levels at each tile. The sign-off
-command gave SIGNOFF PASS for both tiles, the 1.1 top, the ECO revision's
-top and the grade's top in the release run of 1.3; the release run of 1.4,
-which adds the second revision's top at both grades, was still running at
-this commit. `signoff/pending` holds no row
+command gave SIGNOFF PASS for all seven configurations (both tiles, the 1.1
+top, the ECO revision's top, the grade's top and the second revision's top
+at both grades) in the release run of 1.4 at commit `2b335d8`. `signoff/pending` holds no row
 of a sign-off check, only the two findings listed below.
 
 The second ECO revision (release 1.4) is closed: the cause of the faults at
@@ -164,11 +163,6 @@ second revision through that and `eco/03_rtl.patch`.
 
 Open points and weak margins:
 
-- The release run of 1.4 (commit `2b335d8`) had not finished when this
-  README was written: the tops' mutants and DRC were still running. Its
-  verdicts, the second revision's port skew and static drop, and the DEF
-  checksums of X1 and GX1 follow when it ends; until then release 1.4 is
-  not signed off.
 - Crosstalk is not analysed. The router's crosstalk repair is off, and no
   sign-off check measures coupling. The nets at most risk are the trace bus
   (`tr_in_data`, `tr_out_data`), which runs about 90 um through the 10 um
@@ -261,12 +255,12 @@ which CI runs, because the grade has the same RTL and benches.
 
 `make signoff` rebuilds both levels of release 1.1, the ECO revision, both
 levels of the grade and the second revision at both grades to GDS and their
-views, checks the routed DEFs of releases 1.1 to 1.3 against
-`runs/routed_defs.sha256`, hands off the views, runs the sign-off command on
+views, checks the routed DEFs of releases 1.1 to 1.3 and of the second
+revision against `runs/routed_defs.sha256`, hands off the views, runs the sign-off command on
 the two tiles and then on the five tops side by side, and runs the project's
-own checks on every top and on both tiles. From an empty `build/` the run of
-release 1.3 took 129 minutes on 15 cores; with seven configurations the run
-of 1.4 takes over three hours. `make short-program` repeats the simulation of
+own checks on every top and on both tiles. From an empty `build/` the release run of
+1.4 took 110 minutes on 15 cores, most of it the five tops' sign-off side by
+side (run record Release 1.4 run). `make short-program` repeats the simulation of
 release 1.2 at short lengths (run S1). `make tile-final`,
 `make cluster-place` and the other stage targets rebuild each stage when the
 content of its inputs changes, and `make grade-TARGET` runs any of them for
