@@ -13,8 +13,9 @@ change is a functional ECO on the routed top of release 1.2 (800 MHz, run
 E2) and on the grade's routed top of release 1.3 (900 MHz, run GK1); both
 tiles stay exactly as released. The commits that follow add this note, the
 README's figures, the report excerpts, the run record, the round-trip
-reports of the release run and the second revision's DEF checksums in
-``runs/routed_defs.sha256``; they change no file that a stage reads.
+reports of the release run, the second revision's DEF checksums in
+``runs/routed_defs.sha256`` and CI's install of pytest; they change no file
+that a stage reads.
 
 A ``make signoff`` from a clean checkout of that commit, with an empty
 ``build/``, an empty home folder, the thread counts of the Makefile and the

@@ -46,7 +46,8 @@ The figures of release 1.4 come from its release run at commit `2b335d8`
 (runs T12, GT4, K24, GK3, E6, X2 and GX2), which rebuilt every stage once and
 reproduced the routed DEFs of releases 1.1 to 1.3 (T6, K19, E2, GT2, GK1) and
 of the recording runs X1 and GX1 byte for byte; the commits after it change
-documents only. Those of releases 1.3 and 1.2 below come from their own
+no file that a stage reads (documents, records, the second revision's DEF
+checksums and CI's install of pytest). Those of releases 1.3 and 1.2 below come from their own
 release runs, whose layouts this run rebuilt unchanged, so their figures
 hold for it too. `signoff/reports/` holds the sign-off command's whole
 output of each run of the release run of 1.4.
