@@ -26,7 +26,7 @@ DR-5      serious   A core reset drops host trace words.         Trace stages ha
 DR-6      serious   A table load during a run takes effect at    Table and configuration loads only while          ``cluster:busy``
                     an undefined point.                          stopped.
 DR-7      serious   A coefficient change stops all converters.   One pending register access per tile, performed   ``cluster:host``, ``tile:host``
-                                                                 in the host slot of the next sub-step.
+                                                                 in the first host slot that it reaches.
 DR-8      serious   A 12-bit APB address cannot hold direct      Every window is indirect; a 64-bit row commits    ``cluster:readback``
                     SRAM and tile windows.                       on its second data write.
 DR-9      serious   Channel rows get no well taps.               Plain channels under hard blockages; trace bits   early sign-off (tap rule) on the placed

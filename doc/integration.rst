@@ -261,8 +261,10 @@ Bring-up sequence
    its tables through ``TABLE_LOAD``.
 4. Send the start word on the event port. Sub-step 0 begins 64 cycles later,
    and the event source follows the window grid from there.
-5. While running, change a coefficient through ``TILE_WDATA``; it takes effect
-   in the host slot of the next sub-step, which ``HOST_STEP`` reports.
+5. While running, change a coefficient through ``TILE_WDATA``. A register
+   access in a run is performed in the first host slot that it reaches, which
+   may lie in the sub-step under way, and ``HOST_STEP`` records that slot's
+   sub-step (Mapusar-SLV interface, APB registers).
 6. Stop with a stop word or ``CTRL``, or let ``STOP_AT`` (ECO revision only)
    end the run after a chosen sub-step; SRAM and table loads are refused
    until the sequencer has stopped.

@@ -274,7 +274,10 @@ the leg's own level changes nothing. At the window's end,
 Edges of a leg sent out of time order leave ``v`` undefined.
 
 While the sequencer is stopped, every event for a tile sets its leg's level at
-once, nothing is buffered, and the buffers are empty.
+once, nothing is buffered, and the buffers are empty. While a start is
+pending, an event handed over up to ``G - 2`` does the same, whatever its
+window. The source sends none in cycle ``G - 1``, because the tiles would
+judge it against their old window.
 
 Control words
 ~~~~~~~~~~~~~
@@ -291,15 +294,24 @@ Code     Command    Effect
 1        realign    The running sub-step finishes, the sequencer idles, and the
                     next sub-step begins at the new grid point ``t + 320``. The
                     sub-step and window numbers go on counting. Ignored and
-                    counted while stopped.
-2        stop       The running sub-step finishes and the sequencer stops.
+                    counted while stopped. ``op_run`` stays high through the
+                    gap, so the first W boundary after it sends the probe
+                    words of the sub-step before the gap and updates the
+                    detector.
+2        stop       The running sub-step finishes and the sequencer stops. No
+                    effect while stopped, and not counted.
 =======  =========  ==============================================================
 
 The sequencer sees a control word two cycles after its handover, and the
 fetch of sub-step ``n`` ends three cycles before ``P(n+1)``. So a realign or
 stop word handed over in ``[P(n), P(n+1) - 5]`` acts on sub-step ``n``, and
 one handed over in the last four cycles of window ``n`` acts on sub-step
-``n+1``, at every program length.
+``n+1``, at every program length. So a control word handed over in the last
+four cycles of a run's last sub-step acts as one while stopped (a start starts
+a run, a realign is counted). A stop or realign word handed over in the last
+four cycles before the grid point of a pending start or of a realign gap acts
+on the sub-step that begins there. When a stop and a realign act on the same
+sub-step, the stop wins and the realign is not counted.
 
 320 cycles is longer than the longest program (256 microwords) and the
 pipeline drain, so no sub-step is ever cut short. The window that is open when
@@ -400,11 +412,14 @@ has not been written since reset, so it always equals the last value written
 to the entry.
 
 While ``op_run`` is low, the microword fields still flow through the lanes,
-but ``op_step`` and ``op_host`` count only while ``op_run`` is high. When
-``op_run`` falls, the event buffer empties without counting drops. The full
-test uses the count before the cycle's own pop, and an arrival drop and a
-head drop in one cycle count two. The tile does not check the tile field of
-an event word; the spine delivers only its own events.
+but ``op_step`` and ``op_host`` count only while ``op_run`` is high. The
+cluster sends all-zero microwords (HOLD, no write) whenever no sub-step is
+fetched, so the accumulators keep their values while stopped, while a start is
+pending and over a realign gap. When ``op_run`` falls, the event buffer
+empties without counting drops. The full test uses the count before the
+cycle's own pop, and an arrival drop and a head drop in one cycle count two.
+The tile does not check the tile field of an event word; the spine delivers
+only its own events.
 
 Configuration items:
 
@@ -417,7 +432,8 @@ Item   Fields
 =====  ======================================================================
 
 A core reset clears the probe and detector items (entry 0, disabled), the
-legs' levels (low), the watched values, the mode and the drop count. The
+legs' levels (low), the watched values, the mode, the detector history (0),
+the crossing fraction, the collision bit and the drop count. The
 tile's ``rb_valid`` and ``prb_valid`` are low, and no write port writes the
 register file, from the second cycle after ``rst_n`` is low at its pins, and a load word in the first cycle after
 ``rst_n`` rises is taken. A probe word offered on ``pr_valid`` stays offered,
@@ -436,18 +452,21 @@ part it is built into.
 
 Every register is 32 bits. Addresses are byte addresses. ``ID`` lives in the
 ``pclk`` domain; all others are core registers, reached through the
-handshake described below. An access to an address not listed completes with
-``apb_pslverr`` and reads 0.
+handshake described below. Every core register resets to 0 with ``rst_n``,
+except PROG_LEN, which resets to 31. Bits outside a register's fields read 0
+and are ignored on write, except in TILE_READ, which takes its whole word as
+the value. An access to an address not listed completes with ``apb_pslverr``
+and reads 0.
 
 =======  ==============  ====  =============================================================
 Addr     Name            Acc   Content
 =======  ==============  ====  =============================================================
 0x000    ID              R     0x534C5601 in release 1.1, 0x534C5602 in the ECO revision (release 1.2) and its 900 MHz grade (release 1.3), 0x534C5603 in the second ECO revision (release 1.4) at both grades
-0x004    CTRL            W     ``[0]`` stop at the end of the running sub-step
+0x004    CTRL            W     ``[0]`` stop at the end of the running sub-step; a write with ``[0]`` low has no effect
 0x008    STATUS          R     ``[0]`` running, ``[1]`` start pending, ``[2]`` loader busy
-0x00C    PROG_LEN        RW    ``[7:0]`` program length minus one (reset 31); at least 10 in the second ECO revision
+0x00C    PROG_LEN        RW    ``[7:0]`` program length minus one; at least 10 in the second ECO revision
 0x010    SUBSTEP         R     ``[15:0]`` sub-step counter
-0x014    HOST_STEP       R     ``[15:0]`` sub-step in which the last host register access was done
+0x014    HOST_STEP       R     ``[15:0]`` sub-step of the host slot that performed the last TILE_WDATA or register read; a status read leaves it unchanged
 0x018    EV_DROP         RW    ``[15:0]`` cluster-level event drops; a write clears
 0x01C    PR_DROP         RW    ``[15:0]`` probe drops; a write clears
 0x020    SRAM_ADDR       RW    ``[7:0]`` row, ``[9:8]`` SRAM (0 microcode, 1 magnetizing, 2 inductor)
@@ -462,7 +481,7 @@ Addr     Name            Acc   Content
 0x04C    TILE_RDATA      R     data of the last tile read
 0x050    TILE_CONFIG     W     configuration item ``TILE_ADDR[12:8]`` of tile ``TILE_ADDR[3:0]``
 0x054    TABLE_LOAD      W     ``[3:0]`` tile (15: all), ``[12:8]`` magnetizing model, ``[20:16]`` inductor model
-0x058    STOP_AT         RW    ``[15:0]`` sub-step number, ``[16]`` enable (reset 0); ECO revision only
+0x058    STOP_AT         RW    ``[15:0]`` sub-step number, ``[16]`` enable; ECO revision only
 =======  ==============  ====  =============================================================
 
 In release 1.1, STOP_AT is not decoded: an access to 0x058 completes with
@@ -513,8 +532,9 @@ after it too. To let STATUS settle, software makes no register access between
 the handover of a start word and the grid origin, and no TILE_WDATA, TILE_READ
 or TILE_CONFIG access between a stop word or CTRL stop and the STATUS read
 that shows the sequencer stopped.
-A register write in a run takes effect in the host slot of the next sub-step,
-and HOST_STEP records that sub-step.
+A register access in a run is performed in the first host slot that it
+reaches (Latencies), which may lie in the sub-step under way, and HOST_STEP
+records that slot's sub-step.
 
 Program length
 ~~~~~~~~~~~~~~
@@ -639,16 +659,25 @@ synchronizer that asserts at once, so a short reset pulse is not missed.
 Latencies
 ---------
 
-=============================================  ==========================================
-Path                                           Cycles
-=============================================  ==========================================
-``ev_*`` handover to the tiles' ``evt_*``      ``D`` = 3
-issue register to the tiles' ``op_*`` pins     2 (3 register stages with the tile's own)
-tile ``rb_*`` to TILE_RDATA                    2
-core-register APB transfer                     4 wait states (6 ``pclk`` cycles)
-table load                                     about 25, 16 load-bus words; 7 wait states
-SRAM row write or read                         4 after the request is seen
-=============================================  ==========================================
+==============================================  ==========================================
+Path                                            Cycles
+==============================================  ==========================================
+``ev_*`` handover to the tiles' ``evt_*``       ``D`` = 3
+issue register to the tiles' ``op_*`` pins      2 (3 register stages with the tile's own)
+``rst_n`` falling to the tiles' ``rst_n`` pins  2
+tile ``rb_*`` to TILE_RDATA                     2
+core-register APB transfer                      4 wait states (6 ``pclk`` cycles)
+TILE_WDATA, or TILE_READ of a tile, in a run    performed in the first host slot whose
+                                                microword is in R from the ninth ``clk``
+                                                edge after the ``pclk`` edge that first
+                                                samples ``apb_penable`` high (17 cycles
+                                                after the edge that samples the setup
+                                                phase at 800 MHz with ``pclk`` at
+                                                100 MHz); no earlier slot is used
+table load                                      about 25, 16 load-bus words; 7 wait states
+                                                with ``pclk`` at 100 MHz, at both grades
+SRAM row write or read                          4 after the request is seen
+==============================================  ==========================================
 
 Resets
 ------

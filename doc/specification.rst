@@ -183,13 +183,14 @@ trunk that they share: on release 1.0 the trace inputs needed 61.5 ps on
 average from the reference register's launch (46 ps of derates, 26 ps of them
 on the shared trunk, 8 ps of uncertainty and 7.5 ps of hold time), while the
 port's own wire and buffer gave 41 ps, so each trace bit carried about three
-hold buffers. The trace stages and the event input register are therefore
-clocked one tree level early, 9 to 39 ps at FF and up to 70 ps at SS. The
-north trace stage moves with the south one, so the hop between them stays
-balanced, and the trace outputs' hold check, which credits the shared trunk,
-keeps its slack. These registers are listed in the sign-off configuration as
-clocked apart from the others, and their port paths are timed against their
-own arrivals.
+hold buffers. The south trace stage and the event input register are
+therefore clocked one tree level early, 9 to 39 ps at FF and up to 70 ps at
+SS. The north trace stage stays on the tree, because the hold of its outputs
+is timed flat against the tiles' registers as well and has no room for an
+early launch. The hop from the early south stage to the north stage is then
+the top's worst hold path at FF. The early registers are listed in the
+sign-off configuration as clocked apart from the others, and their port paths
+are timed against their own arrivals.
 
 Hold at the top is repaired in two steps. Before routing, the flow repairs to
 a 5 ps margin, the mean amount by which the placement and global-route
