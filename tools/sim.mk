@@ -63,6 +63,9 @@ ECO_SIM_SRC ?= $(ECO)/src
 ECO_SIM_RTL = $(ECO_SIM_SRC)/rtl/slv_pkg.sv $(filter-out $(ECO_SIM_SRC)/rtl/slv_pkg.sv,$(sort $(wildcard $(ECO_SIM_SRC)/rtl/slv_*.sv))) \
 	$(sort $(wildcard $(ECO_SIM_SRC)/tb/models/*.sv))
 ECO_SIM_SEEDS ?= 1 2 3
+# With ECO_SIM_WHITE_BOX set, the bench is built with its runs that hold
+# flops inside the cluster, which sign-off's bench may not do.
+ECO_SIM_DEFINES = $(if $(ECO_SIM_WHITE_BOX),-DSLV_WHITE_BOX)
 ECO_SIM_RUNS ?= $(CLUSTER_RUNS) $(ECO_EXTRA_RUNS)
 ECO_SIM_LOGS = $(foreach seed,$(ECO_SIM_SEEDS),$(foreach run,$(ECO_SIM_RUNS),$(ECO_SIM_DIR)/seed$(seed)/$(run).log))
 
@@ -73,7 +76,7 @@ eco-sim: $(ECO_SIM_LOGS)
 $(ECO_SIM_DIR)/seed%.log: FORCE
 	@mkdir -p $(dir $@)
 	$(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --cache $(ECO_SIM_DIR)/cache \
-	  --seed $(patsubst seed%,%,$(notdir $(patsubst %/,%,$(dir $@)))) $(ECO_SIM_RTL) $(ECO_SIM_SRC)/tb/slv_cluster_tb.sv \
+	  --seed $(patsubst seed%,%,$(notdir $(patsubst %/,%,$(dir $@)))) $(ECO_SIM_RTL) $(ECO_SIM_DEFINES) $(ECO_SIM_SRC)/tb/slv_cluster_tb.sv \
 	  --top slv_cluster_tb +test=$(basename $(notdir $@)) +period_ns=$(SIM_PERIOD_NS) \
 	  > $@.part 2>&1 || (tail -5 $@.part; false)
 	@test "$$(tail -1 $@.part)" = "BENCH PASS" || (tail -5 $@.part; false)
@@ -117,3 +120,16 @@ $(SHORT_DIR)/prog_len_%.log: tb/slv_short_program_tb.sv scripts/short_program_ca
 
 $(SHORT_DIR)/wrap_%.log: tb/slv_short_program_tb.sv scripts/short_program_cases.py | eco-src
 	$(call short_program_run,wrap,$*,+wrap)
+
+# A bench run on a patched copy of the sources, one log a run: source folder,
+# bench, test, seed, cache folder, log. The run passes when its last line is
+# BENCH PASS.
+define run_copy_bench
+	@mkdir -p $(dir $(6)) $(5)
+	$(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --cache $(5) --seed $(4) \
+	  $(1)/rtl/slv_pkg.sv $(filter-out $(1)/rtl/slv_pkg.sv,$(sort $(wildcard $(1)/rtl/slv_*.sv))) \
+	  $(sort $(wildcard $(1)/tb/models/*.sv)) $(1)/tb/$(2).sv --top $(2) +test=$(3) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(6).part 2>&1 || (tail -5 $(6).part; false)
+	@test "$$(tail -1 $(6).part)" = "BENCH PASS" || (tail -5 $(6).part; false)
+	@mv $(6).part $(6)
+endef

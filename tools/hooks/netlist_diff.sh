@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Registers whose next state differs between two netlists of one design:
 #   netlist_diff.sh WORK OLD NEW LIB_LIST REPORT
+# DIFF_TOP names the design (slv_cluster by default) and DIFF_CLOCKS its
+# clock ports (clk and pclk by default).
 # Registers are paired by name. The comparison must find a difference, so
 # only the answers "not equivalent" and "unpaired registers" pass, and the
 # report's diagnosis lists the points.
@@ -20,14 +22,17 @@ while read -r lib; do
   libs+=("'$lib'")
 done < <(tr ' ' '\n' < "$lib_list")
 joined_libs=$(IFS=,; echo "${libs[*]}")
+top=${DIFF_TOP:-slv_cluster}
+clocks=$(printf "'%s'," ${DIFF_CLOCKS:-clk pclk})
+clocks=${clocks%,}
 
 cat > "$work/job.yaml" <<JOB
 input_paths: ['in/old.v', 'in/new.v']
-verilog_design1_top: 'slv_cluster'
-verilog_design2_top: 'slv_cluster'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$joined_libs]
 registers: paired
-clock: ['clk', 'pclk']
+clock: [$clocks]
 control_rule: off
 threads: ${THREADS:-4}
 budget_wall_s: 1200
@@ -74,17 +79,31 @@ if not fresh:
 with open(seen_file, "a") as handle:
     for point in fresh:
         handle.write(json.dumps(point, sort_keys=True) + "\n")
-for netlist in netlists:
+# A register's data pin is tied low, the golden side's in the old netlist and
+# the candidate side's in the new one. An output port's driver and readers get
+# a net of their own, and the port is tied low.
+for netlist, side in zip(netlists, ("golden", "candidate")):
     text = open(netlist).read()
     for point in fresh:
-        for side in ("golden", "candidate"):
-            register, _, kind = point[side].rpartition(":")
-            if kind != "data":
-                sys.exit(f"netlist_diff: a differing point that is not a register's data: {point[side]}")
-            pattern = re.compile(r"(\\" + re.escape(register) + r"\s*\([^;]*?\.D\()[^)]*(\))", re.S)
-            text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text)
-            if count != 1:
-                sys.exit(f"netlist_diff: {register} found {count} times in {netlist}")
+        register, _, kind = point[side].rpartition(":")
+        if not register and re.match(r"^[A-Za-z_]\w*(\[\d+\])?$", kind):
+            port = kind
+            cut = "netlist_diff_cut_" + re.sub(r"\W", "_", port)
+            if f"wire {cut};" in text:
+                continue
+            pattern = re.compile(r"(\.\w+\()" + re.escape(port) + r"(\))")
+            text, count = pattern.subn(lambda match: match.group(1) + cut + match.group(2), text)
+            if count == 0:
+                sys.exit(f"netlist_diff: output {port} has no driver in {netlist}")
+            end = text.rindex("endmodule")
+            text = text[:end] + f"  wire {cut};\n  assign {port} = 1'b0;\n" + text[end:]
+            continue
+        if kind != "data":
+            sys.exit(f"netlist_diff: a differing point that is neither a register's data nor an output: {point[side]}")
+        pattern = re.compile(r"(\\" + re.escape(register) + r"\s*\([^;]*?\.D\()[^)]*(\))", re.S)
+        text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text)
+        if count != 1:
+            sys.exit(f"netlist_diff: {register} found {count} times in {netlist}")
     open(netlist, "w").write(text)
 PY
 done
