@@ -79,31 +79,35 @@ if not fresh:
 with open(seen_file, "a") as handle:
     for point in fresh:
         handle.write(json.dumps(point, sort_keys=True) + "\n")
-# A register's data pin is tied low, the golden side's in the old netlist and
-# the candidate side's in the new one. An output port's driver and readers get
+# The comparison pairs registers by name or behaviour, so both registers of a
+# differing point have their data pins tied low in each netlist that holds
+# them, and the two sides stay alike. An output port's driver and readers get
 # a net of their own, and the port is tied low.
-for netlist, side in zip(netlists, ("golden", "candidate")):
+for netlist in netlists:
     text = open(netlist).read()
     for point in fresh:
-        register, _, kind = point[side].rpartition(":")
-        if not register and re.match(r"^[A-Za-z_]\w*(\[\d+\])?$", kind):
-            port = kind
-            cut = "netlist_diff_cut_" + re.sub(r"\W", "_", port)
-            if f"wire {cut};" in text:
+        for name in sorted({point["golden"], point["candidate"]}):
+            register, _, kind = name.rpartition(":")
+            if not register and re.match(r"^[A-Za-z_]\w*(\[\d+\])?$", kind):
+                port = kind
+                cut = "netlist_diff_cut_" + re.sub(r"\W", "_", port)
+                if f"wire {cut};" in text:
+                    continue
+                pattern = re.compile(r"(\.\w+\()" + re.escape(port) + r"(\))")
+                text, count = pattern.subn(lambda match: match.group(1) + cut + match.group(2), text)
+                if count == 0:
+                    sys.exit(f"netlist_diff: output {port} has no driver in {netlist}")
+                header = text.index(";", text.index("module ")) + 1
+                text = text[:header] + f"\n  wire {cut};" + text[header:]
+                end = text.rindex("endmodule")
+                text = text[:end] + f"  assign {port} = 1'b0;\n" + text[end:]
                 continue
-            pattern = re.compile(r"(\.\w+\()" + re.escape(port) + r"(\))")
-            text, count = pattern.subn(lambda match: match.group(1) + cut + match.group(2), text)
-            if count == 0:
-                sys.exit(f"netlist_diff: output {port} has no driver in {netlist}")
-            end = text.rindex("endmodule")
-            text = text[:end] + f"  wire {cut};\n  assign {port} = 1'b0;\n" + text[end:]
-            continue
-        if kind != "data":
-            sys.exit(f"netlist_diff: a differing point that is neither a register's data nor an output: {point[side]}")
-        pattern = re.compile(r"(\\" + re.escape(register) + r"\s*\([^;]*?\.D\()[^)]*(\))", re.S)
-        text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text)
-        if count != 1:
-            sys.exit(f"netlist_diff: {register} found {count} times in {netlist}")
+            if kind != "data":
+                sys.exit(f"netlist_diff: a differing point that is neither a register's data nor an output: {name}")
+            pattern = re.compile(r"(\\" + re.escape(register) + r"\s*\([^;]*?\.D\()[^)]*(\))", re.S)
+            text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text)
+            if count > 1:
+                sys.exit(f"netlist_diff: {register} found {count} times in {netlist}")
     open(netlist, "w").write(text)
 PY
 done
@@ -112,17 +116,20 @@ if [ "$status" -eq 1 ]; then
   exit 1
 fi
 
-# the last run's report, with the differing points of every round
-python3 - report.json failing.jsonl "$report" <<'PY'
+# The last run's report, with the differing points of every round. Registers
+# without a partner are those of the first round, since the tied registers of
+# later rounds are constant and no longer pair.
+python3 - report.json report_1.json failing.jsonl "$report" <<'PY'
 import json, sys
-last, seen_file, out = sys.argv[1:]
+last, first, seen_file, out = sys.argv[1:]
 report = json.load(open(last))
 failing = [json.loads(line) for line in open(seen_file) if line.strip()]
 diagnosis = report.get("diagnosis") or {}
 if failing:
     diagnosis["failing"] = failing + [point for point in diagnosis.get("failing", []) if point not in failing]
     diagnosis["failing_found"] = len(diagnosis["failing"])
-    report["diagnosis"] = diagnosis
+diagnosis["unmatched"] = (json.load(open(first)).get("diagnosis") or {}).get("unmatched", [])
+report["diagnosis"] = diagnosis
 json.dump(report, open(out, "w"), indent=1)
 print(f"netlist_diff: {len(failing)} differing points over the rounds, last verdict {report.get('verdict')}")
 PY
