@@ -214,6 +214,9 @@ ci:
 # project checks
 
 CHECKS ?= build/checks
+# The checks read the routed tile once it is final. An ECO revision's tile is
+# built ahead of its checks, which then run with TILE_READY empty.
+TILE_READY ?= $(TILE_STAMPS)/final.done
 TILE_TIMING = TIMING_NETLISTS=$(TILE_RESULTS)/6_final.v TIMING_TOP=slv_tile TIMING_SPEF=$(TILE_RESULTS)/6_final.spef
 CLUSTER_FINAL ?= $(CLUSTER_RESULTS)/6_final
 CHECK_TOP ?= $(CLUSTER)
@@ -230,12 +233,13 @@ check-libs:
 	test -s $(CHECKS)/libs.slow && test -s $(CHECKS)/libs.fast
 
 # The document names the commit it was made from, and says so when the
-# sources held uncommitted changes. Both round-trip documents are left out of
-# that test, since each is rewritten by the run of the other grade.
-ROUND_TRIP_GENERATED := ':(exclude)doc/tile_round_trip.rst' ':(exclude)doc/tile_round_trip_900.rst'
+# sources held uncommitted changes. Every round-trip document is left out of
+# that test, since each is rewritten by the runs of the other tiles.
+ROUND_TRIP_GENERATED := ':(exclude)doc/tile_round_trip.rst' ':(exclude)doc/tile_round_trip_900.rst' \
+	':(exclude)doc/tile_round_trip_eco3.rst' ':(exclude)doc/tile_round_trip_900_eco3.rst'
 ROUND_TRIP_DOC ?= doc/tile_round_trip.rst
 ROUND_TRIP_TARGET ?= tile-round-trip
-ROUND_TRIP_BENCH := $(SIM_DIR)/slv_tile_tb.round_trip.log
+ROUND_TRIP_BENCH ?= $(SIM_DIR)/slv_tile_tb.round_trip.log
 
 # corner, timing variables, step, output stem
 round_trip_timing = $(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.$(1))" $(2) ROUND_TRIP_STEP=$(3) \
@@ -247,7 +251,7 @@ round_trip_document = $(call timing_script,ROUND_TRIP_STEP=document ROUND_TRIP_T
 	ROUND_TRIP_HOLD=$(strip $(2)) ROUND_TRIP_BENCH=$(strip $(3)) ROUND_TRIP_DOC=$(strip $(4)) \
 	ROUND_TRIP_SOURCE="$$source",scripts/round_trip.tcl)
 
-tile-round-trip: $(TILE_STAMPS)/final.done check-libs $(ROUND_TRIP_BENCH)
+tile-round-trip: $(TILE_READY) check-libs $(ROUND_TRIP_BENCH)
 	$(call round_trip_timing,slow,$(TILE_TIMING) TIMING_SDC=$(TILE_SDC),setup,$(TILE)/round_trip_setup) \
 		| tee $(CHECKS)/round_trip_setup.log
 	$(call round_trip_timing,fast,$(TILE_TIMING) TIMING_SDC=$(TILE_SDC),hold,$(TILE)/round_trip_hold) \
@@ -262,7 +266,7 @@ tile-round-trip: $(TILE_STAMPS)/final.done check-libs $(ROUND_TRIP_BENCH)
 # stages need; a hold uncertainty of 300 ps, above every stage's hold slack at
 # FF; a netlist whose M2 registers are renamed, so that M1 and M2 find none;
 # and bench logs without the figure or with a round trip of 6 cycles.
-tile-round-trip-fault: $(TILE_STAMPS)/final.done check-libs
+tile-round-trip-fault: $(TILE_READY) check-libs
 	mkdir -p $(CHECKS)/fault
 	rm -f $(CHECKS)/fault/round_trip_*
 	sed 's/^set period [0-9]*$$/set period 1000/' $(TILE_SDC) > $(CHECKS)/fault/slv_tile_fast_clock.sdc
@@ -299,7 +303,7 @@ tile-round-trip-fault: $(TILE_STAMPS)/final.done check-libs
 	@echo "round trip: every bad input rejected"
 
 # clock insertion delay and skew at the slow and the fast corner
-tile-clock-report: $(TILE_STAMPS)/final.done check-libs
+tile-clock-report: $(TILE_READY) check-libs
 	for corner in slow fast; do \
 		$(call timing_script,TIMING_LIBS="$$(cat $(CHECKS)/libs.$$corner)" $(TILE_TIMING) TIMING_SDC=$(TILE_SDC) \
 			CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS)/tile_clock_$$corner.rpt,scripts/clock_report.tcl) || exit 1; \
@@ -331,7 +335,7 @@ FLAT_TIMING_FILES = CLUSTER_NETLIST=$(CLUSTER_FINAL).v CLUSTER_SPEF=$(CLUSTER_FI
 	TILE_NETLIST=$(TILE_RESULTS)/6_final.v SLOW_LIBS="$$(cat $(CHECKS)/libs.slow)" FAST_LIBS="$$(cat $(CHECKS)/libs.fast)" \
 	TILE_SLOW_VIEW=$(CLUSTER_TILE_SLOW_LIB) TILE_FAST_VIEW=$(CLUSTER_TILE_FAST_LIB) SRAM_LIB=$(CLUSTER_SRAM_LIB) TIMER=$(TIMER) \
 	FLAT_SDC=$(CLUSTER_SDC)
-flat-timing: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(TILE_STAMPS)/final.done check-libs
+flat-timing: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(TILE_READY) check-libs
 	env $(FLAT_TIMING_FILES) scripts/flat_timing.sh $(CHECKS)/flat $(CHECK_TOP)/flat_timing.rpt $(TILE_RESULTS)/6_final.spef \
 		$(CHECK_TOP)/clock.rpt
 
@@ -344,7 +348,7 @@ flat-timing-fault: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(CHECKS)/fault/slv_
 
 # the core clock's budgets taken against a register of the first tile copy
 .PHONY: flat-reference-fault
-flat-reference-fault: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(TILE_STAMPS)/final.done check-libs
+flat-reference-fault: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(TILE_READY) check-libs
 	mkdir -p $(CHECKS)/fault
 	sed 's#\[at_mean_arrival $$core_clock\]#[lindex [lmap pin [all_registers -rise_clock $$core_clock -clock_pins] {if {[string match u_tile_0/* [get_full_name $$pin]]} {list -clock $$core_clock -reference_pin $$pin} else continue}] 0]#' \
 		$(CLUSTER_SDC) > $(CHECKS)/fault/slv_cluster_tile_reference.sdc
@@ -356,7 +360,7 @@ flat-reference-fault: $(CLUSTER_FINAL).v $(CLUSTER_FINAL).spef $(TILE_STAMPS)/fi
 	grep '^FAIL core_clk port budget against u_tile_0/.*, a register of u_tile_0$$' $(CHECKS)/fault/flat_reference.log
 
 # threshold flavours and utilization of each routed level
-cell-mix: $(TILE_STAMPS)/final.done $(CHECK_TOP)/6_final.def
+cell-mix: $(TILE_READY) $(CHECK_TOP)/6_final.def
 	$(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(TILE_LEFS)) | tee $(TILE)/cell_mix.rpt
 	$(PYTHON) scripts/cell_mix.py --def $(CHECK_TOP)/6_final.def $(addprefix --lef ,$(CLUSTER_LEFS)) | tee $(CHECK_TOP)/cell_mix.rpt
 
@@ -382,7 +386,7 @@ coupling-report: $(CLUSTER_FINAL).spef
 
 # Without the SLVT cells' LEF the tile must fail, and so must it against an
 # SLVT limit below its share.
-cell-mix-fault: $(TILE_STAMPS)/final.done
+cell-mix-fault: $(TILE_READY)
 	mkdir -p $(CHECKS)/fault
 	! $(PYTHON) scripts/cell_mix.py --def $(TILE)/6_final.def $(addprefix --lef ,$(filter-out %_SL_1x_220121a.lef,$(TILE_LEFS))) \
 		> $(CHECKS)/fault/cell_mix.log
@@ -483,12 +487,15 @@ HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 
 # Files of an earlier hand-off that this one no longer carries are removed.
 # make handoff gives the views of release 1.2 and, in folders of their own,
-# those of the 900 MHz grade and of the second ECO revision at both grades.
+# those of the 900 MHz grade and of the second and third ECO revisions at
+# both grades.
 .PHONY: handoff handoff-views handoff-fault handoff-clocks signoff
 handoff: handoff-views
 	$(MAKE) --no-print-directory grade-handoff-views
 	$(MAKE) --no-print-directory eco2-handoff-views
 	$(MAKE) --no-print-directory grade-eco2-handoff-views
+	$(MAKE) --no-print-directory eco3-handoff-views
+	$(MAKE) --no-print-directory grade-eco3-handoff-views
 
 handoff-views: $(HANDOFF_FILES)
 	for file in $(addsuffix /*,$(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))); do \
@@ -603,6 +610,68 @@ eco2-handoff-%: $(ECO2_START) FORCE
 	$(MAKE) --no-print-directory $(ECO2_VARS) handoff-$*
 
 # ---------------------------------------------------------------------------
+# third ECO revision (release 1.5)
+
+# The patches of the second revision and the third, in the tile as an ECO on
+# the routed tile of each grade (flow/eco/tile_eco.mk) and in the top as an
+# ECO on the second revision's routed top of that grade, which then reads the
+# new tile's views and GDS. Any target of the top's ECO stages runs for it
+# with the prefix eco3-, as in make eco3-final or make grade-eco3-checks.
+ECO3_PATCHES := $(ECO2_PATCHES) eco/05_rtl.patch eco/06_bench.patch
+-include flow/eco/tile_eco.mk
+
+ECO3_GRADE = $(if $(CLUSTER_PATCHED),_900)
+ECO3_START = build/eco2$(ECO3_GRADE)
+ECO3 = build/eco3$(ECO3_GRADE)
+# The top's stages and checks read the new tile where they read the tile.
+ECO3_VARS = ECO_PATCHES="$(ECO3_PATCHES)" ECO_PREFIX=eco3 ECO_SETUP_REPAIR=1 ECO_MARK_ALSO=none ECO_EXTRA_RUNS="$(ECO3_EXTRA_RUNS)" ECO_SIM_WHITE_BOX=1 \
+	ECO=$(ECO3) ECO_SIGNOFF=slv_cluster$(ECO3_GRADE)_eco3 ECO_CHECKS=build/checks$(ECO3_GRADE)_eco3 \
+	HANDOFF=build/handoff/eco3$(ECO3_GRADE) HANDOFF_CLUSTER=$(ECO3) \
+	HANDOFF_CLUSTER_RESULTS=$(ECO3)/flow/results/asap7/slv_cluster/eco \
+	ECO_START_RESULTS=$(ECO3_START)/flow/results/asap7/slv_cluster/eco ECO_START_NETLIST=$(ECO3_START)/synth/slv_cluster.v \
+	ECO_START_STAMP=$(ECO3_START)/stamps/final.done ECO_START_DEF=$(ECO3_START)/6_final.def \
+	TILE=$(TILE_ECO) TILE_ECO=$(TILE_ECO) TILE_READY= TILE_ECO_SIGNOFF=$(TILE_ECO_SIGNOFF) \
+	TILE_SIGNOFF=signoff/$(TILE_ECO_SIGNOFF).toml CLUSTER_TILE_RESULTS=$(TILE_ECO_RESULTS) \
+	CLUSTER_TILE_GDS=$(TILE_ECO)/6_final.gds CHECK_TILE_NETLIST=$(TILE_ECO_RESULTS)/6_final.v \
+	IR_TILE_RUN=build/signoff/$(TILE_ECO_SIGNOFF) CHECKS=build/checks$(ECO3_GRADE)_tile_eco3 \
+	ROUND_TRIP_DOC=doc/tile_round_trip$(ECO3_GRADE)_eco3.rst \
+	ROUND_TRIP_TARGET=$(if $(CLUSTER_PATCHED),grade-)eco3-tile-round-trip \
+	ROUND_TRIP_BENCH=$(TILE_ECO)/sim/slv_tile_tb.round_trip.log
+# the second revision's stage hash and the new tile's, known once both are built
+ECO3_START_HASH = "$$(cat $(ECO3_START)/stamps/final.want) $(TILE_ECO_VIEWS_HASH)"
+ECO3_EXTRA_RUNS ?= wrap short_reset_probe reset_split host_step
+
+.PHONY: eco3-src eco3-sim
+eco3-%: FORCE
+	$(MAKE) --no-print-directory eco2-final
+	$(MAKE) --no-print-directory tile-eco3-views
+	$(MAKE) --no-print-directory $(ECO3_VARS) ECO_START_HASH=$(ECO3_START_HASH) eco-$*
+
+# the patched copy and its bench runs, without the layouts
+eco3-src: FORCE
+	$(MAKE) --no-print-directory $(ECO3_VARS) ECO_START_HASH=none eco-src
+
+eco3-sim: eco3-src
+	$(MAKE) --no-print-directory $(ECO3_VARS) ECO_START_HASH=none eco-sim
+
+# The tile's project checks on the new tile: round trip, clocks, scan shift
+# and the tile's share of the cell mix.
+ECO3_TILE_CHECKS := tile-round-trip tile-clock-report scan-shift-tile
+.PHONY: eco3-tile-checks
+eco3-tile-checks: FORCE
+	$(MAKE) --no-print-directory tile-eco3-views tile-eco3-sim
+	status=0; \
+	for check in $(ECO3_TILE_CHECKS); do \
+		$(MAKE) --no-print-directory $(ECO3_VARS) ECO_START_HASH=none $$check || { echo "eco3-tile-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# hand-off views of the third revision's tile and top
+eco3-handoff-%: FORCE
+	$(MAKE) --no-print-directory eco3-final
+	$(MAKE) --no-print-directory $(ECO3_VARS) ECO_START_HASH=$(ECO3_START_HASH) handoff-$*
+
+# ---------------------------------------------------------------------------
 # release sign-off
 
 # The routed DEFs of the tile, the 1.1 top and the ECO revision must equal
@@ -614,30 +683,67 @@ eco2-handoff-%: $(ECO2_START) FORCE
 release-defs: $(TILE_STAMPS)/final.done $(CLUSTER_STAMPS)/final.done $(ECO_STAMPS)/final.done
 	sha256sum --strict -c runs/routed_defs.sha256
 
-# Both levels of release 1.1, both ECO revisions and both levels of the grade
-# are rebuilt to GDS and views first. The tops' runs read their tile's
-# verdict, so the tiles go first, and then the five tops side by side (a
-# top's run takes about 7 GB) with the project's checks beside them. The
-# combined drop reads the tops' runs, so it comes last. Every step runs even
-# when an earlier one fails, and the target fails if any does.
-PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
-	scan-shift-cluster cell-mix
-TOP_CHECKS := eco-checks eco2-checks grade-eco2-checks
-TOP_SIGNOFFS := slv_cluster slv_cluster_900 slv_cluster_eco slv_cluster_eco2 slv_cluster_900_eco2
-IR_CHECKS := ir-combined grade-ir-combined eco-ir-combined eco2-ir-combined grade-eco2-ir-combined
+# make signoff signs off release 1.5, the third revision at both grades. Every
+# earlier layout is rebuilt on the way, to GDS and views, and its routed DEF
+# must equal its recording run's. The new tiles are signed off side by side
+# first, since the tops' runs read their tile's verdict, and then both tops
+# side by side (a top's run takes about 7 GB) with the project's checks
+# beside them. The combined drop reads the tops' runs, so it comes last.
+# Every step runs even when an earlier one fails, and the target fails if
+# any does. make signoff-earlier signs off the seven configurations of
+# releases 1.1 to 1.4 in the same way.
 TILE_SIGNOFF_JOBS ?= 7
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 7
+EARLIER_SIGNOFF_JOBS ?= 3
 
 # configuration, cores; its verdict goes to build/signoff
 run_signoff = { $(SIGNOFF) run signoff/$(1).toml -j $(2) > build/signoff/$(1).txt 2>&1; \
 	echo $$? > build/signoff/$(1).status; }
 signoff_status = for run in $(1); do cat build/signoff/$$run.txt; test "$$(cat build/signoff/$$run.status)" = 0 || status=1; done
 
-signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views eco2-views grade-eco2-views
+ECO3_TILE_SIGNOFFS := slv_tile_eco3 slv_tile_900_eco3
+ECO3_TOP_SIGNOFFS := slv_cluster_eco3 slv_cluster_900_eco3
+ECO3_CHECKS := eco3-tile-checks grade-eco3-tile-checks eco3-checks grade-eco3-checks
+ECO3_IR_CHECKS := eco3-ir-combined grade-eco3-ir-combined
+
+signoff: eco3-views grade-eco3-views
 	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory handoff
 	mkdir -p build/signoff
-	rm -f build/signoff/*.status
+	rm -f $(foreach run,$(ECO3_TILE_SIGNOFFS) $(ECO3_TOP_SIGNOFFS),build/signoff/$(run).status)
+	status=0; \
+	$(call run_signoff,slv_tile_eco3,$(TILE_SIGNOFF_JOBS)) & $(call run_signoff,slv_tile_900_eco3,$(TILE_SIGNOFF_JOBS)) & wait; \
+	$(call signoff_status,$(ECO3_TILE_SIGNOFFS)); \
+	for check in tile-eco3-except-check grade-tile-eco3-except-check eco3-except-check grade-eco3-except-check; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for run in $(ECO3_TOP_SIGNOFFS); do \
+		$(call run_signoff,$$run,$(SIGNOFF_JOBS)) & \
+	done; \
+	for check in $(ECO3_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	wait; \
+	$(call signoff_status,$(ECO3_TOP_SIGNOFFS)); \
+	for check in $(ECO3_IR_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Releases 1.1 to 1.4: both tiles, then the five tops side by side with the
+# project's checks of every top and both tiles.
+PROJECT_CHECKS := tile-round-trip tile-clock-report flat-timing reset-check scan-shift-tile \
+	scan-shift-cluster cell-mix
+TOP_CHECKS := eco-checks eco2-checks grade-eco2-checks
+TOP_SIGNOFFS := slv_cluster slv_cluster_900 slv_cluster_eco slv_cluster_eco2 slv_cluster_900_eco2
+IR_CHECKS := ir-combined grade-ir-combined eco-ir-combined eco2-ir-combined grade-eco2-ir-combined
+
+.PHONY: signoff-earlier
+signoff-earlier: tile-views cluster-views eco-views grade-tile-views grade-cluster-views eco2-views grade-eco2-views
+	$(MAKE) --no-print-directory release-defs
+	$(MAKE) --no-print-directory handoff
+	mkdir -p build/signoff
+	rm -f $(foreach run,slv_tile slv_tile_900 $(TOP_SIGNOFFS),build/signoff/$(run).status)
 	status=0; \
 	$(call run_signoff,slv_tile,$(TILE_SIGNOFF_JOBS)) & $(call run_signoff,slv_tile_900,$(TILE_SIGNOFF_JOBS)) & wait; \
 	$(call signoff_status,slv_tile slv_tile_900); \
@@ -645,7 +751,7 @@ signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for run in $(TOP_SIGNOFFS); do \
-		$(call run_signoff,$$run,$(SIGNOFF_JOBS)) & \
+		$(call run_signoff,$$run,$(EARLIER_SIGNOFF_JOBS)) & \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Landing checks: model, sign-off function groups of both levels and of both
-# ECO revisions, tile flow to global placement with equivalence, early
-# sign-off of both levels and of both grade levels, floorplan targets.
+# Landing checks: model, sign-off function groups of both levels, of the ECO
+# revisions and of the third revision's tile, tile flow to global placement
+# with equivalence, early sign-off of both levels and of both grade levels,
+# floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -66,8 +67,9 @@ make eco-src > "$log_dir/eco_src_first.log" 2>&1
   echo "$passed $failed ${failures[*]}" > "$log_dir/eco.status" ) > "$log_dir/eco.log" 2>&1 &
 eco_function=$!
 
-# The second ECO revision's function groups run on its own patched copy,
-# and its two configurations, one a grade, are checked for lock and design.
+# The second ECO revision's bench runs on its own patched copy, and its two
+# configurations, one a grade, are checked for lock and design. Its mutants
+# and coverage ran at its release; those of the third revision run below.
 ( passed=0; failed=0; failures=()
   step eco2_src make eco2-src grade-eco2-src
   step eco2_model bash -c 'cd build/eco2/src && python3 -m pytest -q -p no:cacheprovider tests'
@@ -76,11 +78,29 @@ eco_function=$!
   step eco2_wrap make eco2-sim ECO_SIM_RUNS=wrap ECO_SIM_SEEDS=1
   jobs=2
   step eco2_grade_config signoff_step build/signoff/ci_cluster_900_eco2 signoff/slv_cluster_900_eco2.toml --only lock,design
-  jobs=${CI_ECO_JOBS:-6}
-  step eco2_function signoff_step build/signoff/ci_cluster_eco2 signoff/slv_cluster_eco2.toml \
-    --only lock,design,bench,mutants,coverage
+  jobs=${CI_ECO2_JOBS:-4}
+  step eco2_function signoff_step build/signoff/ci_cluster_eco2 signoff/slv_cluster_eco2.toml --only lock,design,bench
   echo "$passed $failed ${failures[*]}" > "$log_dir/eco2.status" ) > "$log_dir/eco2.log" 2>&1 &
 eco2_function=$!
+
+# The third ECO revision changes both levels: its tile's and its top's
+# function groups run on their patched copies, and the grade's two
+# configurations are checked for lock and design.
+( passed=0; failed=0; failures=()
+  step eco3_src make eco3-src grade-eco3-src tile-eco3-src grade-tile-eco3-src
+  step eco3_model bash -c 'cd build/eco3/src && python3 -m pytest -q -p no:cacheprovider tests'
+  step eco3_cases bash -c 'rm -rf build/eco3/cases_check && cp -r build/eco3/src build/eco3/cases_check &&
+    cd build/eco3/cases_check && python3 -m model.make_cases && diff -r ../src/tests/cases tests/cases'
+  jobs=2
+  step eco3_grade_config signoff_step build/signoff/ci_cluster_900_eco3 signoff/slv_cluster_900_eco3.toml --only lock,design
+  step eco3_grade_tile_config signoff_step build/signoff/ci_tile_900_eco3 signoff/slv_tile_900_eco3.toml --only lock,design
+  jobs=${CI_ECO_JOBS:-6}
+  step eco3_tile_function signoff_step build/signoff/ci_tile_eco3 signoff/slv_tile_eco3.toml \
+    --only lock,design,bench,mutants,coverage
+  step eco3_function signoff_step build/signoff/ci_cluster_eco3 signoff/slv_cluster_eco3.toml \
+    --only lock,design,bench,mutants,coverage
+  echo "$passed $failed ${failures[*]}" > "$log_dir/eco3.status" ) > "$log_dir/eco3.log" 2>&1 &
+eco3_function=$!
 
 # The 900 MHz grade has the RTL and benches of the tile and of the ECO
 # revision, whose function groups run here too, so only its configurations
@@ -135,6 +155,15 @@ passed=$((passed + eco2_passed))
 failed=$((failed + eco2_failed))
 if [ "$eco2_failed" -ne 0 ]; then
   failures+=($eco2_failures)
+fi
+
+wait $eco3_function
+cat "$log_dir/eco3.log"
+read -r eco3_passed eco3_failed eco3_failures < "$log_dir/eco3.status" || { eco3_passed=0; eco3_failed=1; eco3_failures=eco3; }
+passed=$((passed + eco3_passed))
+failed=$((failed + eco3_failed))
+if [ "$eco3_failed" -ne 0 ]; then
+  failures+=($eco3_failures)
 fi
 
 wait $grade_steps

@@ -60,7 +60,7 @@ set margin $::env(ECO_HOLD_MARGIN)
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Without the flow's list the repair reaches for the weak delay cells, which
@@ -71,17 +71,33 @@ if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
   source $::env(HOLD_REPAIR_TCL)
 }
 global_route -start_incremental
+
+# With ECO_SETUP_REPAIR set, the new cells alone are first repaired for slew
+# and setup, since they come from synthesis sized for no wire. Every start
+# cell is left as it is.
+if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR) ne ""} {
+  set start_cells [lmap inst [$block getInsts] {
+    expr {[string match "$::env(ECO_PREFIX)*" [$inst getName]] ? [continue] : [$inst getName]}
+  }]
+  set_dont_touch [get_cells $start_cells]
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  unset_dont_touch [get_cells $start_cells]
+  report_hold "after the setup repair"
+}
 repair_timing -hold -hold_margin $margin {*}$::hold_repair_options -verbose
 
-# new cells find sites among the routed ones, which stay where they are
+# new and resized cells find sites among the routed ones, which stay where they are
 set added {}
+set resized {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
     lappend added $inst
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -94,7 +110,7 @@ check_placement
 
 # the wires of every net that gained or lost a pin are routed again
 set touched {}
-foreach inst $added {
+foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -110,7 +126,7 @@ dict for {name net} $touched {
 }
 global_connect
 global_route -end_incremental
-utl::info FLW 150 "hold ECO: [llength $added] cells added, [dict size $touched] nets routed again"
+utl::info FLW 150 "hold ECO: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets routed again"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {

@@ -44,6 +44,31 @@ proc find_inst {name} {
   return $inst
 }
 
+# the flop that feeds a flop's scan input, through hold buffers
+proc scan_source {inst} {
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[is_register $driver]} {
+      return $driver
+    }
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return NULL
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
 # Fillers are taken out so that the new cells find free sites. The fill
 # stage puts them back, named by their site, so that every gap that no new
 # cell took gets the fillers that it had.
@@ -97,10 +122,71 @@ foreach entry $eco_inputs {
 
 # old cones: every gate behind a changed register's data pin, back to
 # registers, macros and ports
+# A changed output's endpoint is the input of the repeaters that drive its
+# port: the chain of buffers and inverters, each loading only the next, is
+# walked back from the port, and the deepest input behind an even number of
+# inverters takes the new cone. Where every input of the chain lies behind
+# an odd number, the deepest takes it through a new inverter.
+if {![info exists eco_removed_registers]} {
+  set eco_removed_registers {}
+}
+if {![info exists eco_ports]} {
+  set eco_ports {}
+}
+proc repeater_input {inst} {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+    return NULL
+  }
+  set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $inputs] != 1} {
+    return NULL
+  }
+  return [list [lindex $inputs 0] [expr {$kind eq "INV"}]]
+}
+set port_ends {}
+foreach entry $eco_ports {
+  lassign $entry port
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 162 "ECO: no port $port"
+  }
+  set net [$bterm getNet]
+  set end NULL
+  set odd_end NULL
+  set inverted 0
+  while {1} {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - [llength $drivers]}]
+    if {[llength $drivers] != 1 || $loads != 1} break
+    set stage [repeater_input [[lindex $drivers 0] getInst]]
+    if {$stage eq "NULL"} break
+    lassign $stage input inverts
+    set inverted [expr {$inverted ^ $inverts}]
+    if {$inverted} {
+      set odd_end $input
+    } else {
+      set end $input
+    }
+    set net [$input getNet]
+  }
+  if {$end ne "NULL"} {
+    dict set port_ends $port [list $end 0]
+  } elseif {$odd_end ne "NULL"} {
+    dict set port_ends $port [list $odd_end 1]
+  } else {
+    utl::error FLW 185 "ECO: output $port has no repeater chain to take its new cone"
+  }
+}
+
 set old_cone {}
-foreach entry $eco_changed {
-  lassign $entry name
-  set stack [list [[[find_inst $name] findITerm D] getNet]]
+set cone_starts [lmap name [concat [lmap entry $eco_changed {lindex $entry 0}] $eco_removed_registers] {
+  [[find_inst $name] findITerm D] getNet
+}]
+dict for {port port_end} $port_ends {
+  lappend cone_starts [[lindex $port_end 0] getNet]
+}
+foreach start $cone_starts {
+  set stack [list $start]
   while {[llength $stack] > 0} {
     set net [lindex $stack end]
     set stack [lrange $stack 0 end-1]
@@ -117,7 +203,8 @@ foreach entry $eco_changed {
     }
   }
 }
-utl::info FLW 165 "ECO: [dict size $old_cone] gates in the old cones of [llength $eco_changed] registers"
+utl::info FLW 165 "ECO: [dict size $old_cone] gates in the old cones of [llength $eco_changed] registers,\
+  [llength $eco_ports] outputs and [llength $eco_removed_registers] removed registers"
 
 # new registers, scan flops of the same drive and flavour
 set added {}
@@ -181,10 +268,69 @@ dict for {name register} $added {
   [$inst findITerm D] connect [dict get $nets $d_net]
   touch [dict get $nets $d_net]
 }
+set port_inverters {}
+foreach entry $eco_ports {
+  lassign $entry port net_name
+  lassign [dict get $port_ends $port] end invert
+  if {[$end getNet] ne "NULL"} {
+    touch [$end getNet]
+  }
+  $end disconnect
+  set cone_net [dict get $nets $net_name]
+  if {$invert} {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] ${prefix}_invert_[regsub -all {\W} $port _]]
+    [$inverter findITerm A] connect $cone_net
+    set cone_net [odb::dbNet_create $block ${prefix}_inverted_[regsub -all {\W} $port _]]
+    [$inverter findITerm Y] connect $cone_net
+    lappend port_inverters $inverter
+    utl::info FLW 186 "ECO: output $port takes its new cone through [$inverter getName]"
+  }
+  $end connect $cone_net
+  touch $cone_net
+  touch [dict get $nets $net_name]
+}
+
+# A register that the new design no longer has leaves its chain, which closes
+# over it, and its clock leaf. Only the chain may still read it, since every
+# other reader lies in a changed register's old cone. The hold buffers of its
+# shift hop go with the unloaded gates below.
+set removed_file [open $::env(ECO_REMOVED) w]
+set removed_outputs {}
+foreach name $eco_removed_registers {
+  set inst [find_inst $name]
+  set output [$inst findITerm QN]
+  set shift_in [[$inst findITerm SI] getNet]
+  set next NULL
+  foreach flop [$block getInsts] {
+    if {[string match SDF* [[$flop getMaster] getName]] && $flop ne $inst && [scan_source $flop] eq $inst} {
+      set next $flop
+    }
+  }
+  if {$next ne "NULL"} {
+    set hop [[$next findITerm SI] getNet]
+    while {$hop ne [$output getNet]} {
+      set driver [[lindex [lmap iterm [$hop getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      dict set old_cone [$driver getName] $driver
+      set hop [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $shift_in
+    touch $shift_in
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  if {$next eq "NULL"} {
+    utl::error FLW 179 "ECO: removed register $name ends its scan chain"
+  }
+  lappend removed_outputs [list $name [$output getNet]]
+  odb::dbInst_destroy $inst
+  puts $removed_file $name
+  utl::info FLW 178 "ECO: register $name removed, its chain closed ahead of [$next getName]"
+}
 
 # The old cones' gates that no longer drive anything are removed, the
 # buffers of their nets with them.
-set removed_file [open $::env(ECO_REMOVED) w]
 set removed 0
 set more 1
 while {$more} {
@@ -208,11 +354,20 @@ while {$more} {
   }
 }
 close $removed_file
+foreach entry $removed_outputs {
+  lassign $entry name net
+  if {[llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 0} {
+    utl::error FLW 177 "ECO: removed register $name is still read by [[[lindex [$net getITerms] 0] getInst] getName]"
+  }
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
 utl::info FLW 169 "ECO: $removed old gates removed, [dict size $old_cone] kept for other loads"
 
 # First places: each new cell at the mean of the placed pins that it meets,
 # repeated so that cells inside a cone follow their neighbours.
-set new_insts [concat [lmap {name cell} $cells {lindex $cell 0}] [lmap {name register} $added {lindex $register 0}]]
+set new_insts [concat [lmap {name cell} $cells {lindex $cell 0}] [lmap {name register} $added {lindex $register 0}] \
+  $port_inverters]
 set places {}
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $new_insts {
@@ -257,30 +412,6 @@ foreach inst $new_insts {
 # its nearest flop there whose chain predecessor hangs on the same leaf, so
 # that both of its shift hops stay on one leaf.
 
-# the flop that feeds a flop's scan input, through hold buffers
-proc scan_source {inst} {
-  set net [[$inst findITerm SI] getNet]
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    if {[is_register $driver]} {
-      return $driver
-    }
-    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $inputs] != 1} {
-      return NULL
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return NULL
-}
 set leaf_limit 20
 set leaves {}
 foreach net [$block getNets] {
@@ -312,6 +443,26 @@ dict for {name register} $added {
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf_name
       set best_distance $distance
+    }
+  }
+  # A clock whose tree was built with larger leaves takes one sink more
+  # than its largest.
+  if {$best eq ""} {
+    set largest 0
+    dict for {leaf_name leaf} $leaves {
+      if {[string match "*_$clock_net" $leaf_name]} {
+        set largest [expr {max($largest, [llength [lindex $leaf 2]])}]
+      }
+    }
+    dict for {leaf_name leaf} $leaves {
+      lassign $leaf net driver sinks
+      if {![string match "*_$clock_net" $leaf_name] || [llength $sinks] > $largest} continue
+      lassign [centre $driver] x y
+      set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_name
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {

@@ -56,7 +56,7 @@ def read_netlist(path):
             else:
                 ports[name] = kind
     instances = {}
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", flags=re.M | re.S)
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", flags=re.M | re.S)
     for master, name, pins in pattern.findall(body):
         if master in ("input", "output", "wire", "module", "assign"):
             continue
@@ -132,14 +132,32 @@ def main():
     if diagnosis.get("undecided"):
         sys.exit(f"cones: {diagnosis['undecided']} points were left undecided")
     changed = set()
+    changed_ports = set()
     for point in diagnosis.get("failing", []):
         register, _, kind = point["candidate"].rpartition(":")
+        if not register and ports.get(kind) == "output":
+            changed_ports.add(kind)
+            continue
         if kind != "data" or register not in registers:
-            sys.exit(f"cones: a changed point that is not a register's data: {point['candidate']}")
-        changed.add(register)
+            sys.exit(f"cones: a changed point that is neither a register's data nor an output: {point['candidate']}")
+        if register not in added:
+            changed.add(register)
+
+    # A register of the frozen design without a partner is removed, and must
+    # be one that the new netlist no longer holds. The comparison may also
+    # leave a register unpaired that both netlists name, which counts as
+    # changed.
+    removed = []
     for entry in diagnosis.get("unmatched", []):
-        if entry["design"] != "candidate" or entry["register"] not in added:
-            sys.exit(f"cones: register without partner in the frozen design's netlist: {entry['register']}")
+        name = entry["register"]
+        if name in registers and name in old_instances:
+            changed.add(name)
+        elif entry["design"] == "golden" and name not in instances \
+                and SEQUENTIAL.match(old_instances.get(name, ("",))[0]):
+            removed.append(name)
+        elif entry["design"] != "candidate" or name not in added:
+            sys.exit(f"cones: register without partner in the frozen design's netlist: {name}")
+    removed.sort()
 
     # cone of a net back to registers, macros and ports
     def cone(net, cells, inputs):
@@ -177,11 +195,44 @@ def main():
         if any(driver.get(net, ("", ""))[0] in added for net in inputs):
             changed.add(name)
 
+    # Likewise every register whose frozen cone reads a removed register.
+    if removed:
+        old_driver = {}
+        for name, (master, connections) in old_instances.items():
+            for pin, bit in connections.items():
+                if master in directions and is_output(master, pin):
+                    old_driver[net_name(bit)] = name
+        removed_set = set(removed)
+        for name in sorted(registers - set(added)):
+            if name not in old_instances or "D" not in old_instances[name][1]:
+                continue
+            stack = [net_name(old_instances[name][1]["D"])]
+            seen = set()
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                source = old_driver.get(current)
+                if source is None:
+                    continue
+                if source in removed_set:
+                    changed.add(name)
+                    break
+                master, connections = old_instances[source]
+                if SEQUENTIAL.match(master) or master not in directions or not re.search(r"_ASAP7_", master):
+                    continue
+                for pin, bit in connections.items():
+                    if not is_output(master, pin):
+                        stack.append(net_name(bit))
+
     endpoints = sorted(changed) + added
     cone_cells = set()
     cone_inputs = set()
     for name in endpoints:
         cone(net_name(instances[name][1]["D"]), cone_cells, cone_inputs)
+    for port in sorted(changed_ports):
+        cone(port, cone_cells, cone_inputs)
 
     def quote(text):
         return "{" + text.replace("[", "\\[").replace("]", "\\]") + "}"
@@ -199,6 +250,15 @@ def main():
         master, connections = instances[name]
         lines.append(f"  {{{quote(name)} {master} {plain(net_name(connections['D']))} "
                      f"{plain(net_name(connections['QN']))} {plain(net_name(connections['CLK']))}}}")
+    lines.append("}")
+    # each changed output with the net that drives it in the new netlist
+    lines.append("set eco_ports {")
+    for port in sorted(changed_ports):
+        lines.append(f"  {{{plain(port)} {plain(port)}}}")
+    lines.append("}")
+    lines.append("set eco_removed_registers {")
+    for name in removed:
+        lines.append(f"  {quote(name)}")
     lines.append("}")
     lines.append("set eco_cells {")
     for name in sorted(cone_cells):
@@ -223,8 +283,10 @@ def main():
     summary = {
         "changed_registers": sorted(changed),
         "changed_by_comparison": sorted(compared),
-        "changed_by_reading_new_registers": sorted(changed - compared),
+        "changed_by_reading_new_or_removed_registers": sorted(changed - compared),
+        "changed_outputs": sorted(changed_ports),
         "new_registers": added,
+        "removed_registers": removed,
         "cone_cells": len(cone_cells),
         "cone_inputs": len(cone_inputs),
         "cells_by_master": {},
@@ -234,8 +296,9 @@ def main():
         summary["cells_by_master"][master] = summary["cells_by_master"].get(master, 0) + 1
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1, sort_keys=True)
-    print(f"cones: {len(compared)} registers differ in the comparison, {len(changed - compared)} read new registers")
-    print(f"cones: {len(changed)} changed registers, {len(added)} new registers, "
+    print(f"cones: {len(compared)} registers differ in the comparison, {len(changed - compared)} read new or removed registers")
+    print(f"cones: {len(changed)} changed registers, {len(changed_ports)} changed outputs, {len(added)} new registers, "
+          f"{len(removed)} removed registers, "
           f"{len(cone_cells)} cone cells, {len(cone_inputs)} cone inputs")
 
 

@@ -17,6 +17,8 @@ ECO_START_STAMP ?= $(CLUSTER_STAMPS)/final.done
 ECO_START_DEF ?= $(CLUSTER)/6_final.def
 # name prefix of the new cells and nets
 ECO_PREFIX ?= eco
+# set to repair the new cells for slew and setup before the hold ECO
+ECO_SETUP_REPAIR ?=
 ECO_FROZEN := $(sort $(shell git ls-files rtl tb model tests 2>/dev/null))
 ECO_NETLIST := $(ECO)/synth/slv_cluster.v
 ECO_FLOW := $(ECO)/flow
@@ -34,7 +36,7 @@ ECO_RTL_PATCHES = $(filter %_rtl.patch,$(ECO_PATCHES))
 ECO_SYNTH_HASH = $(call cluster_hash,$(if $(filter $(CLUSTER_NETLIST),$(ECO_START_NETLIST)),$(CLUSTER_SYNTH_HASH),$(ECO_START_HASH)),\
 	$(ECO_RTL_PATCHES) $(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth.tcl tools/tools.mk)
 ECO_CONES_HASH = $(call cluster_hash,$(ECO_SYNTH_HASH),flow/eco/cones.py tools/hooks/netlist_diff.sh)
-ECO_ROUTE_HASH = $(call cluster_hash,$(ECO_CONES_HASH) $(ECO_START_HASH) $(ECO_PREFIX),flow/eco/apply_cones.tcl flow/cluster/eco_hold.tcl \
+ECO_ROUTE_HASH = $(call cluster_hash,$(ECO_CONES_HASH) $(ECO_START_HASH) $(ECO_PREFIX) $(ECO_SETUP_REPAIR),flow/eco/apply_cones.tcl flow/cluster/eco_hold.tcl \
 	$(CLUSTER_FLOW_FILES))
 ECO_FINAL_HASH = $(call cluster_hash,$(ECO_ROUTE_HASH),flow/cluster/upper_layers_rc.tcl)
 
@@ -87,8 +89,9 @@ $(ECO_STAMPS)/cones.done: $(ECO_STAMPS)/cones.want | $(ECO_STAMPS)/synth.done
 	touch $@
 
 # The start's final database is copied. The cones go in and are routed,
-# then the release's hold ECO runs on the result with its own margins, and
-# the fill stage puts the fillers back.
+# then the release's hold ECO runs on the result with its own margins, after
+# a repair of the new cells for slew and setup where ECO_SETUP_REPAIR is set,
+# and the fill stage puts the fillers back.
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.want | $(ECO_STAMPS)/cones.done
 	rm -rf $(ECO_FLOW)
 	mkdir -p $(ECO_RESULTS)
@@ -97,7 +100,8 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.want | $(ECO_STAMPS)/cones.done
 	start=$$(date +%s); \
 	$(call eco_flow,run,RUN_SCRIPT=$(abspath flow/eco/apply_cones.tcl) RUN_LOG_NAME_STEM=5_2_route_cones \
 		ECO_CONES=$(abspath $(ECO)/cones/cones.tcl) ECO_REMOVED=$(abspath $(ECO)/removed.txt) ECO_PREFIX=$(ECO_PREFIX)) && \
-	$(call eco_flow,run,RUN_SCRIPT=$(abspath flow/cluster/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco) && \
+	$(call eco_flow,run,RUN_SCRIPT=$(abspath flow/cluster/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco \
+		ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR)) && \
 	$(call eco_flow,do-5_3_fillcell do-5_route do-5_route.sdc) && \
 	echo "route $$(( $$(date +%s) - start )) s" > $(ECO)/runtime_route.txt
 	touch $@

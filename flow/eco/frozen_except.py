@@ -2,6 +2,7 @@
 """The removed gates in the ECO sign-off configuration's frozen.except list."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -24,10 +25,11 @@ def main():
     match = pattern.search(text)
     if not match:
         sys.exit(f"frozen_except: {args.config} has no list of removed gates")
-    listed = re.findall(r'"([^"]+)"', match.group(1))
+    # names keep the DEF's escapes, written as TOML basic strings
+    listed = [json.loads(f'"{name}"') for name in re.findall(r'"((?:[^"\\]|\\.)+)"', match.group(1))]
 
     if args.write:
-        body = "".join(f'  "{name}",\n' for name in names)
+        body = "".join(f"  {json.dumps(name)},\n" for name in names)
         text = text[:match.start(1)] + body + text[match.end(1):]
         open(args.config, "w").write(text)
         print(f"frozen_except: {len(names)} removed gates written")

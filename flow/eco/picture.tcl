@@ -13,11 +13,22 @@ foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
 
-# the whole top, then the west logic around the core registers and sequencer
+# The whole layout, then by default the top's west logic around the core
+# registers and sequencer. A tile takes a finer resolution and no detail.
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+set detail {0.04 0 40 70 130}
+if {[info exists ::env(PICTURE_DETAIL)]} {
+  set detail $::env(PICTURE_DETAIL)
+}
 set die [$block getDieArea]
-set views [list $::env(PICTURE_FILE) 0.25 [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
+set views [list $::env(PICTURE_FILE) $resolution [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
   [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
-lappend views [file rootname $::env(PICTURE_FILE)]_west.png 0.04 0 40 70 130
+if {$detail ne ""} {
+  lappend views [file rootname $::env(PICTURE_FILE)]_west.png {*}$detail
+}
 
 foreach {file resolution x0 y0 x1 y1} $views {
   save_image -resolution $resolution -area [list $x0 $y0 $x1 $y1] {*}$options $file
