@@ -1,5 +1,5 @@
 diff --git a/rtl/slv_averager.sv b/rtl/slv_averager.sv
-index 9b20dff..9da01b0 100644
+index 9b20dff..a5ea028 100644
 --- a/rtl/slv_averager.sv
 +++ b/rtl/slv_averager.sv
 @@ -1,9 +1,10 @@
@@ -46,7 +46,38 @@ index 9b20dff..9da01b0 100644
  
    // apply the head event
    logic [1:0]                  level_next;
-@@ -132,7 +137,7 @@ module slv_averager
+@@ -121,10 +126,28 @@ module slv_averager
+     end
+   end
+ 
+-  // window close
++  // The window close's difference takes the head event's share last, so
++  // that the buffer's choice of head meets one adder on its way to the
++  // bridge voltage, not two. A rising edge of leg A or a falling edge of
++  // leg B adds its remaining time, and the other two subtract it.
++  logic signed [HIGH_TIME_W:0] base_difference;
++  logic signed [HIGH_TIME_W:0] head_share;
+   logic signed [HIGH_TIME_W:0] duty_difference;
+ 
+-  assign duty_difference = {1'b0, high_time_next[0]} - {1'b0, high_time_next[1]};
++  assign base_difference = {1'b0, high_time[0]} - {1'b0, high_time[1]};
++
++  always_comb begin
++    head_share = '0;
++    if (head_apply && head_level != level[head_leg]) begin
++      if (head_level != head_leg) begin
++        head_share = {1'b0, remaining};
++      end else begin
++        head_share = -{1'b0, remaining};
++      end
++    end
++  end
++
++  assign duty_difference = base_difference + head_share;
+ 
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+@@ -132,7 +155,7 @@ module slv_averager
        bridge_voltage <= '0;
      end else if (run && window_close) begin
        window <= substep[WINDOW_W-1:0];
@@ -442,18 +473,28 @@ index 15a560c..205caf2 100644
    localparam logic [11:0] ADDR_CTRL = 12'h004;
    localparam logic [11:0] ADDR_STATUS = 12'h008;
 diff --git a/rtl/slv_probe_fifo.sv b/rtl/slv_probe_fifo.sv
-index 46f4ebc..ba332f5 100644
+index 46f4ebc..2dd8d96 100644
 --- a/rtl/slv_probe_fifo.sv
 +++ b/rtl/slv_probe_fifo.sv
-@@ -98,8 +98,9 @@ module slv_probe_fifo
+@@ -98,8 +98,19 @@ module slv_probe_fifo
      pr_data <= pr_ready ? word_if_taken : word_if_held;
    end
  
 -  // pr_valid falls with the local reset synchronizer, ahead of the pipelined reset
 -  assign pr_valid = out_valid && core_live_n;
 +  // pr_valid falls with the local reset synchronizer, ahead of the pipelined
-+  // reset, and rises only once that reset has cleared out_valid too
-+  assign pr_valid = out_valid && core_live_n && rst_n;
++  // reset. That reset reaches this FIFO two register stages after the
++  // synchronizer, so a reset shorter than a cycle could release the port
++  // before it has cleared out_valid. A two-stage copy of the synchronizer,
++  // kept here beside the port, holds pr_valid low until then, without the
++  // pipelined reset's wire from the spine on the port's path.
++  logic [1:0] live_delay;
++
++  always_ff @(posedge clk) begin
++    live_delay <= {live_delay[0], core_live_n};
++  end
++
++  assign pr_valid = out_valid && core_live_n && live_delay[1];
  
    // drop counter, saturating, one cycle behind the drops
    always_ff @(posedge clk) begin

@@ -47,6 +47,21 @@ slv_cluster_900_eco2,setup_slack_ns,0.078599
 slv_cluster_900_eco2,synth_cells,19192
 slv_cluster_900_eco2,timed_endpoints,30286
 slv_cluster_900_eco2,wire_length_um,463150
+slv_cluster_900_eco3,bench_substep_cycles,32
+slv_cluster_900_eco3,bench_workload_end_ns,33616
+slv_cluster_900_eco3,bench_workload_start_ns,26342
+slv_cluster_900_eco3,cell_area_um2,3990.12
+slv_cluster_900_eco3,core_area_um2,112446
+slv_cluster_900_eco3,die_area_um2,115720
+slv_cluster_900_eco3,excepted_endpoints,376
+slv_cluster_900_eco3,exceptions,7
+slv_cluster_900_eco3,hold_slack_ns,0.003236
+slv_cluster_900_eco3,max_delays_ns,1.111
+slv_cluster_900_eco3,period_ns,1.111
+slv_cluster_900_eco3,power_mw,98.6421
+slv_cluster_900_eco3,setup_slack_ns,0.077468
+slv_cluster_900_eco3,synth_cells,19200
+slv_cluster_900_eco3,wire_length_um,473646
 slv_cluster_eco,bench_substep_cycles,32
 slv_cluster_eco,bench_workload_end_ns,36334
 slv_cluster_eco,bench_workload_start_ns,28169
@@ -79,6 +94,21 @@ slv_cluster_eco2,setup_slack_ns,0.154329
 slv_cluster_eco2,synth_cells,19177
 slv_cluster_eco2,timed_endpoints,30286
 slv_cluster_eco2,wire_length_um,461477
+slv_cluster_eco3,bench_substep_cycles,32
+slv_cluster_eco3,bench_workload_end_ns,36334
+slv_cluster_eco3,bench_workload_start_ns,28169
+slv_cluster_eco3,cell_area_um2,4001.61
+slv_cluster_eco3,core_area_um2,112446
+slv_cluster_eco3,die_area_um2,115720
+slv_cluster_eco3,excepted_endpoints,376
+slv_cluster_eco3,exceptions,7
+slv_cluster_eco3,hold_slack_ns,0.002978
+slv_cluster_eco3,max_delays_ns,1.25
+slv_cluster_eco3,period_ns,1.25
+slv_cluster_eco3,power_mw,87.046
+slv_cluster_eco3,setup_slack_ns,0.119272
+slv_cluster_eco3,synth_cells,19219
+slv_cluster_eco3,wire_length_um,469692
 slv_tile,bench_round_trip_cycles,5
 slv_tile,cell_area_um2,3857.82
 slv_tile,core_area_um2,7001.17
@@ -105,3 +135,29 @@ slv_tile_900,setup_slack_ns,0.054958
 slv_tile_900,synth_cells,22069
 slv_tile_900,timed_endpoints,20994
 slv_tile_900,wire_length_um,161268
+slv_tile_900_eco3,bench_round_trip_cycles,5
+slv_tile_900_eco3,cell_area_um2,3900.73
+slv_tile_900_eco3,core_area_um2,7001.17
+slv_tile_900_eco3,die_area_um2,7367.3
+slv_tile_900_eco3,excepted_endpoints,0
+slv_tile_900_eco3,exceptions,1
+slv_tile_900_eco3,hold_slack_ns,0.011361
+slv_tile_900_eco3,period_ns,1.111
+slv_tile_900_eco3,power_mw,5.66143
+slv_tile_900_eco3,setup_slack_ns,0.047791
+slv_tile_900_eco3,synth_cells,21879
+slv_tile_900_eco3,timed_endpoints,20974
+slv_tile_900_eco3,wire_length_um,162856
+slv_tile_eco3,bench_round_trip_cycles,5
+slv_tile_eco3,cell_area_um2,3863.12
+slv_tile_eco3,core_area_um2,7001.17
+slv_tile_eco3,die_area_um2,7367.3
+slv_tile_eco3,excepted_endpoints,0
+slv_tile_eco3,exceptions,1
+slv_tile_eco3,hold_slack_ns,0.010729
+slv_tile_eco3,period_ns,1.25
+slv_tile_eco3,power_mw,4.99331
+slv_tile_eco3,setup_slack_ns,0.059263
+slv_tile_eco3,synth_cells,21913
+slv_tile_eco3,timed_endpoints,20974
+slv_tile_eco3,wire_length_um,163599
