@@ -277,3 +277,42 @@ STOP_AT disabled passed the wrap. The patch adds no flop. It did not simulate
 the detector, averager, entry monitors, load port refresh, spine buffers,
 window grid, CTRL stop and realign gap at the minimum (run S1 covers them),
 HOST_STEP for reads, other seeds, release 1.1, the grade, or the ECO layouts.
+
+Third ECO revision
+------------------
+
+The mends of release 1.5 were reviewed before the RTL patch was final by a
+reviewer who had no part in them, given the interface, the specification,
+the faults of release 1.4 and both versions of the RTL. The reviewer worked
+random legal event traffic at 11, 16, 32 and 64 cycles a window against a
+model of the averager, resets of either domain from 20 ps to 30 ns at every
+point of a core-register transfer, short core resets around the W boundary,
+and host slots 1 to 10 cycles apart at 11, 32, 40 and 256 microwords, in
+simulations of its own.
+
+========  ========  ===========================================  ================================================  =======================================
+Finding   Severity  Failing case                                 Fix                                               Covered by
+========  ========  ===========================================  ================================================  =======================================
+M-1       medium    A core reset in the response cycle of an     ``apb_pslverr`` alone takes the gate, and         ``cluster:reset_split``; reviewer's
+                    acknowledged read failed it and gated        ``apb_prdata`` keeps the core's answer, so a      sweep of reset positions; interface
+                    ``apb_prdata`` to 0 as well, so a master     master that samples the error low takes right     (Clock-domain handshake) gives the
+                    that sampled the error low just as the       data. The interface states that a transfer that   outcome
+                    reset asserted could take 0 as data.         has not completed when the reset asserts fails.
+M-2       medium    Four held edges of window ``n`` and an edge  A push into a full buffer is taken in a cycle     reviewer's random traffic (5 to 15
+                    for ``n + 1`` handed over at ``P(n)``: the   that pops the head.                               drops in 400 windows before, none
+                    new edge found the buffer full and was                                                         after); ``tile:held_events``
+                    dropped, though the head left in that
+                    cycle. Release 1.4 does the same.
+========  ========  ===========================================  ================================================  =======================================
+
+The reviewer found the other mends sound: the change request's event case
+and random legal orders applied every event once, in order per leg, with
+drops counted as the interface says; the bridge voltage was 0 only at each
+run's first close and right after the wrap; no probe word left after a
+short core reset at any of 32 positions; no handshake hung in any reset
+sweep, and no transfer was both performed and failed; HOST_STEP was right
+for every slot spacing and length tried. It did not run M-2 through the
+whole cluster, simulate the grade, or check gate-level behaviour or the
+synchronizers' metastability, and it reasoned through a buffer flush at a
+stop and a core reset reaching the core's flops at different times without
+simulating them.

@@ -31,8 +31,18 @@ top (stages ``eco2-final`` and ``eco2-views``), and
 ``build/handoff/grade_900_eco2/`` the grade's tile with the grade's second
 revision (``grade-eco2-final`` and ``grade-eco2-views``). Each has the same
 files and its own manifest. ``make eco2-handoff-clocks`` and ``make
-grade-eco2-handoff-clocks`` give their insertion delays. A chip built from
-release 1.4 takes one of these two sets.
+grade-eco2-handoff-clocks`` give their insertion delays.
+
+The third ECO revision of release 1.5 changes both levels and adds two more
+sets: ``build/handoff/eco3/`` holds the third revision's 800 MHz tile with
+its top (stages ``tile-eco3-views``, ``eco3-final`` and ``eco3-views``), and
+``build/handoff/eco3_900/`` the grade's (``grade-tile-eco3-views``,
+``grade-eco3-final``, ``grade-eco3-views``). The new tile's abstract equals
+the frozen tile's of its grade byte for byte, so the top's floorplan and
+wires stand, but its Liberty views and GDS are the new tile's and must not be
+mixed with an earlier set's. ``make eco3-handoff-clocks`` and ``make
+grade-eco3-handoff-clocks`` give their insertion delays. A chip built from
+release 1.5 takes one of these two sets.
 
 Files
 -----

@@ -245,13 +245,14 @@ chip's analysis should use them at the boundary.
 Bring-up sequence
 -----------------
 
-1. Release both resets. Read ``ID`` to see the APB side alive: 0x534C5603 in
-   the second ECO revision (release 1.4) at either grade, 0x534C5602 in the
+1. Release both resets. Read ``ID`` to see the APB side alive: 0x534C5604 in
+   the third ECO revision (release 1.5) and 0x534C5603 in the second (release
+   1.4) at either grade, 0x534C5602 in the
    ECO revision (release 1.2) and its 900 MHz grade (release 1.3), 0x534C5601
    in release 1.1.
 2. Write ``PROG_LEN`` and the microcode rows through ``SRAM_ADDR``,
    ``SRAM_WLO`` and ``SRAM_WHI``; load the two curve libraries the same way.
-   In release 1.4 a program has at least 11 microwords: a ``PROG_LEN`` write
+   From release 1.4 on a program has at least 11 microwords: a ``PROG_LEN`` write
    below 10 completes with ``apb_pslverr`` and leaves the register as it was,
    so software checks the error response, or reads ``PROG_LEN`` back, before
    it starts. Earlier releases take any value but keep the interface's

@@ -102,12 +102,8 @@ The microcode SRAM holds one 64-bit microword per row. Lane ``l`` takes bits
 ``[20*l+19 : 20*l]``. Bit 60 marks the host slot. Bits 63 to 61, and the fields
 of lanes above ``LANES``, are ignored.
 
-HOST_STEP is right only if a program's host slots, counted across the end of
-the sub-step, lie at least 11 cycles apart: the core registers take the
-number of the last host slot when the tile's answer returns, and a slot
-issued within 10 cycles after the performing one replaces it. A program of
-at least 11 microwords with one host slot always meets this. With two slots
-closer than that, HOST_STEP may read one sub-step high.
+A program may place its host slots anywhere, at any spacing. HOST_STEP
+records the sub-step of the slot that performed the access.
 
 =======  ======  ===============================================
 Bits     Field   Meaning
@@ -211,12 +207,14 @@ An event presented on the ``evt_*`` pins in cycle ``p`` is judged in cycle
 ``p+1`` against the tile's current window, which becomes ``n`` at the end of
 ``c0`` of sub-step ``n``. An event for the current window, or for the next,
 enters the four-entry buffer; any other is dropped and counted, as is one that
-finds the buffer full. The buffer hands one event a cycle to the averager,
-oldest first. An event at the head for the current window is applied, one for
-the next window waits until the window closes, and any other is dropped and
-counted. So an event for window ``n`` presented no later than four cycles
-before the ``op_step`` pin cycle of sub-step ``n+1``, with the buffer empty,
-is always counted.
+finds the buffer full. Events for the next window wait in the buffer until
+the window closes, and the events behind them pass them. Each cycle the
+buffer hands the averager its oldest event that is not for the next window:
+one for the current window is applied, and one whose window has passed is
+dropped and counted. So an event for window ``n`` presented no later than
+four cycles before the ``op_step`` pin cycle of sub-step ``n+1``, with no
+other event for window ``n`` waiting, is always counted, whatever the buffer
+holds for window ``n+1``.
 
 Gate events
 -----------
@@ -247,7 +245,7 @@ gives the grid below at the cluster pins.
 A start word handed over in cycle ``t`` sets the grid origin ``G = t + 64``.
 Window ``n`` spans pin cycles ``[P(n), P(n+1))`` with ``P(n) = G + L*n``,
 where ``L`` is the program length. Sub-step ``n+1`` takes the bridge voltage
-of window ``n``; sub-step 0 takes 0.
+of window ``n``. Only the first sub-step of a run takes 0.
 
 * An event for window ``n`` handed over in ``[P(n), P(n+1) - 8]`` is always
   counted in window ``n``.
@@ -259,8 +257,9 @@ of window ``n``; sub-step 0 takes 0.
   may be counted or dropped, depending on the traffic before it.
 
 Each leg may have at most two edges in a window, and a leg's edges must be
-sent in time order. The buffer holds four events, so it can always hold the
-next window's edges.
+sent in time order. The two legs are independent, so one leg's edge for
+window ``n+1`` may come before the other leg's last edge for window ``n``.
+The buffer holds four events, so it can always hold the next window's edges.
 
 Averager
 ~~~~~~~~
@@ -416,8 +415,9 @@ but ``op_step`` and ``op_host`` count only while ``op_run`` is high. The
 cluster sends all-zero microwords (HOLD, no write) whenever no sub-step is
 fetched, so the accumulators keep their values while stopped, while a start is
 pending and over a realign gap. When ``op_run`` falls, the event buffer
-empties without counting drops. The full test uses the count before the
-cycle's own pop, and an arrival drop and a head drop in one cycle count two.
+empties without counting drops. An event that meets a full buffer is taken
+when an entry leaves in the same cycle, and an arrival drop and a head drop
+in one cycle count two.
 The tile does not check the tile field of an event word; the spine delivers
 only its own events.
 
@@ -461,7 +461,7 @@ and reads 0.
 =======  ==============  ====  =============================================================
 Addr     Name            Acc   Content
 =======  ==============  ====  =============================================================
-0x000    ID              R     0x534C5601 in release 1.1, 0x534C5602 in the ECO revision (release 1.2) and its 900 MHz grade (release 1.3), 0x534C5603 in the second ECO revision (release 1.4) at both grades
+0x000    ID              R     0x534C5601 in release 1.1, 0x534C5602 in the ECO revision (release 1.2) and its 900 MHz grade (release 1.3), 0x534C5603 in the second ECO revision (release 1.4) and 0x534C5604 in the third (release 1.5), at both grades
 0x004    CTRL            W     ``[0]`` stop at the end of the running sub-step; a write with ``[0]`` low has no effect
 0x008    STATUS          R     ``[0]`` running, ``[1]`` start pending, ``[2]`` loader busy
 0x00C    PROG_LEN        RW    ``[7:0]`` program length minus one; at least 10 in the second ECO revision
@@ -545,8 +545,8 @@ with ``[7:0]`` below 10 completes with ``apb_pslverr`` and leaves the value
 as it was, as a write while the sequencer runs does. The reset value, 31, is
 above the minimum, so the register always holds a length that every unit
 can serve, and every promise on this page holds at each accepted length, 11
-to 256 microwords, for a program that keeps the rules of this page (host
-slots at least 11 cycles apart). Releases 1.1 to 1.3 accept any value, and
+to 256 microwords, for a program that keeps the rules of this page.
+Releases 1.1 to 1.3 accept any value, and
 break some of these promises below 11 microwords. The specification derives
 the minimum (Program length) and lists what fails below it.
 
@@ -572,10 +572,9 @@ STOP_AT enabled stops before it reaches the wrap (after 65,536 sub-steps for
 a number of 0xFFFF, with SUBSTEP reading 0), so only a run with STOP_AT
 disabled passes it.
 
-The tile takes the bridge voltage of every sub-step numbered 0 as 0, the one
-after a wrap included. So in a run that passes the wrap, the sub-step after
-each wrap runs with ``v`` = 0 where it should take window 65,535's value.
-This is a limitation of the tile, which the ECO revisions leave unchanged.
+The wrap does not touch the averager. The sub-step numbered 0 after a wrap
+takes window 65,535's bridge voltage, as every sub-step but a run's first
+takes its window's.
 
 Stop at a sub-step
 ~~~~~~~~~~~~~~~~~~
@@ -625,9 +624,8 @@ start control word                          ignored and counted, as while runnin
 
 A STOP_AT write that is under way when ``presetn`` asserts may or may not take
 effect, as the handshake rules below state for every core register. One under
-way when ``rst_n`` asserts fails with ``apb_pslverr`` if ``apb_pready`` has not
-yet risen; a write that is already acknowledged completes without error, and
-the reset then clears STOP_AT to 0 as it clears every core register. While a
+way when ``rst_n`` asserts fails with ``apb_pslverr``, and the reset clears
+STOP_AT to 0 as it clears every core register. While a
 start is pending nothing is fetched, so a stop can come from STOP_AT only once
 the first sub-step has begun.
 
@@ -646,15 +644,27 @@ acknowledge whose idle level is the reset value at both ends. The APB side
 holds the address and data stable while the request is high. The core side
 acts on a request only after it has seen the request low since its own last
 reset and since the last APB reset, so a request left over from before a reset
-is never performed. Each domain's reset reaches the other end through a
-synchronizer that asserts at once, so a short reset pulse is not missed.
+is never performed. Each domain's reset is caught in each clock domain by a
+synchronizer that asserts at once, so a short reset pulse is not missed. The
+other domain's state machine sees that copy only through a further two-flop
+synchronizer, so every one of its flops takes the reset on the same edge.
+After a core reset, the core side performs no request until the APB side has
+seen that reset.
 
-* A core reset fails the transfer in progress with ``apb_pslverr``. A write
-  that the core had already performed may have reached an SRAM or a register
-  file, whose contents the reset does not clear; core registers are reset.
+* A core reset fails every core-register transfer that has not completed
+  when it asserts: ``apb_pslverr`` is high in the response cycle from the
+  moment ``rst_n`` is low, before the synchronized copy reaches the APB side
+  as well. ``apb_prdata`` keeps the core's answer, so a master that samples
+  ``apb_pslverr`` low just as the reset asserts still takes right data. A
+  write that the core had already performed may have reached an SRAM or a
+  register file, whose contents the reset does not clear; core registers are
+  reset.
 * An APB reset abandons the transfer in progress. It may or may not take
   effect with its own address and data, and it never completes a later
   transfer: the next transfer is not started until the core side is idle.
+
+After either reset ends, the next transfer completes normally once the
+handshake is idle again.
 
 Latencies
 ---------
@@ -688,7 +698,9 @@ Event                  Outcome
 ``rst_n`` alone        ``ev_ready`` and ``pr_valid`` low; the sequencer stops and the
                        sub-step counter, drop counters, probe FIFO and tile control
                        state clear; APB keeps running and refuses core registers;
-                       the trace stages keep moving
+                       the trace stages keep moving. ``pr_valid`` stays low for two
+                       cycles after the core domain leaves reset, so no word of the
+                       ended run leaves, however short the reset
 ``presetn`` alone      the APB side returns to idle; the core keeps running
 both                   as both rows
 =====================  ===============================================================

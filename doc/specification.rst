@@ -155,7 +155,8 @@ core reset already synchronized and pipelined.
 
 The only crossings are the APB handshake (request into the core domain,
 acknowledge back, both through ``slv_sync``; address and data held stable
-while the request is high) and the resets. Scan replaces every other flop.
+while the request is high), the resets and, in release 1.5, the APB side's
+copy of the core reset back into the core domain, also through ``slv_sync``. Scan replaces every other flop.
 Chains stay within one domain: four chains run through the tiles, joined in
 series at the top through a lockup latch at each tile's scan output, one chain
 covers the top's core flops and one its ``pclk`` flops. ``scan_en`` drives the
@@ -596,9 +597,10 @@ record Short programs in release 1.2). The table gives what each unit needs.
 =====================================  ===========================================================  =========
 Unit                                   Work after the window close or boundary                      Needs
 =====================================  ===========================================================  =========
-core registers, HOST_STEP              the host slot's sub-step is taken when the tile's answer     L >= 11
-                                       returns; a slot issued within 10 cycles after the
-                                       performing one replaces it
+core registers, HOST_STEP              releases 1.2 to 1.4 take the host slot's sub-step when the   L >= 11
+                                       tile's answer returns, so a slot issued within 10 cycles
+                                       after the performing one replaces it; release 1.5 marks
+                                       the performing slot and needs no minimum
 detector                               six-step division after the boundary, restarted by a mode    L >= 6
                                        change at the next boundary
 tile probe port, sub-step field        number loaded at the window close, sent at ``c0 + 5``        L >= 5
@@ -633,10 +635,14 @@ drops and counts words as the interface allows.
 
 The same runs read the 16-bit counter's wrap, with the counter forced to
 65,530 during a run. SUBSTEP, HOST_STEP and the probe words' field wrap to 0
-and the run goes on. The averager, though, takes ``v`` as 0 in every sub-step
-numbered 0, so the sub-step after a wrap loses window 65,535's bridge
-voltage. Only a change in the tile could keep that voltage, so the finding
-stays open, and the interface states the behaviour.
+and the run goes on. The averager of releases 1.1 to 1.4 takes ``v`` as 0 in
+every sub-step numbered 0, so the sub-step after a wrap loses window
+65,535's bridge voltage; release 1.5 takes 0 only at a run's first window
+close.
+
+Release 1.5 keeps the minimum of 11 microwords as the interface states it,
+though its HOST_STEP no longer sets it: the unit that needs most after it is
+the window grid, at 8.
 
 The ECO at both grades
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -651,6 +657,71 @@ never meet the names of release 1.2's ECO. The sign-off configurations
 start in the same way, with goals of their own, and take their grade's tile
 views and tile report. Releases 1.2 and 1.3 still build from exactly
 ``eco/01_rtl.patch`` and ``eco/02_bench.patch``.
+
+Third ECO revision
+------------------
+
+Release 1.5 mends five faults of release 1.4 against the interface, two in
+the tile and three in the top, in one revision laid out once at each grade.
+The RTL change is ``eco/05_rtl.patch`` over the patches of release 1.4, and
+the ID moves to 0x534C5604. Releases 1.1 to 1.4 still build from exactly
+their own patches.
+
+In the tile, the event buffer keeps its four slots in order of arrival and
+closes up when an entry leaves. Each cycle it hands the averager its oldest
+entry that is not for the next window, so the next window's edges wait
+without holding back the current window's edges behind them, and a push
+into a full buffer is taken in a cycle that pops. The buffer's ring pointers
+go, and the count stays, so the tile gains no register. The choice of head
+now lies on the path to the bridge voltage, so the window close adds the
+head event's share to the difference of the two high times last: the
+head's remaining time meets one adder on that path instead of two. The bridge voltage is 0 only at a run's first window
+close, which the tile already marks as ``armed``.
+
+In the top, the probe FIFO's reset comes from the spine two register stages
+after the synchronizer that gates ``pr_valid``, so a core reset shorter than
+a cycle could release the port before it had cleared the output word. A
+two-stage copy of that synchronizer beside the port now holds ``pr_valid``
+low until then. Gating the port with the pipelined reset itself would have
+put the reset's wire from the middle of the spine on the port's path. The APB bank
+and the core registers each see the other domain's reset copy only through a
+two-flop synchronizer without clear (``u_apb_bank.u_core_live_sync`` on
+``pclk``, ``u_core_regs.u_apb_live_sync`` on ``clk``), and the core also
+takes back the bank's copy of the core reset
+(``u_core_regs.u_bank_core_live_sync``). After a core reset ``busy`` stays
+high until the bank has seen that reset, so a request raised in the cycles
+before is never performed. The asynchronous copies drive resets, and one
+gate at the port: ``apb_pslverr`` is high in the response cycle of a
+core-register transfer while either copy of the core reset is low, and
+``apb_prdata`` keeps the core's answer. The core's response registers keep
+their value through a core reset, since an acknowledge sent before it may
+still be on its way. For HOST_STEP, ``slot_open`` marks the first host slot
+after the access's load-bus word leaves, and only that slot's sub-step is
+kept.
+
+The ECO at both levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's ECO (``make tile-eco3-final``, ``make grade-tile-eco3-final``)
+runs the steps of the top's ECOs on the final database of the routed tile of
+each grade (T6 at 800 MHz, GT2 at 900 MHz). The patched tile goes through the
+tile's own synthesis and is compared with the frozen tile's synthesis. The
+changed registers' cones replace the old ones, and a register that the new
+netlist no longer has leaves its scan chain, which closes over it. The new
+cones come straight from synthesis, sized for no wire, so their cells, and
+only theirs, are then repaired for setup with the tile flow's 40 ps margin,
+and the result for hold at ends that miss it. The new tile's abstract must
+equal the frozen tile's byte for byte, so the top keeps its floorplan and
+wires.
+
+The top's ECO (``make eco3-final``, ``make grade-eco3-final``) starts from
+the second revision's routed top of its grade (X1, GX1) and reads the new
+tile's views and GDS. Besides registers, it moves the new cones of the
+outputs whose function changed (``apb_pslverr``, ``pr_valid``) in front of
+their port buffers. New cells and nets take the prefix ``eco3`` at both
+levels. The sign-off configurations ``slv_tile_eco3``, ``slv_tile_900_eco3``,
+``slv_cluster_eco3`` and ``slv_cluster_900_eco3`` hold each layout to its
+start with a ``[frozen]`` table and goals of their own.
 
 Verification
 ------------

@@ -366,6 +366,58 @@ patched RTL, and ``readback`` failed on every one: the compare taken as
 ``<=`` (10 refused), the rule left out, a minimum of 9, all 32 data bits
 compared (0x309 accepted), and the old ID.
 
+Third ECO revision
+------------------
+
+The third revision (release 1.5) applies ``eco/06_bench.patch`` over the
+benches, model and cases of release 1.4, in the revision's own copies under
+``build/tile_eco3/src`` and ``build/eco3/src``. The tests were written from
+the interface and the faults of release 1.4 by someone other than the
+patch's author. The model applies the oldest buffered event that is not for
+the next window, takes an event into a full buffer when an entry leaves in
+the same cycle, and takes ``v`` as 0 only at a run's first window close.
+No generated case changed.
+
+=================================  ====================================================================
+Run                                What it checks
+=================================  ====================================================================
+``tile:held_events``               the change request's case at 64 microwords (sub-steps 3 and 4 read
+                                   v 0x01E0000 and 0xFD40000, no drop); two held edges of one leg with
+                                   the other leg's last edge in the last counted cycle; one leg held
+                                   ahead of the other over two windows; both legs held; four held
+                                   edges and an edge for the window after at the grid point; random
+                                   legal traffic at 32 and 64 microwords, whose first edge of a window
+                                   may come at the grid point. Every window's v against the averager
+                                   rule, and no drop
+``tile:wrap_voltage``              a run of six sub-steps numbered 65,533 to 2 at 11 microwords with
+                                   leg A high: 0 only in the run's first sub-step, +1.0 in the sub-step
+                                   numbered 0 after the wrap
+``cluster:wrap``                   as in the second revision, now with window 65,535's voltage in the
+                                   sub-step after the wrap
+``cluster:short_reset_probe``      ``rst_n`` low for 20 to 100 ps between two clock edges at 32
+                                   positions from 8 cycles before to 23 after a W boundary: no
+                                   ``pr_valid`` for 100 cycles, no word taken until the next run
+``cluster:reset_split``            six cases of a reset edge just before a sampling edge, the late
+                                   arrival at one flop made by holding that flop across the edge
+                                   (``u_apb_bank.request``; ``u_core_regs.busy``, ``state`` and
+                                   ``armed``): the transfer fails or is abandoned, and the next one
+                                   completes with the right value. It reaches inside the cluster, so
+                                   it is built only with ``SLV_WHITE_BOX`` (``make eco3-sim``) and is
+                                   not a sign-off run
+``cluster:host_step``              host slots 1 to 10 cycles apart across the end of the sub-step at
+                                   11, 32, 40 and 256 microwords; 24 reads and 12 writes each, the
+                                   performing sub-step told by the data: HOST_STEP equals it
+=================================  ====================================================================
+
+The tile's two runs join its sign-off list, which then has twelve. The
+cluster's sign-off list already has twelve, so ``short_reset_probe`` and
+``host_step`` join coverage and mutants as a bench of their own in the
+configurations ``slv_cluster_eco3`` and ``slv_cluster_900_eco3``, and
+``make eco3-sim`` runs all sixteen runs at seeds 1 to 3. Every new run fails
+on the RTL of release 1.4 and passes on the patch at seeds 1 to 3; the
+bench's author also ran the five at seeds 4 to 13. The four held edges case
+fails on a buffer that tests fullness before its pop (design review M-2).
+
 900 MHz grade
 -------------
 
