@@ -51,9 +51,19 @@ cd "$work"
 cp in/old.v in/old_first.v
 cp in/new.v in/new_first.v
 : > failing.jsonl
+undecided() {
+  python3 -c 'import json, sys; print((json.load(open(sys.argv[1])).get("diagnosis") or {}).get("undecided") or 0)' report.json
+}
 for round in $(seq 1 64); do
-  status=0
-  eqcheck --config job.yaml > run.log 2>&1 || status=$?
+  # On a loaded machine the checker can leave points undecided that it
+  # decides when it has the cores; such a round is run again, up to three
+  # times, and the cone script refuses a report that keeps any.
+  for attempt in 1 2 3; do
+    status=0
+    eqcheck --config job.yaml > run.log 2>&1 || status=$?
+    [ "$(undecided)" = 0 ] && break
+    echo "netlist_diff: round $round left $(undecided) points undecided, attempt $attempt"
+  done
   grep -m1 'Verdict' run.log || true
   cp run.log "run_$round.log"
   cp report.json "report_$round.json"
