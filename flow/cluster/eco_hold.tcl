@@ -87,14 +87,17 @@ if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR) ne ""} {
 }
 repair_timing -hold -hold_margin $margin {*}$::hold_repair_options -verbose
 
-# new and resized cells find sites among the routed ones, which stay where they are
+# New cells find sites among the routed ones, which stay where they are. The
+# setup repair's resized cells move and are routed again too; without it
+# every start cell stays, as in the releases built before it.
+set setup_repaired [expr {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR) ne ""}]
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend added $inst
-  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+  } elseif {$setup_repaired && [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend resized $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
