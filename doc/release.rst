@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of Mapusar-SLV is the third ECO revision of the cluster at both
+grades, built from commit ``3f66648``. It mends five faults of release 1.4 against the
+interface, and the ID reads 0x534C5604 at both grades. The change is a
+functional ECO at both levels: on the routed tile of each grade (T6 at
+800 MHz, GT2 at 900 MHz), whose pins and outline stay, and on the second
+revision's routed top of each grade (X1, GX1), which reads the new tile.
+Its release run is still to come: both new tiles gave SIGNOFF PASS in whole
+sign-off runs of their own (TE1, GTE1), both new tops passed every check of
+their recording runs (Y1, GY1), and the project's checks passed on all four
+layouts, but the two attempts at one ``make signoff`` from a clean checkout
+stopped before sign-off (run record Release 1.5 runs). Release 1.4 stays
+the signed-off release until then.
+
+Faults mended
+~~~~~~~~~~~~~
+
+=====================================================  ==============================  ==========================
+Fault (interface section)                              Releases with it                Test
+=====================================================  ==============================  ==========================
+An event for the current window waits behind an event  1.1 to 1.4                      ``tile:held_events``
+held for the next window, and is dropped at the
+window's close (Window grid)
+An edge for the next window handed over at the grid    1.1 to 1.4                      ``tile:held_events``
+point finds four held edges and is dropped (Window
+grid; design review M-2)
+A core reset shorter than a cycle lets one probe word  1.1 to 1.4                      ``cluster:short_reset_probe``
+of the ended run out (Resets)
+The sub-step numbered 0 after each wrap of the         1.1 to 1.4 (a run longer than   ``tile:wrap_voltage``,
+sub-step counter takes the bridge voltage as 0         65,536 sub-steps)               ``cluster:wrap``
+(Window grid, Sub-step counter)
+Each domain's reset copy is used as data in the other  1.1 to 1.4                      ``cluster:reset_split``
+domain's handshake, so a reset edge near a sampling
+edge can hang every later core-register access
+(Clock-domain handshake)
+HOST_STEP reads one sub-step high when the next host   1.1 to 1.4; 1.4 states the      ``cluster:host_step``
+slot follows within 10 cycles (APB registers)          spacing as a program rule
+=====================================================  ==============================  ==========================
+
+The RTL patch is ``eco/05_rtl.patch`` and the bench patch
+``eco/06_bench.patch``, applied over those of release 1.4 to copies under
+``build/tile_eco3/src`` and ``build/eco3/src`` (and the grade's folders).
+Every new test fails on release 1.4 and passes on release 1.5. The
+specification (Third ECO revision) describes each mend, and the run record
+Third revision the layouts.
+
 Release 1.4
 -----------
 

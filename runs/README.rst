@@ -73,6 +73,12 @@ GK3    top900   release, sign-off     +78.7     0         +3.1      0         0 
 E6     ECO      release, sign-off     +154.4    0         +3.0      0         0      3,986     `Release 1.4 run <r20_release.rst>`_
 X2     ECO2     release, sign-off     +154.3    0         +3.0      0         0      3,993     `Release 1.4 run <r20_release.rst>`_
 GX2    ECO2900  release, sign-off     +78.6     0         +3.1      0         0      3,980     `Release 1.4 run <r20_release.rst>`_
+TE1    tile     recorded, sign-off    +59.3     0         +10.7     0         0      3,863     `Third revision <r21_eco3.rst>`_
+GTE1   tile900  recorded, sign-off    +47.8     0         +11.4     0         0      3,901     `Third revision <r21_eco3.rst>`_
+TE2    tile     sign-off, routed      +59.3     0         +10.7     0         0      3,863     `Third revision <r21_eco3.rst>`_
+GTE2   tile900  sign-off, routed      +47.8     0         +11.4     0         0      3,901     `Third revision <r21_eco3.rst>`_
+Y1     ECO3     recorded, routed      +118.3    0         +3.0      0         n/a    4,001     `Third revision <r21_eco3.rst>`_
+GY1    ECO3900  recorded, routed      +77.3     0         +3.2      0         n/a    3,990     `Third revision <r21_eco3.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
@@ -107,6 +113,12 @@ the groups that need no bench, and recorded their figures with the groups
 that give them (the power with the tiles' own runs).
 The release run of 1.4 (T12, GT4, K24, GK3, E6, X2, GX2, commit ``2b335d8``)
 reproduced T6, GT2, K19, GK1, E2, X1 and GX1 byte for byte.
+TE1 and GTE1 are the third revision's tiles (``slv_tile_eco3``,
+``slv_tile_900_eco3``), ECOs on T6 and GT2, each a whole sign-off run that
+recorded its figures; TE2 and GTE2 signed off the same DEFs again after the
+tiles were rebuilt, with every check passing, ``record`` included. Y1 and GY1 are the third revision's tops on X1 and
+GX1 (``slv_cluster_eco3``, ``slv_cluster_900_eco3``), which recorded their
+figures with the groups that give them.
 T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
 release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
 them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that

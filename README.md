@@ -12,45 +12,77 @@ hardened on ASAP7 in two levels: `slv_tile`, placed twelve times, and the top
 
 ![Routed cluster: three SRAMs at the west end, twelve tiles either side of the spine, trace bus through the channels](doc/images/slv_cluster_routed.png)
 
-Release 1.4 is commit `2b335d8`, signed off: one `make signoff` from a clean
-checkout of it gave SIGNOFF PASS for all seven configurations and passed
-every project check ([release note](doc/release.rst), run record
-[Release 1.4 run](runs/r20_release.rst)). Release 1.4 is the second ECO
-revision of the cluster at both grades: a program must have at least 11 microwords, so a
-write of `PROG_LEN` below 10 completes with `apb_pslverr` and leaves the
-register as it was, and the ID reads 0x534C5603. The change is a functional
-ECO on the routed tops of release 1.2 (800 MHz, run E2) and release 1.3
-(900 MHz, run GK1); both tiles stay exactly as released. The rule comes from
-simulating release 1.2 at every short length (run record
-[Short programs in release 1.2](runs/r18_short_program.rst)): HOST_STEP sets
-the minimum, and the probe words that left out of order at one microword had
-both of their suspected causes. The specification derives the minimum
-(Program length), and the [interface](doc/interface.rst) states the rule and
-what the 16-bit sub-step counter does past 65,535. The ECOs are in
-[Second ECO revision at both grades](runs/r19_eco2.rst)
-([picture](doc/images/slv_cluster_eco2_west.png) of the new cells, in red).
+Release 1.5, the third ECO revision of the cluster at both grades, mends
+five faults of release 1.4 against the [interface](doc/interface.rst): an
+event for the current window dropped behind an event held for the next
+window, a probe word of the ended run let out after a core reset shorter
+than a cycle, the bridge voltage taken as 0 after each wrap of the sub-step
+counter, each domain's reset copy used as data in the other domain's APB
+handshake, and HOST_STEP one sub-step high when host slots lie close. The ID
+reads 0x534C5604. For the first time the tile changes too: the mends are a
+functional ECO on the routed tile of each grade (runs T6 and GT2) and on the
+second revision's routed top of each grade (X1, GX1), with the tile's pins
+and outline kept ([run record](runs/r21_eco3.rst), pictures of the new cells
+in red: [tile](doc/images/slv_tile_eco3.png),
+[top](doc/images/slv_cluster_eco3_west.png)).
 
-The same checkout still rebuilds releases 1.1, 1.2 and 1.3 exactly: `make
+Release 1.5 is not yet signed off as a release: both new tiles gave SIGNOFF
+PASS in whole sign-off runs of their own (TE2, GTE2), both new tops
+passed every check of their recording runs (Y1, GY1), and every project
+check passed on the new tiles and tops, but the release run from a clean
+checkout is still to come. Two attempts stopped before sign-off (run record
+[Release 1.5 runs](runs/r22_release.rst)). Until that run, release 1.4 is
+the signed-off release.
+
+Release 1.4 is commit `2b335d8`, signed off: one `make signoff` from a clean
+checkout of it gave SIGNOFF PASS for all seven configurations of releases
+1.1 to 1.4 and passed every project check ([release note](doc/release.rst),
+run record [Release 1.4 run](runs/r20_release.rst)). It holds a program to at
+least 11 microwords (ID 0x534C5603), as a functional ECO on the routed tops of
+release 1.2 (800 MHz, run E2) and release 1.3 (900 MHz, run GK1).
+
+The same checkout still rebuilds releases 1.1 to 1.4 exactly: `make
 cluster-final` gives the 1.1 top, `make eco-final` the ECO revision of 1.2
 (patches `eco/01_rtl.patch` and `eco/02_bench.patch`), `make
-grade-cluster-final` the grade's top of 1.3, and `make eco2-final` and `make
+grade-cluster-final` the grade's top of 1.3, `make eco2-final` and `make
 grade-eco2-final` the second revision, which adds `eco/03_rtl.patch` and
-`eco/04_bench.patch`. Release 1.3 is the 900 MHz grade of release 1.2,
-closed at 1.111 ns at both levels in the outlines of release 1.1
+`eco/04_bench.patch`, and `make eco3-final` and `make grade-eco3-final` the
+third, which adds `eco/05_rtl.patch` and `eco/06_bench.patch` and builds the
+new tiles on the way (`make tile-eco3-final`, `make grade-tile-eco3-final`).
+`make signoff-earlier` signs off the seven configurations of releases 1.1
+to 1.4 as their release runs did. Release 1.3 is the 900 MHz grade of
+release 1.2, closed at 1.111 ns at both levels in the outlines of release 1.1
 ([run record](runs/r16_grade.rst)). Release 1.2 added the STOP_AT register as
 an ECO on the routed top of release 1.1.
 
 ## Targets and results
 
-The figures of release 1.4 come from its release run at commit `2b335d8`
-(runs T12, GT4, K24, GK3, E6, X2 and GX2), which rebuilt every stage once and
-reproduced the routed DEFs of releases 1.1 to 1.3 (T6, K19, E2, GT2, GK1) and
-of the recording runs X1 and GX1 byte for byte; the commits after it change
-no file that a stage reads (documents, records, the second revision's DEF
-checksums and CI's install of pytest). Those of releases 1.3 and 1.2 below come from their own
-release runs, whose layouts this run rebuilt unchanged, so their figures
-hold for it too. `signoff/reports/` holds the sign-off command's whole
-output of each run of the release run of 1.4.
+The figures of release 1.5 come from its recording runs on the layouts
+built from commit `3f66648` (TE1 and GTE1, whole sign-off runs of the new
+tiles; Y1 and GY1, the new tops with the groups that give their recorded
+figures) and from the project's checks on the same layouts; the later
+commits change no file that a stage reads. The figures of releases 1.4, 1.3
+and 1.2 below come from their own release runs, and the same commit still
+rebuilds their routed DEFs byte for byte (`runs/routed_defs.sha256`).
+`signoff/reports/` holds the sign-off command's whole output of each run of
+the release run of 1.4.
+
+### Third ECO revision (release 1.5)
+
+| Target | Specification | 800 MHz (`slv_tile_eco3`, `slv_cluster_eco3`) | 900 MHz (`slv_tile_900_eco3`, `slv_cluster_900_eco3`) | Run |
+|---|---|---|---|---|
+| function | the five faults of 1.4 mended; ID 0x534C5604 | each new test fails on 1.4 and passes; bench, model and cases of both levels | the same RTL and benches | `make eco3-sim`, `make tile-eco3-sim`, sign-off `bench` |
+| ECO | no start cell moved; at most twice the new cones added; the start's die | tile: 0 moved, 384 added (at most 768); top: 1,002 added by the flow's count (at most 1,992), its frozen check in the release run | tile: 0 moved, 398 added (at most 796); top: 1,045 added by the flow's count (at most 2,050), the same | TE1, GTE1, Y1, GY1 |
+| tile abstract | the frozen tile's pins and outline | LEF equal to T6's byte for byte | LEF equal to GT2's byte for byte | `make tile-eco3-views` |
+| setup at SS, both modes | no negative slack | tile +59.3 ps, top +118.3 ps | tile +47.8 ps, top +77.3 ps | TE1, GTE1, Y1, GY1 |
+| hold at FF, both modes | no negative slack | tile +10.7 ps, top +3.0 ps | tile +11.4 ps, top +3.2 ps | TE1, GTE1, Y1, GY1 |
+| flat across both levels | no negative slack | +37.3 ps setup, +4.2 ps hold | +22.8 ps setup, +4.0 ps hold | `make eco3-checks`, `make grade-eco3-checks` |
+| lane round trip | at most 6 cycles | 5 cycles ([report](doc/tile_round_trip_eco3.rst)) | 5 cycles ([report](doc/tile_round_trip_900_eco3.rst)) | `make eco3-tile-checks` |
+| sub-step | 32 cycles | 32 | 32 | cluster bench, workload |
+| SLVT share | at most 25% of cells | tile 4.2%, top 0.2% | tile 4.7%, top 5.5% | `make eco3-checks`, `make grade-eco3-checks` |
+| power at TT | recorded against the start | tile 4.99 mW, top 87.05 mW (X1 87.02) | tile 5.66 mW, top 98.64 mW (GX1 98.60) | TE1, GTE1, Y1, GY1 |
+| die area | the start's | 7,367 um2 and 115,720 um2 | 7,367 um2 and 115,720 um2 | TE1, GTE1, Y1, GY1 |
+| sign-off | SIGNOFF PASS | tile SIGNOFF PASS (29 passed, TE2); top: every check of Y1 passed, its whole run in the release run | tile SIGNOFF PASS (29 passed, GTE2); top: every check of GY1 passed, the same | TE1, GTE1, Y1, GY1 |
 
 ### Second ECO revision (release 1.4)
 
@@ -111,6 +143,25 @@ layouts the release run of 1.3 rebuilt byte for byte.
 
 ## Status
 
+Open: the release run of release 1.5, one `make signoff` from a clean
+checkout. Its first attempt stopped when the checker, with CI on every
+core, left points of the tile's comparison undecided, and its second at the
+DEF checks of the earlier releases, which a change to the top's hold ECO
+had moved; both causes are mended (run record Release 1.5 runs), and
+`signoff/pending` keeps the two findings of release 1.4 until that run has
+shown the mends.
+
+The third ECO revision (release 1.5) is built at both grades from
+`eco/05_rtl.patch` and `eco/06_bench.patch`: each of the five faults has a
+test that fails on release 1.4 and passes on 1.5, the mends were reviewed
+before the patch was final (design review, findings M-1 and M-2, both
+mended), the interface, specification, verification plan, hand-off and
+integration notes describe 1.5, and the tile's ECO, new to this revision,
+keeps the tile's abstract byte for byte. Both new tiles gave SIGNOFF PASS
+in whole runs of their own (TE1, GTE1), both tops met every timing check and
+their bench, power and layout checks in their recording runs (Y1, GY1), and
+every project check passed on the new tiles and tops.
+
 Closed: the specification and interface, the reference model and its cases,
 the RTL of both levels at full size, both testbenches, coverage over 97% of
 lines and branches at both levels, mutants (tile 30 of 30 and 20 of 20 in
@@ -159,8 +210,9 @@ The build keys the top's stages on the tile's own stage hash, so a clean
 in the same call (run record of the grade, Build stages).
 
 RTL freeze: the RTL of release 1.1 stands frozen as of commit `1c6c195`. The
-ECO revision and the grade change it only through `eco/01_rtl.patch`, and the
-second revision through that and `eco/03_rtl.patch`.
+ECO revision and the grade change it only through `eco/01_rtl.patch`, the
+second revision through that and `eco/03_rtl.patch`, and the third through
+those and `eco/05_rtl.patch`, the first patch that changes the tile.
 
 Open points and weak margins:
 
@@ -178,14 +230,23 @@ Open points and weak margins:
   than the flow's (1.4 ps on the trials of 1.1, 0.7 ps on the grade's GK1),
   and to 6 ps at the SRAM inputs. The cluster signs off at +3.0 ps in 1.2 and
   +3.1 ps in the grade, the trace buses at 10 ps or more.
-- Two findings of release 1.4 stand open, each a row of `signoff/pending`.
-  The tile takes the bridge voltage `v` as 0 in every sub-step numbered 0, so
-  after each wrap of the 16-bit sub-step counter (a run of more than 65,536
-  sub-steps) one sub-step loses window 65,535's voltage; only a tile change
-  cures it, and the tiles stay as released. HOST_STEP reads one sub-step high
-  when two host slots lie less than 11 cycles apart, at any length (11 of 12
-  writes with host rows 0 and 31 at 32 microwords); the interface makes the
-  spacing a rule of the program, which the APB registers cannot hold.
+- Two findings of release 1.4 are mended in release 1.5 (the bridge voltage
+  after the counter's wrap and HOST_STEP with close host slots) and stay
+  rows of `signoff/pending` until the release run of 1.5 has shown the
+  mends; releases 1.1 to 1.4 keep them (release note).
+- The cluster bench's `reset_split` run holds single flops inside the
+  cluster to make a late reset arrival, which sign-off's bench may not do,
+  so it runs only in `make eco3-sim` and CI, and the sign-off list of the
+  cluster keeps twelve runs, its limit: `short_reset_probe` and `host_step`
+  join coverage and mutants as an extra bench instead. The cluster bench
+  takes about eight minutes to build in Verilator.
+- The ECO's comparison of two syntheses pairs registers by name or by
+  behaviour, so beside the registers that changed it names some that only
+  met another register's name (the third revision's top: 258 changed
+  registers for about 100 that changed); their cones are moved in
+  unchanged, which costs cells, not function, and sign-off proves the
+  result equal to the RTL. A new register beside removed ones made it pair
+  across the whole tile, so the tile's mend adds none.
 - The grade's top came out at 5.5% SLVT against the plan's 2%: the 30 ps
   repair margin took every path under it. That margin covered the old flat
   check's port reference, which is now the top's own, so it was not needed
@@ -232,9 +293,10 @@ LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the SDC of the
 `func` and `shift` modes as the timer writes them, into `build/handoff/` with
 a manifest, and the same views of both levels of the 900 MHz grade into
 `build/handoff/grade_900/`, and of the second revision with its tile at each
-grade into `build/handoff/eco2/` and `build/handoff/grade_900_eco2/`, each
-with a manifest of its own. A chip built from release 1.4 takes one of the
-last two sets. The
+grade into `build/handoff/eco2/` and `build/handoff/grade_900_eco2/`, and of
+the third revision with its new tile at each grade into
+`build/handoff/eco3/` and `build/handoff/eco3_900/`, each with a manifest of
+its own. A chip built from release 1.5 takes one of the last two sets. The
 [hand-off views](doc/handoff.rst) list every file with what it leaves out,
 and the [integration notes](doc/integration.rst) give the outline, pins,
 grid, bumps, budgets, scan chains and bring-up order.
@@ -244,28 +306,31 @@ grid, bumps, budgets, scan chains and bring-up order.
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's tests, checks that the cases regenerate unchanged, runs the sign-off
 command's function groups (lock, design, bench, mutants, coverage) at both
-levels and on both ECO revisions' patched copies, with each copy's model
-tests and cases and the second revision's counter-wrap run, checks lock and
-design of the second revision's grade configuration, takes the tile through global placement with its placed checks and
-equivalence, runs early sign-off on both levels and on both levels of the
-900 MHz grade, with lock and design of the grade's configurations, holds both
-placements to the floorplan targets, holds the sign-off feed points to the
-bump plan and sees the floorplan and feed-point checks reject planted faults.
-The grade's function groups are those of `slv_tile` and `slv_cluster_eco`,
-which CI runs, because the grade has the same RTL and benches.
+levels, on the ECO revision's patched copy and on the third revision's tile
+and top, the bench of the second revision and its counter-wrap run, each
+copy's model tests and cases, lock and design of the grade's configurations
+of the second and third revisions, takes the tile through global placement
+with its placed checks and equivalence, runs early sign-off on both levels
+and on both levels of the 900 MHz grade, holds both placements to the
+floorplan targets, holds the sign-off feed points to the bump plan and sees
+the floorplan and feed-point checks reject planted faults. The grades'
+function groups are those of the configurations that CI runs, because each
+grade has the same RTL and benches.
 
-`make signoff` rebuilds both levels of release 1.1, the ECO revision, both
-levels of the grade and the second revision at both grades to GDS and their
-views, checks the routed DEFs of releases 1.1 to 1.3 and of the second
-revision against `runs/routed_defs.sha256`, hands off the views, runs the sign-off command on
-the two tiles and then on the five tops side by side, and runs the project's
-own checks on every top and on both tiles. From an empty `build/` the release run of
-1.4 took 110 minutes on 15 cores, most of it the five tops' sign-off side by
-side (run record Release 1.4 run). `make short-program` repeats the simulation of
-release 1.2 at short lengths (run S1). `make tile-final`,
-`make cluster-place` and the other stage targets rebuild each stage when the
-content of its inputs changes, and `make grade-TARGET` runs any of them for
-the grade. `build/` holds every result and is not committed.
+`make signoff` signs off release 1.5. It rebuilds every layout of releases
+1.1 to 1.5 to GDS and views, checks the routed DEFs of releases 1.1 to 1.4
+against `runs/routed_defs.sha256`, hands off every set of views, runs the
+sign-off command on the two new tiles and then on the two new tops side by
+side, and runs the project's own checks on the new tiles and tops. `make
+signoff-earlier` does the same for the seven configurations of releases 1.1
+to 1.4 (from an empty `build/` it took 110 minutes on 15 cores, run record
+Release 1.4 run). `make eco3-sim` and `make tile-eco3-sim` run the third
+revision's benches with every run, the white-box one included; `make
+short-program` repeats the simulation of release 1.2 at short lengths (run
+S1). `make tile-final`, `make cluster-place` and the other stage targets
+rebuild each stage when the content of its inputs changes, and `make
+grade-TARGET` runs any of them for the grade. `build/` holds every result
+and is not committed.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -281,10 +346,10 @@ OpenROAD-flow-scripts with its ASAP7 platform, and Python 3 with pytest.
 | `tb/` | tile and cluster testbenches, simulation models of two kit cells |
 | `tests/` | model tests and the generated cases that both benches read |
 | `constraints/` | SDC of both levels by mode, and of the 900 MHz grade |
-| `flow/` | layout settings and scripts of each level, the ECO, and the grade's settings |
+| `flow/` | layout settings and scripts of each level, the ECOs of the top and the tile, and the grade's settings |
 | `tools/` | everything that names the tools, and their versions |
 | `signoff/` | sign-off configurations, locked limits, report excerpts |
 | `scripts/` | CI, the project's own checks and the hand-off |
 | `doc/` | specification, interface, verification plan, design review, hand-off views, integration notes, release note |
-| `eco/` | patches of both ECO revisions to the frozen RTL, bench, model and cases |
+| `eco/` | patches of the three ECO revisions to the frozen RTL, bench, model and cases |
 | `runs/` | table and records of the runs |
