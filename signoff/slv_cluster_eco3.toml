@@ -25,6 +25,12 @@ gds = "$eco/6_final.gds"
 start = "$start/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  # the nine new flops, new sinks of the core and APB clock trees
+  "u_apb_bank.u_core_live_sync.*",
+  "u_core_regs.u_apb_live_sync.*",
+  "u_core_regs.u_bank_core_live_sync.*",
+  "u_core_regs.slot_open*",
+  "u_probe_fifo.live_delay*",
   # removed gates of the old cones, written by flow/eco/frozen_except.py from the removed list of the ECO stage
   "_20506_",
   "_20508_",
@@ -927,7 +933,7 @@ except = [
   "remap8923",
   # end of the removed gates
 ]
-reason = "the old cones' gates and their buffers are removed because their registers take the resynthesized cones"
+reason = "the old cones' gates and their buffers are removed because their registers take the resynthesized cones; the nine new flops of the synchronizers, the probe port's reset copy and the host slot's mark are new sinks of the clock trees"
 
 # modes, from one SDC that reads SIGNOFF_MODE
 [[mode]]

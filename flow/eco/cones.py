@@ -133,6 +133,8 @@ def main():
         sys.exit(f"cones: {diagnosis['undecided']} points were left undecided")
     changed = set()
     changed_ports = set()
+    # A point may pair two registers by behaviour; both count as changed,
+    # since the golden side's register may have changed too.
     for point in diagnosis.get("failing", []):
         register, _, kind = point["candidate"].rpartition(":")
         if not register and ports.get(kind) == "output":
@@ -142,6 +144,9 @@ def main():
             sys.exit(f"cones: a changed point that is neither a register's data nor an output: {point['candidate']}")
         if register not in added:
             changed.add(register)
+        golden, _, golden_kind = point["golden"].rpartition(":")
+        if golden_kind == "data" and golden in registers and golden in old_instances:
+            changed.add(golden)
 
     # A register of the frozen design without a partner is removed, and must
     # be one that the new netlist no longer holds. The comparison may also
