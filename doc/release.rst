@@ -10,12 +10,14 @@ interface, and the ID reads 0x534C5604 at both grades. The change is a
 functional ECO at both levels: on the routed tile of each grade (T6 at
 800 MHz, GT2 at 900 MHz), whose pins and outline stay, and on the second
 revision's routed top of each grade (X1, GX1), which reads the new tile.
-Its release run is still to come: both new tiles gave SIGNOFF PASS in whole
-sign-off runs of their own (TE1, GTE1), both new tops passed every check of
-their recording runs (Y1, GY1), and the project's checks passed on all four
-layouts, but the two attempts at one ``make signoff`` from a clean checkout
-stopped before sign-off (run record Release 1.5 runs). Release 1.4 stays
-the signed-off release until then.
+It is not yet signed off: both new tiles gave SIGNOFF PASS in whole sign-off
+runs of their own (TE2, GTE2), both new tops passed every check of their
+recording runs (Y1, GY1), and the project's checks passed on all four
+layouts, but a whole sign-off of the tops (Y3, GY3) found them unequal to
+their synthesized netlists in a few registers of the core-register response,
+and the two attempts at one ``make signoff`` from a clean checkout stopped
+before sign-off (run record Release 1.5 runs). Release 1.4 stays the
+signed-off release until then.
 
 Faults mended
 ~~~~~~~~~~~~~

@@ -51,3 +51,36 @@ checks of the ECO scripts against the DEF checksums had been made before
 that change and not repeated. The script now treats resized cells apart
 only where the setup repair runs (commit ``3f66648``), and the third
 revision's tops were built again on the restored starts X1 and GX1.
+
+Sign-off of the tops
+--------------------
+
+Y3, a whole run of ``slv_cluster_eco3`` on the top built from ``3f66648``,
+was stopped in its mutants to land the work; GY3 ran the logic and timing
+groups of ``slv_cluster_900_eco3``. Both found faults that the recording
+runs Y1 and GY1 had not run::
+
+   FAIL  frozen       5 of 6 items passed
+           fail clock_tree: 9 changes: u_apb_bank.u_core_live_sync.first$_DFF_P_ (added), ...
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 1 of 6238 registers' next states differ from the synthesised netlist: u_core_regs.response_error
+   (GY3: 4 of 6238 ... u_core_regs.response_data[15], u_core_regs.response_data[4], u_core_regs.response_data[5], u_core_regs.response_data[7];
+    rtl fails on the same registers)
+
+Every other check that Y3 and GY3 reached passed: lock, design, size,
+placement, structure, grid, crossings (with the new synchronizer's entry),
+parasitics, electrical, corners, slack, macros, exceptions, clocks,
+constrained, sdc, levels and, in Y3, lvs.
+
+The comparison of the two syntheses pairs registers by name or by
+behaviour, and had paired some ``response_data`` bits with other bits; the
+cone script took only the candidate side's register of such a point as
+changed, so four bits kept their old cones in the 900 MHz top. Both sides'
+registers now count (commit ``7d905c0``), and the comparison of the
+800 MHz top then names every ``response_data`` bit. It does not name
+``response_error``, whose difference at 800 MHz is not yet explained. The
+nine new flops are new sinks of the clock trees and are now listed in
+``frozen.except`` with a reason, as release 1.2 listed its STOP_AT flops.
+Neither change is laid out yet, so the next work is to build the tops again,
+find the cause of ``response_error``, repeat Y3 and GY3 in full, record the
+tops' figures again and then make the release run.

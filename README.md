@@ -26,13 +26,18 @@ and outline kept ([run record](runs/r21_eco3.rst), pictures of the new cells
 in red: [tile](doc/images/slv_tile_eco3.png),
 [top](doc/images/slv_cluster_eco3_west.png)).
 
-Release 1.5 is not yet signed off as a release: both new tiles gave SIGNOFF
-PASS in whole sign-off runs of their own (TE2, GTE2), both new tops
-passed every check of their recording runs (Y1, GY1), and every project
-check passed on the new tiles and tops, but the release run from a clean
-checkout is still to come. Two attempts stopped before sign-off (run record
-[Release 1.5 runs](runs/r22_release.rst)). Until that run, release 1.4 is
-the signed-off release.
+Release 1.5 is not yet signed off: both new tiles gave SIGNOFF PASS in
+whole sign-off runs of their own (TE2, GTE2), and both new tops passed every
+check of their recording runs (Y1, GY1) and every project check, but a
+whole sign-off of the tops found that the routed tops differ from their
+synthesized netlists in a few registers of the core-register response
+(`u_core_regs.response_data` bits at 900 MHz, `u_core_regs.response_error`
+at 800 MHz), and listed their nine new flops as clock-tree changes. The
+first cause is mended in the ECO's cone script and the second in the
+configurations, neither yet laid out, and the cause of `response_error` is
+still open (run record [Release 1.5 runs](runs/r22_release.rst)). Two
+attempts at the release run stopped before sign-off. Until release 1.5 is
+signed off, release 1.4 is the signed-off release.
 
 Release 1.4 is commit `2b335d8`, signed off: one `make signoff` from a clean
 checkout of it gave SIGNOFF PASS for all seven configurations of releases
@@ -82,7 +87,7 @@ the release run of 1.4.
 | SLVT share | at most 25% of cells | tile 4.2%, top 0.2% | tile 4.7%, top 5.5% | `make eco3-checks`, `make grade-eco3-checks` |
 | power at TT | recorded against the start | tile 4.99 mW, top 87.05 mW (X1 87.02) | tile 5.66 mW, top 98.64 mW (GX1 98.60) | TE1, GTE1, Y1, GY1 |
 | die area | the start's | 7,367 um2 and 115,720 um2 | 7,367 um2 and 115,720 um2 | TE1, GTE1, Y1, GY1 |
-| sign-off | SIGNOFF PASS | tile SIGNOFF PASS (29 passed, TE2); top: every check of Y1 passed, its whole run in the release run | tile SIGNOFF PASS (29 passed, GTE2); top: every check of GY1 passed, the same | TE1, GTE1, Y1, GY1 |
+| sign-off | SIGNOFF PASS | tile SIGNOFF PASS (29 passed, TE2); top: every check of Y1 passed, but a whole run (Y3) failed `equiv` and `rtl` on `u_core_regs.response_error` and `frozen` on the new flops, open | tile SIGNOFF PASS (29 passed, GTE2); top: every check of GY1 passed, but GY3 failed `equiv` and `rtl` on four `response_data` bits and `frozen` likewise, open | TE2, GTE2, Y1, GY1, Y3, GY3 |
 
 ### Second ECO revision (release 1.4)
 
@@ -143,8 +148,13 @@ layouts the release run of 1.3 rebuilt byte for byte.
 
 ## Status
 
-Open: the release run of release 1.5, one `make signoff` from a clean
-checkout. Its first attempt stopped when the checker, with CI on every
+Open: the equivalence of the third revision's routed tops with their
+synthesized netlists (Y3 and GY3 in the run record Release 1.5 runs: four
+`response_data` bits at 900 MHz, mended in the cone script but not yet laid
+out, and `response_error` at 800 MHz, cause not yet found), and then the
+release run of release 1.5, one `make signoff` from a clean checkout. The
+figures of the tops in the table above come from layouts that fail that
+check. The release run's first attempt stopped when the checker, with CI on every
 core, left points of the tile's comparison undecided, and its second at the
 DEF checks of the earlier releases, which a change to the top's hold ECO
 had moved; both causes are mended (run record Release 1.5 runs), and
@@ -158,9 +168,10 @@ before the patch was final (design review, findings M-1 and M-2, both
 mended), the interface, specification, verification plan, hand-off and
 integration notes describe 1.5, and the tile's ECO, new to this revision,
 keeps the tile's abstract byte for byte. Both new tiles gave SIGNOFF PASS
-in whole runs of their own (TE1, GTE1), both tops met every timing check and
+in whole runs of their own (TE2, GTE2), both tops met every timing check and
 their bench, power and layout checks in their recording runs (Y1, GY1), and
-every project check passed on the new tiles and tops.
+every project check passed on the new tiles and tops; the tops' equivalence
+with their synthesized netlists is open (above).
 
 Closed: the specification and interface, the reference model and its cases,
 the RTL of both levels at full size, both testbenches, coverage over 97% of
