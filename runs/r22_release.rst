@@ -78,9 +78,30 @@ cone script took only the candidate side's register of such a point as
 changed, so four bits kept their old cones in the 900 MHz top. Both sides'
 registers now count (commit ``7d905c0``), and the comparison of the
 800 MHz top then names every ``response_data`` bit. It does not name
-``response_error``, whose difference at 800 MHz is not yet explained. The
+``response_error``, whose difference at 800 MHz is not yet explained: the
+patch takes the core reset off that register, so its next state did change,
+and the most likely cause is that the comparison paired it by behaviour
+with a register that it matched. A pairing that the checker chooses cannot
+prove an ECO complete, so the next attempt compares the ECO's routed netlist
+with the synthesized one, as sign-off does, and moves every register that
+differs. The
 nine new flops are new sinks of the clock trees and are now listed in
 ``frozen.except`` with a reason, as release 1.2 listed its STOP_AT flops.
 Neither change is laid out yet, so the next work is to build the tops again,
 find the cause of ``response_error``, repeat Y3 and GY3 in full, record the
 tops' figures again and then make the release run.
+
+The 800 MHz top built again with both changes (commit ``7d905c0``, and a
+hold ECO that keeps every start cell in place also where its repair resizes
+one) gave, in the groups ``equiv`` and ``frozen``::
+
+   FAIL  frozen       5 of 6 items passed
+           fail placement: 1 changes: _23352_ (was 22.626 82.89 MX, is 22.68 82.89 MX)
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 1 of 6238 registers' next states differ from the synthesised netlist: u_core_regs.response_error
+
+The clock-tree changes are accepted now; ``response_error`` still differs,
+and one start cell moved by one site width, which the earlier build of the
+same top did not do. Both are open. The seven earlier routed DEFs still
+matched their checksums after this build. The 900 MHz top was not built
+again.

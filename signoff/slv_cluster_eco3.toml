@@ -189,15 +189,43 @@ except = [
   "_21527_",
   "_21529_",
   "_21530_",
+  "_21563_",
+  "_21564_",
+  "_21566_",
+  "_21567_",
+  "_21568_",
+  "_21569_",
+  "_21570_",
   "_21571_",
   "_21572_",
   "_21573_",
+  "_21574_",
+  "_21575_",
+  "_21576_",
+  "_21577_",
+  "_21578_",
+  "_21579_",
+  "_21580_",
+  "_21581_",
+  "_21582_",
+  "_21583_",
+  "_21584_",
+  "_21585_",
+  "_21586_",
+  "_21587_",
+  "_21588_",
+  "_21589_",
+  "_21590_",
+  "_21591_",
   "_21592_",
   "_21593_",
   "_21594_",
   "_21595_",
   "_21596_",
   "_21597_",
+  "_21598_",
+  "_21599_",
+  "_21600_",
   "_21601_",
   "_21602_",
   "_21603_",
@@ -207,6 +235,9 @@ except = [
   "_21607_",
   "_21608_",
   "_21609_",
+  "_21610_",
+  "_21611_",
+  "_21612_",
   "_21613_",
   "_21614_",
   "_21615_",
@@ -920,6 +951,7 @@ except = [
   "rebuffer6947",
   "rebuffer6989",
   "rebuffer6990",
+  "rebuffer7019",
   "rebuffer7047",
   "rebuffer7065",
   "rebuffer843",
@@ -950,7 +982,7 @@ sdc = ["constraints/slv_cluster.sdc"]
 figure = "die_area_um2"
 max = 120000
 
-# No start cell moves, and the ECO adds at most twice the new cones: 987
+# No start cell moves, and the ECO adds at most twice the new cones: 1014
 # gates and 9 flops in the resynthesized netlist (build/eco3/cones/cones.log).
 [[goal]]
 figure = "cells_moved"
@@ -958,7 +990,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1992
+max = 2046
 
 # The revision's own runs of the cluster bench that need no flop inside the
 # cluster. Its design file holds the twelve runs that a bench may have, so

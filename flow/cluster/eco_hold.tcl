@@ -88,8 +88,9 @@ if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR) ne ""} {
 repair_timing -hold -hold_margin $margin {*}$::hold_repair_options -verbose
 
 # New cells find sites among the routed ones, which stay where they are. The
-# setup repair's resized cells move and are routed again too; without it
-# every start cell stays, as in the releases built before it.
+# setup repair's resized new cells move and are routed again too. A start
+# cell always stays, also one that the hold repair resizes, as in the
+# releases built before.
 set setup_repaired [expr {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR) ne ""}]
 set added {}
 set resized {}
@@ -97,7 +98,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend added $inst
-  } elseif {$setup_repaired && [dict get $before $name] ne [[$inst getMaster] getName]} {
+  } elseif {$setup_repaired && [string match "$::env(ECO_PREFIX)*" $name]
+            && [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend resized $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

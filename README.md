@@ -34,8 +34,10 @@ synthesized netlists in a few registers of the core-register response
 (`u_core_regs.response_data` bits at 900 MHz, `u_core_regs.response_error`
 at 800 MHz), and listed their nine new flops as clock-tree changes. The
 first cause is mended in the ECO's cone script and the second in the
-configurations, neither yet laid out, and the cause of `response_error` is
-still open (run record [Release 1.5 runs](runs/r22_release.rst)). Two
+configurations. The 800 MHz top built again with both then passed the
+clock-tree check, but still differs in `response_error`, whose cause is
+open, and one start cell moved by 0.054 um (run record
+[Release 1.5 runs](runs/r22_release.rst)). Two
 attempts at the release run stopped before sign-off. Until release 1.5 is
 signed off, release 1.4 is the signed-off release.
 
