@@ -56,10 +56,13 @@ except = [
   "_21175_",
   "_21176_",
   "_21177_",
+  "_21178_",
   "_21179_",
+  "_21180_",
   "_21181_",
   "_21182_",
   "_21183_",
+  "_21184_",
   "_21185_",
   "_21186_",
   "_21187_",
@@ -75,6 +78,7 @@ except = [
   "_21197_",
   "_21198_",
   "_21199_",
+  "_21200_",
   "_21201_",
   "_21202_",
   "_21203_",
@@ -108,15 +112,30 @@ except = [
   "_21231_",
   "_21232_",
   "_21233_",
+  "_21236_",
+  "_21240_",
+  "_21243_",
   "_21248_",
   "_21249_",
   "_21254_",
+  "_21256_",
   "_21259_",
+  "_21260_",
   "_21261_",
+  "_21262_",
+  "_21264_",
+  "_21268_",
   "_21269_",
+  "_21270_",
+  "_21271_",
+  "_21272_",
+  "_21273_",
   "_21274_",
   "_21275_",
   "_21276_",
+  "_21281_",
+  "_21282_",
+  "_21283_",
   "_21284_",
   "_21286_",
   "_21287_",
@@ -142,6 +161,20 @@ except = [
   "_21307_",
   "_21308_",
   "_21309_",
+  "_21310_",
+  "_21311_",
+  "_21312_",
+  "_21313_",
+  "_21314_",
+  "_21315_",
+  "_21316_",
+  "_21317_",
+  "_21318_",
+  "_21319_",
+  "_21320_",
+  "_21321_",
+  "_21322_",
+  "_21323_",
   "_21324_",
   "_21325_",
   "_21326_",
@@ -149,6 +182,13 @@ except = [
   "_21328_",
   "_21329_",
   "_21330_",
+  "_21331_",
+  "_21332_",
+  "_21333_",
+  "_21334_",
+  "_21335_",
+  "_21336_",
+  "_21337_",
   "_21338_",
   "_21339_",
   "_21340_",
@@ -193,6 +233,12 @@ except = [
   "_21379_",
   "_21380_",
   "_21381_",
+  "_21382_",
+  "_21383_",
+  "_21384_",
+  "_21385_",
+  "_21386_",
+  "_21387_",
   "_21388_",
   "_21389_",
   "_21390_",
@@ -375,6 +421,10 @@ except = [
   "_21903_",
   "_21904_",
   "_21906_",
+  "_21908_",
+  "_21909_",
+  "_21910_",
+  "_21911_",
   "_21912_",
   "_21913_",
   "_21914_",
@@ -403,6 +453,8 @@ except = [
   "_21937_",
   "_21938_",
   "_21939_",
+  "_21940_",
+  "_21941_",
   "_21942_",
   "_21943_",
   "_21944_",
@@ -415,6 +467,8 @@ except = [
   "_21951_",
   "_21952_",
   "_21953_",
+  "_21954_",
+  "_21955_",
   "_21956_",
   "_21957_",
   "_21958_",
@@ -431,6 +485,8 @@ except = [
   "_21969_",
   "_21970_",
   "_21971_",
+  "_21972_",
+  "_21973_",
   "_21979_",
   "_21980_",
   "_21983_",
@@ -842,6 +898,7 @@ except = [
   "eco2_33204_",
   "eco2_33205_",
   "eco2_33206_",
+  "rebuffer3495",
   "rebuffer3589",
   "rebuffer3602",
   "rebuffer3746",
@@ -861,8 +918,14 @@ except = [
   "rebuffer4874",
   "rebuffer4875",
   "rebuffer4876",
+  "rebuffer4877",
+  "rebuffer4878",
+  "rebuffer4879",
+  "rebuffer4880",
   "rebuffer4881",
   "rebuffer4882",
+  "rebuffer4883",
+  "rebuffer4884",
   "rebuffer4885",
   "rebuffer4886",
   "rebuffer4887",
@@ -877,6 +940,8 @@ except = [
   "rebuffer4896",
   "rebuffer4897",
   "rebuffer4898",
+  "rebuffer4899",
+  "rebuffer4900",
   "rebuffer4901",
   "rebuffer4902",
   "rebuffer4903",
@@ -918,13 +983,23 @@ except = [
   "rebuffer4939",
   "rebuffer4940",
   "rebuffer4941",
+  "rebuffer6559",
+  "rebuffer6560",
+  "rebuffer6561",
   "rebuffer6567",
   "rebuffer6568",
   "rebuffer6569",
+  "rebuffer6639",
+  "rebuffer6640",
+  "rebuffer6641",
+  "rebuffer6648",
+  "rebuffer6814",
   "rebuffer6877",
   "rebuffer6878",
+  "rebuffer7451",
   "rebuffer8048",
   "rebuffer8049",
+  "rebuffer8579",
   "rebuffer8649",
   "remap9262",
   # end of the removed gates
@@ -946,7 +1021,7 @@ sdc = ["constraints/slv_cluster_900.sdc"]
 figure = "die_area_um2"
 max = 120000
 
-# No start cell moves, and the ECO adds at most twice the new cones: 1016
+# No start cell moves, and the ECO adds at most twice the new cones: 1051
 # gates and 9 flops in the resynthesized netlist (build/eco3_900/cones/cones.log).
 [[goal]]
 figure = "cells_moved"
@@ -954,7 +1029,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2050
+max = 2120
 
 # The revision's own runs of the cluster bench that need no flop inside the
 # cluster. Its design file holds the twelve runs that a bench may have, so

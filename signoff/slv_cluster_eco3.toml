@@ -612,12 +612,45 @@ except = [
   "eco2_21200_",
   "eco2_21201_",
   "eco2_21202_",
+  "eco2_21269_",
+  "eco2_21270_",
+  "eco2_21271_",
+  "eco2_21274_",
+  "eco2_21275_",
+  "eco2_21277_",
+  "eco2_21278_",
+  "eco2_21279_",
+  "eco2_21283_",
+  "eco2_21284_",
+  "eco2_21286_",
+  "eco2_21287_",
+  "eco2_21288_",
+  "eco2_21289_",
+  "eco2_21290_",
+  "eco2_21291_",
+  "eco2_21292_",
+  "eco2_21296_",
+  "eco2_21298_",
+  "eco2_21299_",
+  "eco2_21301_",
+  "eco2_21302_",
+  "eco2_21303_",
+  "eco2_21304_",
+  "eco2_21307_",
+  "eco2_21308_",
+  "eco2_21309_",
+  "eco2_21317_",
+  "eco2_21318_",
+  "eco2_21319_",
+  "eco2_21559_",
   "eco2_21575_",
   "eco2_21576_",
   "eco2_21579_",
   "eco2_21580_",
   "eco2_21583_",
   "eco2_21584_",
+  "eco2_21676_",
+  "eco2_21679_",
   "eco2_21700_",
   "eco2_21701_",
   "eco2_21702_",
@@ -630,6 +663,42 @@ except = [
   "eco2_21713_",
   "eco2_21714_",
   "eco2_21715_",
+  "eco2_21718_",
+  "eco2_22494_",
+  "eco2_22495_",
+  "eco2_22496_",
+  "eco2_23448_",
+  "eco2_23587_",
+  "eco2_32919_",
+  "eco2_32920_",
+  "eco2_32921_",
+  "eco2_32934_",
+  "eco2_32935_",
+  "eco2_32936_",
+  "eco2_32937_",
+  "eco2_32938_",
+  "eco2_32939_",
+  "eco2_32940_",
+  "eco2_32941_",
+  "eco2_32942_",
+  "eco2_32943_",
+  "eco2_32944_",
+  "eco2_33109_",
+  "eco2_33152_",
+  "eco2_33153_",
+  "eco2_33154_",
+  "eco2_33155_",
+  "eco2_33166_",
+  "eco2_33167_",
+  "eco2_33168_",
+  "eco2_33169_",
+  "eco2_33170_",
+  "eco2_33171_",
+  "eco2_33172_",
+  "eco2_33173_",
+  "eco2_33174_",
+  "eco2_33175_",
+  "eco2_33176_",
   "eco_20242_",
   "eco_20596_",
   "eco_20597_",
@@ -982,7 +1051,7 @@ sdc = ["constraints/slv_cluster.sdc"]
 figure = "die_area_um2"
 max = 120000
 
-# No start cell moves, and the ECO adds at most twice the new cones: 1014
+# No start cell moves, and the ECO adds at most twice the new cones: 1028
 # gates and 9 flops in the resynthesized netlist (build/eco3/cones/cones.log).
 [[goal]]
 figure = "cells_moved"
@@ -990,7 +1059,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2046
+max = 2074
 
 # The revision's own runs of the cluster bench that need no flop inside the
 # cluster. Its design file holds the twelve runs that a bench may have, so

@@ -63,6 +63,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# With ECO_KEEP_START set, every start cell is locked before the repairs, so
+# that no legalization inside them moves one; the new cells stay free. The
+# releases built before ran without it.
+if {[info exists ::env(ECO_KEEP_START)] && $::env(ECO_KEEP_START) ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match "$::env(ECO_PREFIX)*" [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
 # Without the flow's list the repair reaches for the weak delay cells, which
 # cannot drive a port's wire up a channel.
 set_dont_use $::env(DONT_USE_CELLS)

@@ -81,6 +81,119 @@ def base_pin(pin):
     return pin.split("[")[0]
 
 
+def ident(raw):
+    """A bit as Verilog writes it: an escaped name ends at a space."""
+    raw = raw.strip()
+    return raw + " " if raw.startswith("\\") else raw
+
+
+def write_patched(path, old_path, old_instances, instances, driver, registers, changed, added, removed,
+                  changed_ports, cone_cells, cone_inputs, prefix):
+    """The frozen netlist with each changed register's data pin, each new
+    register and each changed output taken from the new cones, and each
+    removed register taken out, as apply_cones.tcl edits the layout. The old
+    cones stay, unread. A proof of this netlist against the new one shows
+    whether the cones are complete before any layout is touched."""
+    text = open(old_path).read()
+
+    def new_net(name):
+        return ident("\\" + prefix + "_" + name)
+
+    def mapped(net):
+        source = driver.get(net)
+        if source is None:
+            return ident(net if re.match(r"^[A-Za-z_]\w*(\[\d+\])?$", net) else "\\" + net)
+        name, pin = source
+        if name in cone_cells or name in added:
+            return new_net(net)
+        old = old_instances.get(name)
+        if old is None or pin not in old[1]:
+            sys.exit(f"cones: patched netlist: {name}/{pin} is not in the frozen netlist")
+        return ident(old[1][pin])
+
+    def instance_span(name):
+        escaped = r"\\" + re.escape(name) + r"\s"
+        plain_name = re.escape(name) + r"\s"
+        for pattern in (escaped, plain_name):
+            found = [match for match in re.finditer(r"^\s*\w+\s+" + pattern + r"\s*\(", text, flags=re.M)]
+            if len(found) == 1:
+                start = found[0].start()
+                return start, text.index(");", start) + 2
+            if len(found) > 1:
+                sys.exit(f"cones: patched netlist: {name} found {len(found)} times")
+        sys.exit(f"cones: patched netlist: no instance {name} in the frozen netlist")
+
+    for name in sorted(changed):
+        start, end = instance_span(name)
+        body = text[start:end]
+        d_net = mapped(net_name(instances[name][1]["D"]))
+        body, count = re.subn(r"(\.D\()[^)]*(\))", lambda match: match.group(1) + d_net + match.group(2), body)
+        if count != 1:
+            sys.exit(f"cones: patched netlist: {name} has {count} data pins")
+        text = text[:start] + body + text[end:]
+    for name in removed:
+        start, end = instance_span(name)
+        text = text[:start] + text[end:]
+    cuts = []
+    for port in sorted(changed_ports):
+        cut = ident("\\" + prefix + "_cut_" + port)
+        pattern = re.compile(r"(\.\w+\()\s*" + re.escape(port) + r"\s*(\))")
+        drivers = 0
+        for match in list(pattern.finditer(text))[::-1]:
+            pin = re.match(r"\.(\w+)", match.group(1)).group(1)
+            head = text.rindex(";", 0, match.start()) + 1
+            master = text[head:match.start()].split()[0]
+            if master in ("input", "output", "wire"):
+                continue
+            if pin in ("Y", "QN", "Q", "CON", "SN"):
+                drivers += 1
+            text = text[:match.start()] + match.group(1) + cut + match.group(2) + text[match.end():]
+        if drivers != 1:
+            sys.exit(f"cones: patched netlist: output {port} has {drivers} drivers in the frozen netlist")
+        cuts.append((port, cut))
+
+    lines = ["  // cones of the revision, moved in by flow/eco/cones.py"]
+    declarations = []
+    nets = set()
+    for _, cut in cuts:
+        nets.add(cut)
+    for name in added:
+        nets.add(new_net(net_name(instances[name][1]["QN"])))
+    for name in sorted(cone_cells):
+        master, connections = instances[name]
+        for pin, bit in connections.items():
+            if driver.get(net_name(bit), ("", ""))[0] == name:
+                nets.add(new_net(net_name(bit)))
+    for net in sorted(nets):
+        declarations.append(f"  wire {net};")
+    for name in added:
+        master, connections = instances[name]
+        pins = ", ".join(f".{pin}({mapped(net_name(bit))})" for pin, bit in sorted(connections.items()))
+        lines.append(f"  {master} {ident(chr(92) + name)}({pins});")
+    for name in sorted(cone_cells):
+        master, connections = instances[name]
+        groups = defaultdict(dict)
+        for pin, bit in connections.items():
+            base, _, index = pin.partition("[")
+            groups[base][int(index[:-1]) if index else None] = mapped(net_name(bit))
+        pins = []
+        for base, bits in sorted(groups.items()):
+            if list(bits) == [None]:
+                pins.append(f".{base}({bits[None]})")
+            else:
+                pins.append(f".{base}({{{', '.join(bits[index] for index in sorted(bits, reverse=True))}}})")
+        # Verilog gives cells and nets one name space, the layout two.
+        lines.append(f"  {master} {ident(chr(92) + prefix + '_cell_' + name)}({', '.join(pins)});")
+    for port, _ in cuts:
+        lines.append(f"  assign {port} = {mapped(port)};")
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
+    # the new nets are declared ahead of the changed registers that read them
+    header = text.index(";", text.index("module ")) + 1
+    text = text[:header] + "\n" + "\n".join(declarations) + text[header:]
+    open(path, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="resynthesized netlist")
@@ -89,6 +202,9 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--out", required=True, help="Tcl file of the cones")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--extra-changed", help="registers and outputs that an earlier round's proof found differing")
+    parser.add_argument("--patched", help="the frozen netlist with the cones moved in, as the layout ECO moves them")
+    parser.add_argument("--prefix", default="eco", help="name prefix of the new cells and nets")
     args = parser.parse_args()
 
     directions = read_directions(args.lib)
@@ -231,6 +347,23 @@ def main():
                     if not is_output(master, pin):
                         stack.append(net_name(bit))
 
+    # Registers and outputs that the proof of an earlier round's patched
+    # netlist found differing count as changed too.
+    extra = set()
+    if args.extra_changed:
+        for line in open(args.extra_changed):
+            entry = line.strip()
+            if not entry:
+                continue
+            kind, _, name = entry.partition(" ")
+            if kind == "port" and ports.get(name) == "output":
+                changed_ports.add(name)
+            elif kind == "register" and name in registers and name in old_instances and name not in added:
+                changed.add(name)
+            else:
+                sys.exit(f"cones: {entry!r} from an earlier round is neither an output nor a register of both netlists")
+            extra.add(entry)
+
     endpoints = sorted(changed) + added
     cone_cells = set()
     cone_inputs = set()
@@ -285,8 +418,13 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    if args.patched:
+        write_patched(args.patched, args.old_netlist, old_instances, instances, driver, registers,
+                      changed, added, removed, changed_ports, cone_cells, cone_inputs, args.prefix)
+
     summary = {
         "changed_registers": sorted(changed),
+        "changed_by_proof_of_patched_netlist": sorted(extra),
         "changed_by_comparison": sorted(compared),
         "changed_by_reading_new_or_removed_registers": sorted(changed - compared),
         "changed_outputs": sorted(changed_ports),

@@ -19,6 +19,8 @@ ECO_START_DEF ?= $(CLUSTER)/6_final.def
 ECO_PREFIX ?= eco
 # set to repair the new cells for slew and setup before the hold ECO
 ECO_SETUP_REPAIR ?=
+# set to lock every start cell before the hold ECO's repairs
+ECO_KEEP_START ?=
 ECO_FROZEN := $(sort $(shell git ls-files rtl tb model tests 2>/dev/null))
 ECO_NETLIST := $(ECO)/synth/slv_cluster.v
 ECO_FLOW := $(ECO)/flow
@@ -35,8 +37,13 @@ ECO_SRC_HASH = $(call cluster_hash,src,$(ECO_PATCHES) $(ECO_FROZEN))
 ECO_RTL_PATCHES = $(filter %_rtl.patch,$(ECO_PATCHES))
 ECO_SYNTH_HASH = $(call cluster_hash,$(if $(filter $(CLUSTER_NETLIST),$(ECO_START_NETLIST)),$(CLUSTER_SYNTH_HASH),$(ECO_START_HASH)),\
 	$(ECO_RTL_PATCHES) $(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth.tcl tools/tools.mk)
-ECO_CONES_HASH = $(call cluster_hash,$(ECO_SYNTH_HASH),flow/eco/cones.py tools/hooks/netlist_diff.sh)
-ECO_ROUTE_HASH = $(call cluster_hash,$(ECO_CONES_HASH) $(ECO_START_HASH) $(ECO_PREFIX) $(ECO_SETUP_REPAIR),flow/eco/apply_cones.tcl flow/cluster/eco_hold.tcl \
+# Where ECO_PROVE_CONES is 1, the frozen netlist with the cones moved in is
+# proved equal to the new one before layout, and each differing register
+# joins the cones (the third revision on).
+ECO_PROVE_CONES ?=
+ECO_CONES_HASH = $(call cluster_hash,$(ECO_SYNTH_HASH) $(ECO_PROVE_CONES),flow/eco/cones.py tools/hooks/netlist_diff.sh \
+	$(if $(filter 1,$(ECO_PROVE_CONES)),flow/eco/cones_proved.sh tools/hooks/netlist_equal.sh))
+ECO_ROUTE_HASH = $(call cluster_hash,$(ECO_CONES_HASH) $(ECO_START_HASH) $(ECO_PREFIX) $(ECO_SETUP_REPAIR) $(ECO_KEEP_START),flow/eco/apply_cones.tcl flow/cluster/eco_hold.tcl \
 	$(CLUSTER_FLOW_FILES))
 ECO_FINAL_HASH = $(call cluster_hash,$(ECO_ROUTE_HASH),flow/cluster/upper_layers_rc.tcl)
 
@@ -83,9 +90,13 @@ $(ECO_STAMPS)/cones.done: $(ECO_STAMPS)/cones.want | $(ECO_STAMPS)/synth.done
 	echo $(ECO_LIBS) > $(ECO)/cones/libs
 	tools/hooks/netlist_diff.sh $(ECO)/cones/compare $(ECO_START_NETLIST) $(ECO_NETLIST) $(ECO)/cones/libs \
 		$(ECO)/cones/compare.json
+ifeq ($(ECO_PROVE_CONES),1)
+	PYTHON=$(CLUSTER_PYTHON) flow/eco/cones_proved.sh $(ECO)/cones $(ECO_NETLIST) $(ECO_START_NETLIST) $(ECO_PREFIX) $(ECO_LIBS)
+else
 	$(CLUSTER_PYTHON) flow/eco/cones.py --netlist $(ECO_NETLIST) --old-netlist $(ECO_START_NETLIST) \
 		--changed $(ECO)/cones/compare.json $(addprefix --lib ,$(ECO_LIBS)) \
 		--out $(ECO)/cones/cones.tcl --summary $(ECO)/cones/cones.json | tee $(ECO)/cones/cones.log
+endif
 	touch $@
 
 # The start's final database is copied. The cones go in and are routed,
@@ -101,7 +112,7 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.want | $(ECO_STAMPS)/cones.done
 	$(call eco_flow,run,RUN_SCRIPT=$(abspath flow/eco/apply_cones.tcl) RUN_LOG_NAME_STEM=5_2_route_cones \
 		ECO_CONES=$(abspath $(ECO)/cones/cones.tcl) ECO_REMOVED=$(abspath $(ECO)/removed.txt) ECO_PREFIX=$(ECO_PREFIX)) && \
 	$(call eco_flow,run,RUN_SCRIPT=$(abspath flow/cluster/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco \
-		ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR)) && \
+		ECO_PREFIX=$(ECO_PREFIX) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) ECO_KEEP_START=$(ECO_KEEP_START)) && \
 	$(call eco_flow,do-5_3_fillcell do-5_route do-5_route.sdc) && \
 	echo "route $$(( $$(date +%s) - start )) s" > $(ECO)/runtime_route.txt
 	touch $@

@@ -26,7 +26,8 @@ TILE_ECO_LIBS = $(sort $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach flavour
 TILE_ECO_SRC_HASH := $(call file_hash,tile eco src,$(TILE_ECO_PATCHES) $(ECO_FROZEN))
 TILE_ECO_SYNTH_HASH := $(call file_hash,$(TILE_FINAL_HASH),$(filter %_rtl.patch,$(TILE_ECO_PATCHES)) $(TILE_RTL) \
 	$(TILE_SDC) tools/synth.tcl tools/tools.mk)
-TILE_ECO_CONES_HASH := $(call file_hash,$(TILE_ECO_SYNTH_HASH),flow/eco/cones.py tools/hooks/netlist_diff.sh)
+TILE_ECO_CONES_HASH := $(call file_hash,$(TILE_ECO_SYNTH_HASH),flow/eco/cones.py tools/hooks/netlist_diff.sh \
+	flow/eco/cones_proved.sh tools/hooks/netlist_equal.sh)
 TILE_ECO_ROUTE_HASH := $(call file_hash,$(TILE_ECO_CONES_HASH) $(TILE_ECO_PREFIX),\
 	flow/eco/apply_cones.tcl flow/tile/eco_repair.tcl tools/hooks/hold_repair.tcl $(TILE_FLOW_FILES))
 TILE_ECO_FINAL_HASH := $(call file_hash,$(TILE_ECO_ROUTE_HASH),)
@@ -71,9 +72,8 @@ $(TILE_ECO_STAMPS)/cones.done: $(TILE_ECO_STAMPS)/cones.want | $(TILE_ECO_STAMPS
 	echo $(TILE_ECO_LIBS) > $(TILE_ECO)/cones/libs
 	DIFF_TOP=slv_tile DIFF_CLOCKS=clk tools/hooks/netlist_diff.sh $(TILE_ECO)/cones/compare $(TILE_NETLIST) \
 		$(TILE_ECO_NETLIST) $(TILE_ECO)/cones/libs $(TILE_ECO)/cones/compare.json
-	$(PYTHON) flow/eco/cones.py --netlist $(TILE_ECO_NETLIST) --old-netlist $(TILE_NETLIST) \
-		--changed $(TILE_ECO)/cones/compare.json $(addprefix --lib ,$(TILE_ECO_LIBS)) \
-		--out $(TILE_ECO)/cones/cones.tcl --summary $(TILE_ECO)/cones/cones.json | tee $(TILE_ECO)/cones/cones.log
+	DIFF_TOP=slv_tile DIFF_CLOCKS=clk PYTHON=$(PYTHON) flow/eco/cones_proved.sh $(TILE_ECO)/cones $(TILE_ECO_NETLIST) \
+		$(TILE_NETLIST) $(TILE_ECO_PREFIX) $(TILE_ECO_LIBS)
 	touch $@
 
 # The routed tile's final database is copied, the cones go in and are routed,
