@@ -81,6 +81,12 @@ Y1     ECO3     recorded, routed      +118.3    0         +3.0      0         n/
 GY1    ECO3900  recorded, routed      +77.3     0         +3.2      0         n/a    3,990     `Third revision <r21_eco3.rst>`_
 Y3     ECO3     sign-off, stopped     +118.3    0         +3.0      0         0      4,001     `Release 1.5 runs <r22_release.rst>`_
 GY3    ECO3900  sign-off, groups      n/a       n/a       n/a       n/a       n/a    n/a       `Release 1.5 runs <r22_release.rst>`_
+Y4     ECO3     sign-off, groups      n/a       n/a       n/a       n/a       n/a    n/a       `Release 1.5 runs <r22_release.rst>`_
+GY4    ECO3900  sign-off, groups      n/a       n/a       n/a       n/a       n/a    n/a       `Release 1.5 runs <r22_release.rst>`_
+TE3    tile     sign-off, routed      +59.3     0         +10.7     0         0      3,863     `Release 1.5 runs <r22_release.rst>`_
+GTE3   tile900  sign-off, routed      +47.8     0         +11.4     0         0      3,901     `Release 1.5 runs <r22_release.rst>`_
+Y5     ECO3     recorded, routed      +118.3    0         +3.0      0         n/a    3,996     `Release 1.5 runs <r22_release.rst>`_
+GY5    ECO3900  recorded, routed      +77.3     0         +3.2      0         n/a    3,987     `Release 1.5 runs <r22_release.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
@@ -122,7 +128,10 @@ tiles were rebuilt, with every check passing, ``record`` included. Y1 and GY1 ar
 GX1 (``slv_cluster_eco3``, ``slv_cluster_900_eco3``), which recorded their
 figures with the groups that give them. Y3 (a whole run, stopped in its
 mutants) and GY3 (the logic and timing groups) then failed ``equiv``,
-``rtl`` and ``frozen`` on those tops.
+``rtl`` and ``frozen`` on those tops. Y4 and GY4 passed those three groups
+on the tops built with the proved cones (commit ``f871eef``); TE3 and GTE3
+signed off the rebuilt tiles again, and Y5 and GY5 recorded the new tops'
+figures.
 T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
 release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
 them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that

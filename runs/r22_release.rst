@@ -105,3 +105,40 @@ and one start cell moved by one site width, which the earlier build of the
 same top did not do. Both are open. The seven earlier routed DEFs still
 matched their checksums after this build. The 900 MHz top was not built
 again.
+
+Cones proved before layout
+--------------------------
+
+The comparison's last round had ended at unpaired registers, with the note
+"5 points rest on registers without partner and were not compared in full",
+and it does not name those points. In the 800 MHz top the golden
+``u_core_regs.state[0]`` had no partner, and ``response_error``'s next state
+reads the access state, so it was most likely one of those points; the
+comparison also named other groups first when run with eight threads in
+place of four. The cone stage no
+longer trusts it to be complete (commit ``f871eef``): ``flow/eco/cones.py``
+writes the frozen netlist with the cones moved in as ``apply_cones.tcl``
+moves them, a proof register by register against the new synthesis follows
+(``flow/eco/cones_proved.sh``), and each register or output that it finds
+differing joins the cones of the next round. Only a proof ends the stage.
+
+The proof failed once as it should: in round 1 of the 800 MHz top it named
+``u_core_regs.response_error``, and round 2 proved the cones with 268
+changed registers and 1,028 cone cells. The 900 MHz top, whose cones took
+both sides' registers for the first time, proved in round 1 (272 changed
+registers, 1,051 cone cells), as did both tiles, whose cone files came out
+byte for byte as before.
+
+The moved start cell ``_23352_`` was placed at 22.626 um in the database
+after the cones were routed and at 22.680 um after the hold ECO, so a
+legalization inside that stage's repairs moved it. The hold ECO of the third
+revision now locks every start cell before its repairs (``ECO_KEEP_START``);
+releases 1.2 to 1.4 run it as before, and all seven earlier routed DEFs
+matched their checksums after the rebuild.
+
+Y4 and GY4 ran the groups ``equiv``, ``rtl`` and ``frozen`` on the tops
+built from ``f871eef``: all three passed at both grades (6238 registers
+compared, no start cell moved). TE3 and GTE3 signed off the rebuilt tiles
+again (same DEFs as TE1 and GTE1): SIGNOFF PASS, 29 passed, ``record``
+held. Y5 and GY5 recorded the tops' figures again with the groups that give
+them.

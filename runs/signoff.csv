@@ -50,18 +50,18 @@ slv_cluster_900_eco2,wire_length_um,463150
 slv_cluster_900_eco3,bench_substep_cycles,32
 slv_cluster_900_eco3,bench_workload_end_ns,33616
 slv_cluster_900_eco3,bench_workload_start_ns,26342
-slv_cluster_900_eco3,cell_area_um2,3989.93
+slv_cluster_900_eco3,cell_area_um2,3987.27
 slv_cluster_900_eco3,core_area_um2,112446
 slv_cluster_900_eco3,die_area_um2,115720
 slv_cluster_900_eco3,excepted_endpoints,376
 slv_cluster_900_eco3,exceptions,7
-slv_cluster_900_eco3,hold_slack_ns,0.003219
+slv_cluster_900_eco3,hold_slack_ns,0.003185
 slv_cluster_900_eco3,max_delays_ns,1.111
 slv_cluster_900_eco3,period_ns,1.111
-slv_cluster_900_eco3,power_mw,98.6418
-slv_cluster_900_eco3,setup_slack_ns,0.077301
+slv_cluster_900_eco3,power_mw,98.6419
+slv_cluster_900_eco3,setup_slack_ns,0.077321
 slv_cluster_900_eco3,synth_cells,19200
-slv_cluster_900_eco3,wire_length_um,473743
+slv_cluster_900_eco3,wire_length_um,473757
 slv_cluster_eco,bench_substep_cycles,32
 slv_cluster_eco,bench_workload_end_ns,36334
 slv_cluster_eco,bench_workload_start_ns,28169
@@ -97,7 +97,7 @@ slv_cluster_eco2,wire_length_um,461477
 slv_cluster_eco3,bench_substep_cycles,32
 slv_cluster_eco3,bench_workload_end_ns,36334
 slv_cluster_eco3,bench_workload_start_ns,28169
-slv_cluster_eco3,cell_area_um2,4001.36
+slv_cluster_eco3,cell_area_um2,3996.26
 slv_cluster_eco3,core_area_um2,112446
 slv_cluster_eco3,die_area_um2,115720
 slv_cluster_eco3,excepted_endpoints,376
@@ -105,10 +105,10 @@ slv_cluster_eco3,exceptions,7
 slv_cluster_eco3,hold_slack_ns,0.002973
 slv_cluster_eco3,max_delays_ns,1.25
 slv_cluster_eco3,period_ns,1.25
-slv_cluster_eco3,power_mw,87.0451
-slv_cluster_eco3,setup_slack_ns,0.118333
+slv_cluster_eco3,power_mw,87.0448
+slv_cluster_eco3,setup_slack_ns,0.118317
 slv_cluster_eco3,synth_cells,19219
-slv_cluster_eco3,wire_length_um,469709
+slv_cluster_eco3,wire_length_um,469428
 slv_tile,bench_round_trip_cycles,5
 slv_tile,cell_area_um2,3857.82
 slv_tile,core_area_um2,7001.17
