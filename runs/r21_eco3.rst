@@ -82,7 +82,11 @@ setup, flow            +37.6 ps         +33.2 ps         +59.1 ps         +31.7 
 hold at FF, flow       +10.8 ps         +12.0 ps         +0.3 ps          +3.4 ps
 =====================  ===============  ===============  ===============  ===============
 
-The figures are the flow's own extraction after the ECO stage. The top's
+The figures are the flow's own extraction after the ECO stage, on the tops
+built from commit ``3f66648``. Built again with the cones proved before
+layout (commit ``f871eef``, run record Release 1.5 runs), the tops have 268
+and 272 changed registers with 1,028 and 1,051 cone cells; the cone stage
+added 1,037 and 1,061 cells and the hold ECO 7 and 18. The top's
 changed registers include those that the comparison paired by behaviour
 with another register's name, whose cones are moved in unchanged. The
 earlier layouts, rebuilt with the extended ECO scripts, kept their routed
