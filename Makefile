@@ -706,7 +706,7 @@ ECO3_TOP_SIGNOFFS := slv_cluster_eco3 slv_cluster_900_eco3
 ECO3_CHECKS := eco3-tile-checks grade-eco3-tile-checks eco3-checks grade-eco3-checks
 ECO3_IR_CHECKS := eco3-ir-combined grade-eco3-ir-combined
 
-signoff: eco3-views grade-eco3-views
+signoff: tile-views cluster-views eco-views grade-tile-views grade-cluster-views eco2-views grade-eco2-views eco3-views grade-eco3-views
 	$(MAKE) --no-print-directory release-defs
 	$(MAKE) --no-print-directory handoff
 	mkdir -p build/signoff
