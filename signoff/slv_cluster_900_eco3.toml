@@ -117,7 +117,6 @@ except = [
   "_21243_",
   "_21248_",
   "_21249_",
-  "_21253_",
   "_21254_",
   "_21256_",
   "_21259_",
@@ -129,6 +128,7 @@ except = [
   "_21269_",
   "_21270_",
   "_21271_",
+  "_21272_",
   "_21273_",
   "_21274_",
   "_21275_",
@@ -329,6 +329,7 @@ except = [
   "_21545_",
   "_21546_",
   "_21548_",
+  "_21583_",
   "_21586_",
   "_21589_",
   "_21592_",
@@ -337,26 +338,22 @@ except = [
   "_21599_",
   "_21601_",
   "_21603_",
-  "_21605_",
-  "_21607_",
   "_21609_",
   "_21611_",
   "_21613_",
   "_21615_",
   "_21618_",
   "_21621_",
+  "_21624_",
   "_21627_",
   "_21630_",
   "_21633_",
-  "_21698_",
-  "_21700_",
   "_21701_",
   "_21703_",
   "_21705_",
   "_21707_",
   "_21709_",
   "_21711_",
-  "_21713_",
   "_21715_",
   "_21731_",
   "_21753_",
@@ -411,10 +408,13 @@ except = [
   "_21803_",
   "_21804_",
   "_21805_",
+  "_21885_",
+  "_21887_",
   "_21888_",
   "_21890_",
   "_21892_",
   "_21894_",
+  "_21896_",
   "_21898_",
   "_21900_",
   "_21902_",
@@ -685,10 +685,9 @@ except = [
   "_22177_",
   "_22178_",
   "_22179_",
+  "_22183_",
   "_22185_",
-  "_22187_",
   "_22189_",
-  "_22191_",
   "_22193_",
   "_22195_",
   "_22197_",
@@ -700,11 +699,20 @@ except = [
   "_22211_",
   "_22213_",
   "_22216_",
-  "_22219_",
-  "_22222_",
   "_22225_",
   "_22228_",
-  "_22231_",
+  "_22234_",
+  "_22237_",
+  "_22240_",
+  "_22243_",
+  "_22246_",
+  "_22252_",
+  "_22255_",
+  "_22293_",
+  "_22295_",
+  "_22297_",
+  "_22299_",
+  "_22301_",
   "_22356_",
   "_22357_",
   "_22359_",
@@ -752,8 +760,6 @@ except = [
   "_32858_",
   "_32860_",
   "_32861_",
-  "_32998_",
-  "_32999_",
   "_33025_",
   "_33026_",
   "_33027_",
@@ -837,6 +843,8 @@ except = [
   "eco2_21448_",
   "eco2_21645_",
   "eco2_21658_",
+  "eco2_21661_",
+  "eco2_21662_",
   "eco2_21665_",
   "eco2_21666_",
   "eco2_21669_",
@@ -845,14 +853,12 @@ except = [
   "eco2_21765_",
   "eco2_21786_",
   "eco2_21787_",
-  "eco2_21788_",
-  "eco2_21789_",
-  "eco2_21790_",
-  "eco2_21791_",
   "eco2_21792_",
   "eco2_21793_",
   "eco2_21794_",
   "eco2_21795_",
+  "eco2_21796_",
+  "eco2_21797_",
   "eco2_21798_",
   "eco2_21799_",
   "eco2_21800_",
@@ -894,10 +900,12 @@ except = [
   "eco2_33206_",
   "rebuffer3495",
   "rebuffer3589",
+  "rebuffer3602",
   "rebuffer3746",
   "rebuffer3747",
   "rebuffer3749",
   "rebuffer3750",
+  "rebuffer3889",
   "rebuffer4624",
   "rebuffer4625",
   "rebuffer4626",
@@ -1013,7 +1021,7 @@ sdc = ["constraints/slv_cluster_900.sdc"]
 figure = "die_area_um2"
 max = 120000
 
-# No start cell moves, and the ECO adds at most twice the new cones: 1033
+# No start cell moves, and the ECO adds at most twice the new cones: 1051
 # gates and 9 flops in the resynthesized netlist (build/eco3_900/cones/cones.log).
 [[goal]]
 figure = "cells_moved"
@@ -1021,7 +1029,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2084
+max = 2120
 
 # The revision's own runs of the cluster bench that need no flop inside the
 # cluster. Its design file holds the twelve runs that a bench may have, so

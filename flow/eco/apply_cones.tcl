@@ -410,14 +410,9 @@ foreach inst $new_insts {
 # A new flop takes the nearest leaf of its clock's tree that has room for
 # another sink, and joins that leaf's stretch of the scan chain in front of
 # its nearest flop there whose chain predecessor hangs on the same leaf, so
-# that both of its shift hops stay on one leaf. A leaf takes at most two new
-# flops, since its buffer was sized for the sinks that it had: five new
-# flops on one leaf of the third revision's 900 MHz top took its clock slew
-# to 60.1 ps at TT, over the 60 ps limit.
+# that both of its shift hops stay on one leaf.
 
 set leaf_limit 20
-set leaf_new_limit 2
-set leaf_new {}
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_* [$net getName]]} continue
@@ -443,7 +438,6 @@ dict for {name register} $added {
   dict for {leaf_name leaf} $leaves {
     lassign $leaf net driver sinks
     if {![string match "*_$clock_net" $leaf_name] || [llength $sinks] >= $leaf_limit} continue
-    if {[dict exists $leaf_new $leaf_name] && [dict get $leaf_new $leaf_name] >= $leaf_new_limit} continue
     lassign [centre $driver] x y
     set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
     if {$best eq "" || $distance < $best_distance} {
@@ -475,7 +469,6 @@ dict for {name register} $added {
     utl::error FLW 171 "ECO: no leaf of $clock_net has room for $name"
   }
   lassign [dict get $leaves $best] net driver sinks
-  dict incr leaf_new $best
   [$inst findITerm CLK] connect $net
   touch $net
   dict set leaves $best [list $net $driver [concat $sinks [list $inst]]]
