@@ -5,19 +5,19 @@ Release 1.5
 -----------
 
 Release 1.5 of Mapusar-SLV is the third ECO revision of the cluster at both
-grades, built from commit ``3f66648``. It mends five faults of release 1.4 against the
+grades, built from commit ``c137eff``. It mends five faults of release 1.4 against the
 interface, and the ID reads 0x534C5604 at both grades. The change is a
 functional ECO at both levels: on the routed tile of each grade (T6 at
 800 MHz, GT2 at 900 MHz), whose pins and outline stay, and on the second
 revision's routed top of each grade (X1, GX1), which reads the new tile.
-It is not yet signed off: both new tiles gave SIGNOFF PASS in whole sign-off
-runs of their own (TE2, GTE2), both new tops passed every check of their
-recording runs (Y1, GY1), and the project's checks passed on all four
-layouts, but a whole sign-off of the tops (Y3, GY3) found them unequal to
-their synthesized netlists in a few registers of the core-register response,
-and the two attempts at one ``make signoff`` from a clean checkout stopped
-before sign-off (run record Release 1.5 runs). Release 1.4 stays the
-signed-off release until then.
+It is not yet signed off. The fourth attempt at its release run, one
+``make signoff`` from a clean checkout of commit ``c137eff``, rebuilt every
+layout of releases 1.1 to 1.5, matched every earlier routed DEF, passed
+every project check and gave SIGNOFF PASS for both new tiles (TE4, GTE4);
+the 800 MHz top failed only ``record``, for a figure that no recording run
+had written (Y6), and the 900 MHz top failed the clock slew at TT by
+0.136 ps at a new flop's clock pin and ``record`` (GY6). Release 1.4 stays
+the signed-off release until then (run record Release 1.5 runs).
 
 Faults mended
 ~~~~~~~~~~~~~

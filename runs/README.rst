@@ -87,6 +87,12 @@ TE3    tile     sign-off, routed      +59.3     0         +10.7     0         0 
 GTE3   tile900  sign-off, routed      +47.8     0         +11.4     0         0      3,901     `Release 1.5 runs <r22_release.rst>`_
 Y5     ECO3     recorded, routed      +118.3    0         +3.0      0         n/a    3,996     `Release 1.5 runs <r22_release.rst>`_
 GY5    ECO3900  recorded, routed      +77.3     0         +3.2      0         n/a    3,987     `Release 1.5 runs <r22_release.rst>`_
+TE4    tile     sign-off, release     +59.3     0         +10.7     0         0      3,863     `Release 1.5 runs <r22_release.rst>`_
+GTE4   tile900  sign-off, release     +47.8     0         +11.4     0         0      3,901     `Release 1.5 runs <r22_release.rst>`_
+Y6     ECO3     sign-off, release     +118.3    0         +3.0      0         0      3,996     `Release 1.5 runs <r22_release.rst>`_
+GY6    ECO3900  sign-off, release     +77.3     0         +3.2      0         0      3,987     `Release 1.5 runs <r22_release.rst>`_
+Y7     ECO3     recorded, groups      n/a       n/a       n/a       n/a       n/a    n/a       `Release 1.5 runs <r22_release.rst>`_
+GY7    ECO3900  sign-off, groups      +77.9     0         +3.6      0         n/a    3,988     `Release 1.5 runs <r22_release.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
@@ -131,7 +137,12 @@ mutants) and GY3 (the logic and timing groups) then failed ``equiv``,
 ``rtl`` and ``frozen`` on those tops. Y4 and GY4 passed those three groups
 on the tops built with the proved cones (commit ``f871eef``); TE3 and GTE3
 signed off the rebuilt tiles again, and Y5 and GY5 recorded the new tops'
-figures.
+figures. The release run of 1.5's fourth attempt (TE4, GTE4, Y6, GY6,
+commit ``c137eff``) signed off both tiles; Y6 failed only ``record`` (a
+figure that no recording run had written, recorded by Y7) and GY6 failed
+the clock slew at TT by 0.136 ps and ``record``. GY7 tried a limit of two
+new flops a clock leaf on the 900 MHz top and failed the clock slew by far
+more; its figures were not kept.
 T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
 release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
 them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that

@@ -108,6 +108,7 @@ slv_cluster_eco3,period_ns,1.25
 slv_cluster_eco3,power_mw,87.0448
 slv_cluster_eco3,setup_slack_ns,0.118317
 slv_cluster_eco3,synth_cells,19219
+slv_cluster_eco3,timed_endpoints,30322
 slv_cluster_eco3,wire_length_um,469428
 slv_tile,bench_round_trip_cycles,5
 slv_tile,cell_area_um2,3857.82

@@ -26,20 +26,21 @@ and outline kept ([run record](runs/r21_eco3.rst), pictures of the new cells
 in red: [tile](doc/images/slv_tile_eco3.png),
 [top](doc/images/slv_cluster_eco3_west.png)).
 
-Release 1.5 is not yet signed off: both new tiles gave SIGNOFF PASS in
-whole sign-off runs of their own (TE2, GTE2), and both new tops passed every
-check of their recording runs (Y1, GY1) and every project check, but a
-whole sign-off of the tops found that the routed tops differ from their
-synthesized netlists in a few registers of the core-register response
-(`u_core_regs.response_data` bits at 900 MHz, `u_core_regs.response_error`
-at 800 MHz), and listed their nine new flops as clock-tree changes. The
-first cause is mended in the ECO's cone script and the second in the
-configurations. The 800 MHz top built again with both then passed the
-clock-tree check, but still differs in `response_error`, whose cause is
-open, and one start cell moved by 0.054 um (run record
-[Release 1.5 runs](runs/r22_release.rst)). Two
-attempts at the release run stopped before sign-off. Until release 1.5 is
-signed off, release 1.4 is the signed-off release.
+Release 1.5 is not yet signed off. Its release run, one `make signoff`
+from a clean checkout of commit `c137eff`, rebuilt every layout, matched
+every earlier routed DEF, passed every project check and gave SIGNOFF PASS
+for both new tiles (TE4, GTE4). The 800 MHz top passed 30 checks and failed
+only `record`, because no recording run had written its count of timed
+endpoints (Y6; recorded since, Y7); the 900 MHz top failed the clock slew
+at TT by 0.136 ps at a new flop's clock pin, where the ECO had hung five new
+flops on one clock leaf (GY6). Spreading them by a limit of two a leaf sent
+some to far leaves and made it worse (GY7, 134.65 ps; reverted), so the
+choice of leaf for new flops is open. Before the next release run, the
+ECO's cone set must become repeatable: the comparison of the two syntheses
+names a slightly different set when the machine is loaded, so two clean
+builds can give different removed-gate lists (run record
+[Release 1.5 runs](runs/r22_release.rst)). Until release 1.5 is signed off,
+release 1.4 is the signed-off release.
 
 Release 1.4 is commit `2b335d8`, signed off: one `make signoff` from a clean
 checkout of it gave SIGNOFF PASS for all seven configurations of releases
@@ -64,32 +65,31 @@ an ECO on the routed top of release 1.1.
 
 ## Targets and results
 
-The figures of release 1.5 come from its recording runs on the layouts
-built from commit `3f66648` (TE1 and GTE1, whole sign-off runs of the new
-tiles; Y1 and GY1, the new tops with the groups that give their recorded
-figures) and from the project's checks on the same layouts; the later
-commits change no file that a stage reads. The figures of releases 1.4, 1.3
+The figures of release 1.5 come from its release run at commit `c137eff`
+(TE4, GTE4, Y6, GY6, and the project's checks in the same run); the layout
+scripts are those of that run. The figures of releases 1.4, 1.3
 and 1.2 below come from their own release runs, and the same commit still
 rebuilds their routed DEFs byte for byte (`runs/routed_defs.sha256`).
 `signoff/reports/` holds the sign-off command's whole output of each run of
-the release run of 1.4.
+the release runs of 1.4 and, for the four configurations of 1.5, of its
+last attempt.
 
 ### Third ECO revision (release 1.5)
 
 | Target | Specification | 800 MHz (`slv_tile_eco3`, `slv_cluster_eco3`) | 900 MHz (`slv_tile_900_eco3`, `slv_cluster_900_eco3`) | Run |
 |---|---|---|---|---|
 | function | the five faults of 1.4 mended; ID 0x534C5604 | each new test fails on 1.4 and passes; bench, model and cases of both levels | the same RTL and benches | `make eco3-sim`, `make tile-eco3-sim`, sign-off `bench` |
-| ECO | no start cell moved; at most twice the new cones added; the start's die | tile: 0 moved, 384 added (at most 768); top: 1,002 added by the flow's count (at most 1,992), its frozen check in the release run | tile: 0 moved, 398 added (at most 796); top: 1,045 added by the flow's count (at most 2,050), the same | TE1, GTE1, Y1, GY1 |
+| ECO | no start cell moved; at most twice the new cones added; the start's die | tile: 0 moved, 384 added (at most 768); top: 0 moved, 1,044 added by the flow's count (at most 2,074), 1,000 removed | tile: 0 moved, 398 added (at most 796); top: 0 moved, 1,079 added (at most 2,120), 970 removed | TE4, GTE4, Y6, GY6 |
 | tile abstract | the frozen tile's pins and outline | LEF equal to T6's byte for byte | LEF equal to GT2's byte for byte | `make tile-eco3-views` |
-| setup at SS, both modes | no negative slack | tile +59.3 ps, top +118.3 ps | tile +47.8 ps, top +77.3 ps | TE1, GTE1, Y1, GY1 |
-| hold at FF, both modes | no negative slack | tile +10.7 ps, top +3.0 ps | tile +11.4 ps, top +3.2 ps | TE1, GTE1, Y1, GY1 |
-| flat across both levels | no negative slack | +37.3 ps setup, +4.2 ps hold | +22.8 ps setup, +4.0 ps hold | `make eco3-checks`, `make grade-eco3-checks` |
+| setup at SS, both modes | no negative slack | tile +59.3 ps, top +118.3 ps | tile +47.8 ps, top +77.3 ps | TE4, GTE4, Y6, GY6 |
+| hold at FF, both modes | no negative slack | tile +10.7 ps, top +3.0 ps | tile +11.4 ps, top +3.2 ps | TE4, GTE4, Y6, GY6 |
+| flat across both levels | no negative slack | +37.3 ps setup, +4.2 ps hold | +32.0 ps setup, +4.0 ps hold | release run (`make eco3-checks`, `make grade-eco3-checks`) |
 | lane round trip | at most 6 cycles | 5 cycles ([report](doc/tile_round_trip_eco3.rst)) | 5 cycles ([report](doc/tile_round_trip_900_eco3.rst)) | `make eco3-tile-checks` |
 | sub-step | 32 cycles | 32 | 32 | cluster bench, workload |
 | SLVT share | at most 25% of cells | tile 4.2%, top 0.2% | tile 4.7%, top 5.5% | `make eco3-checks`, `make grade-eco3-checks` |
-| power at TT | recorded against the start | tile 4.99 mW, top 87.05 mW (X1 87.02) | tile 5.66 mW, top 98.64 mW (GX1 98.60) | TE1, GTE1, Y1, GY1 |
+| power at TT | recorded against the start | tile 4.99 mW, top 87.04 mW (X1 87.02) | tile 5.66 mW, top 98.64 mW (GX1 98.60) | TE4, GTE4, Y6, GY6 |
 | die area | the start's | 7,367 um2 and 115,720 um2 | 7,367 um2 and 115,720 um2 | TE1, GTE1, Y1, GY1 |
-| sign-off | SIGNOFF PASS | tile SIGNOFF PASS (29 passed, TE2); top: every check of Y1 passed, but a whole run (Y3) failed `equiv` and `rtl` on `u_core_regs.response_error` and `frozen` on the new flops, open | tile SIGNOFF PASS (29 passed, GTE2); top: every check of GY1 passed, but GY3 failed `equiv` and `rtl` on four `response_data` bits and `frozen` likewise, open | TE2, GTE2, Y1, GY1, Y3, GY3 |
+| sign-off | SIGNOFF PASS | tile SIGNOFF PASS (29 passed, TE4); top SIGNOFF FAIL, 30 passed, `record` failed for want of a recorded figure (Y6), recorded since (Y7), open | tile SIGNOFF PASS (29 passed, GTE4); top SIGNOFF FAIL, 29 passed, `clocks` 0.136 ps over the 60 ps slew limit at TT and `record` likewise (GY6), open | TE4, GTE4, Y6, GY6, Y7 |
 
 ### Second ECO revision (release 1.4)
 
@@ -150,18 +150,16 @@ layouts the release run of 1.3 rebuilt byte for byte.
 
 ## Status
 
-Open: the equivalence of the third revision's routed tops with their
-synthesized netlists (Y3 and GY3 in the run record Release 1.5 runs: four
-`response_data` bits at 900 MHz, mended in the cone script but not yet laid
-out, and `response_error` at 800 MHz, cause not yet found), and then the
-release run of release 1.5, one `make signoff` from a clean checkout. The
-figures of the tops in the table above come from layouts that fail that
-check. The release run's first attempt stopped when the checker, with CI on every
-core, left points of the tile's comparison undecided, and its second at the
-DEF checks of the earlier releases, which a change to the top's hold ECO
-had moved; both causes are mended (run record Release 1.5 runs), and
-`signoff/pending` keeps the two findings of release 1.4 until that run has
-shown the mends.
+Open: release 1.5's sign-off. In its release run (commit `c137eff`, run
+record Release 1.5 runs) both new tiles gave SIGNOFF PASS and every project
+check passed; the 800 MHz top failed only `record`, whose missing figure is
+recorded since (Y7), and the 900 MHz top failed the clock slew at TT by
+0.136 ps where five new flops share one clock leaf. Next: choose each new
+flop's clock leaf by the wire that the leaf gains (or give the new flops a
+leaf buffer of their own), make the ECO's cone set an input of the build so
+that clean builds repeat it, and run the release again. `signoff/pending`
+keeps the two findings of release 1.4 until a signed-off release run of
+1.5 has shown the mends.
 
 The third ECO revision (release 1.5) is built at both grades from
 `eco/05_rtl.patch` and `eco/06_bench.patch`: each of the five faults has a
@@ -170,10 +168,8 @@ before the patch was final (design review, findings M-1 and M-2, both
 mended), the interface, specification, verification plan, hand-off and
 integration notes describe 1.5, and the tile's ECO, new to this revision,
 keeps the tile's abstract byte for byte. Both new tiles gave SIGNOFF PASS
-in whole runs of their own (TE2, GTE2), both tops met every timing check and
-their bench, power and layout checks in their recording runs (Y1, GY1), and
-every project check passed on the new tiles and tops; the tops' equivalence
-with their synthesized netlists is open (above).
+in the release run (TE4, GTE4), every project check passed on the new tiles
+and tops, and the tops passed every sign-off check but those named above.
 
 Closed: the specification and interface, the reference model and its cases,
 the RTL of both levels at full size, both testbenches, coverage over 97% of
@@ -255,11 +251,15 @@ Open points and weak margins:
   takes about eight minutes to build in Verilator.
 - The ECO's comparison of two syntheses pairs registers by name or by
   behaviour, so beside the registers that changed it names some that only
-  met another register's name (the third revision's top: 258 changed
+  met another register's name (the third revision's top: 268 changed
   registers for about 100 that changed); their cones are moved in
-  unchanged, which costs cells, not function, and sign-off proves the
-  result equal to the RTL. A new register beside removed ones made it pair
-  across the whole tile, so the tile's mend adds none.
+  unchanged, which costs cells, not function. It also leaves points that
+  rest on unpaired registers uncompared and is not repeatable under load,
+  so the cone stage proves the frozen netlist with the cones moved in equal
+  to the new synthesis and adds what differs (`flow/eco/cones_proved.sh`);
+  the cone set can still differ between clean builds. A new register
+  beside removed ones made it pair across the whole tile, so the tile's
+  mend adds none.
 - The grade's top came out at 5.5% SLVT against the plan's 2%: the 30 ps
   repair margin took every path under it. That margin covered the old flat
   check's port reference, which is now the top's own, so it was not needed
@@ -334,7 +334,8 @@ grade has the same RTL and benches.
 1.1 to 1.5 to GDS and views, checks the routed DEFs of releases 1.1 to 1.4
 against `runs/routed_defs.sha256`, hands off every set of views, runs the
 sign-off command on the two new tiles and then on the two new tops side by
-side, and runs the project's own checks on the new tiles and tops. `make
+side, and runs the project's own checks on the new tiles and tops (76
+minutes from an empty `build/` on 15 cores, run record Release 1.5 runs). `make
 signoff-earlier` does the same for the seven configurations of releases 1.1
 to 1.4 (from an empty `build/` it took 110 minutes on 15 cores, run record
 Release 1.4 run). `make eco3-sim` and `make tile-eco3-sim` run the third
