@@ -411,7 +411,14 @@ foreach inst $new_insts {
 # another sink, and joins that leaf's stretch of the scan chain in front of
 # its nearest flop there whose chain predecessor hangs on the same leaf, so
 # that both of its shift hops stay on one leaf.
+# By default a leaf has room below 20 sinks, and the nearest is the one whose
+# buffer is nearest. With ECO_LEAF_BY_WIRE set (the third revision on), a
+# leaf has room below the largest leaf of its clock, as the tree builder made
+# them, and the nearest is the one with a sink nearest to the new flop, so
+# that the leaf gains the least wire: a leaf buffer that lies far from the
+# flop drives all of the wire to it, and the clock slew at its sinks grows.
 
+set by_wire [expr {[info exists ::env(ECO_LEAF_BY_WIRE)] && $::env(ECO_LEAF_BY_WIRE) ne ""}]
 set leaf_limit 20
 set leaves {}
 foreach net [$block getNets] {
@@ -430,16 +437,41 @@ foreach net [$block getNets] {
   }
 }
 
+# the distance from a place to the nearest of the cells
+proc eco_nearest {place insts} {
+  set best ""
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
 set scan_enable NULL
 dict for {name register} $added {
   lassign $register inst d_net clock_net
   set place [dict get $places $name]
   set best ""
+  set limit $leaf_limit
+  if {$by_wire} {
+    set limit 0
+    dict for {leaf_name leaf} $leaves {
+      if {[string match "*_$clock_net" $leaf_name]} {
+        set limit [expr {max($limit, [llength [lindex $leaf 2]])}]
+      }
+    }
+  }
   dict for {leaf_name leaf} $leaves {
     lassign $leaf net driver sinks
-    if {![string match "*_$clock_net" $leaf_name] || [llength $sinks] >= $leaf_limit} continue
-    lassign [centre $driver] x y
-    set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+    if {![string match "*_$clock_net" $leaf_name] || [llength $sinks] >= $limit} continue
+    if {$by_wire} {
+      set distance [eco_nearest $place $sinks]
+    } else {
+      set distance [eco_nearest $place [list $driver]]
+    }
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf_name
       set best_distance $distance

@@ -198,13 +198,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="resynthesized netlist")
     parser.add_argument("--old-netlist", required=True, help="netlist of the frozen design")
-    parser.add_argument("--changed", required=True, help="report of the comparison of both netlists")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--changed", help="report of the comparison of both netlists")
+    source.add_argument("--changed-set", help="committed set of changed registers and outputs and of removed "
+                        "registers, written by an earlier run with --write-set")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--out", required=True, help="Tcl file of the cones")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--extra-changed", help="registers and outputs that an earlier round's proof found differing")
     parser.add_argument("--patched", help="the frozen netlist with the cones moved in, as the layout ECO moves them")
     parser.add_argument("--prefix", default="eco", help="name prefix of the new cells and nets")
+    parser.add_argument("--write-set", help="file to write the set of changed registers and outputs and of "
+                        "removed registers to, in the form that --changed-set reads")
     args = parser.parse_args()
 
     directions = read_directions(args.lib)
@@ -239,46 +244,74 @@ def main():
               if master not in directions or not re.search(r"_ASAP7_", master)}
     added = sorted(name for name in registers if name not in old_instances)
 
-    report = json.load(open(args.changed))
-    diagnosis = report.get("diagnosis") or {}
-    if not diagnosis.get("failing") and not diagnosis.get("unmatched"):
-        sys.exit("cones: the comparison report lists no difference")
-    if diagnosis.get("failing_found", 0) != len(diagnosis.get("failing", [])):
-        sys.exit("cones: the comparison report left differences out")
-    if diagnosis.get("undecided"):
-        sys.exit(f"cones: {diagnosis['undecided']} points were left undecided")
     changed = set()
     changed_ports = set()
-    # A point may pair two registers by behaviour; both count as changed,
-    # since the golden side's register may have changed too.
-    for point in diagnosis.get("failing", []):
-        register, _, kind = point["candidate"].rpartition(":")
-        if not register and ports.get(kind) == "output":
-            changed_ports.add(kind)
-            continue
-        if kind != "data" or register not in registers:
-            sys.exit(f"cones: a changed point that is neither a register's data nor an output: {point['candidate']}")
-        if register not in added:
-            changed.add(register)
-        golden, _, golden_kind = point["golden"].rpartition(":")
-        if golden_kind == "data" and golden in registers and golden in old_instances:
-            changed.add(golden)
-
-    # A register of the frozen design without a partner is removed, and must
-    # be one that the new netlist no longer holds. The comparison may also
-    # leave a register unpaired that both netlists name, which counts as
-    # changed.
     removed = []
-    for entry in diagnosis.get("unmatched", []):
-        name = entry["register"]
-        if name in registers and name in old_instances:
-            changed.add(name)
-        elif entry["design"] == "golden" and name not in instances \
-                and SEQUENTIAL.match(old_instances.get(name, ("",))[0]):
-            removed.append(name)
-        elif entry["design"] != "candidate" or name not in added:
-            sys.exit(f"cones: register without partner in the frozen design's netlist: {name}")
-    removed.sort()
+    if args.changed_set:
+        # A set that an earlier run proved and wrote, in place of the
+        # comparison, so that every build moves the same cones.
+        for number, line in enumerate(open(args.changed_set), 1):
+            entry = line.split("#", 1)[0].strip()
+            if not entry:
+                continue
+            kind, _, name = entry.partition(" ")
+            if kind == "register" and name in registers and name in old_instances and name not in added:
+                changed.add(name)
+            elif kind == "port" and ports.get(name) == "output":
+                changed_ports.add(name)
+            elif kind == "removed" and name not in instances \
+                    and SEQUENTIAL.match(old_instances.get(name, ("",))[0]):
+                removed.append(name)
+            else:
+                sys.exit(f"cones: {args.changed_set}:{number}: {entry!r} is no register of both netlists, "
+                         "output or removed register")
+        if not changed and not changed_ports and not added:
+            sys.exit(f"cones: {args.changed_set} names no change")
+        # A frozen register that the new netlist lacks and the set leaves out
+        # would stay in the layout unread, which no proof would show.
+        gone = sorted(name for name, (master, _) in old_instances.items()
+                      if SEQUENTIAL.match(master) and name not in instances and name not in removed)
+        if gone:
+            sys.exit(f"cones: {args.changed_set} leaves out removed registers: " + " ".join(gone[:5]))
+        removed.sort()
+    else:
+        report = json.load(open(args.changed))
+        diagnosis = report.get("diagnosis") or {}
+        if not diagnosis.get("failing") and not diagnosis.get("unmatched"):
+            sys.exit("cones: the comparison report lists no difference")
+        if diagnosis.get("failing_found", 0) != len(diagnosis.get("failing", [])):
+            sys.exit("cones: the comparison report left differences out")
+        if diagnosis.get("undecided"):
+            sys.exit(f"cones: {diagnosis['undecided']} points were left undecided")
+        # A point may pair two registers by behaviour; both count as changed,
+        # since the golden side's register may have changed too.
+        for point in diagnosis.get("failing", []):
+            register, _, kind = point["candidate"].rpartition(":")
+            if not register and ports.get(kind) == "output":
+                changed_ports.add(kind)
+                continue
+            if kind != "data" or register not in registers:
+                sys.exit(f"cones: a changed point that is neither a register's data nor an output: {point['candidate']}")
+            if register not in added:
+                changed.add(register)
+            golden, _, golden_kind = point["golden"].rpartition(":")
+            if golden_kind == "data" and golden in registers and golden in old_instances:
+                changed.add(golden)
+
+        # A register of the frozen design without a partner is removed, and must
+        # be one that the new netlist no longer holds. The comparison may also
+        # leave a register unpaired that both netlists name, which counts as
+        # changed.
+        for entry in diagnosis.get("unmatched", []):
+            name = entry["register"]
+            if name in registers and name in old_instances:
+                changed.add(name)
+            elif entry["design"] == "golden" and name not in instances \
+                    and SEQUENTIAL.match(old_instances.get(name, ("",))[0]):
+                removed.append(name)
+            elif entry["design"] != "candidate" or name not in added:
+                sys.exit(f"cones: register without partner in the frozen design's netlist: {name}")
+        removed.sort()
 
     # cone of a net back to registers, macros and ports
     def cone(net, cells, inputs):
@@ -364,6 +397,18 @@ def main():
                 sys.exit(f"cones: {entry!r} from an earlier round is neither an output nor a register of both netlists")
             extra.add(entry)
 
+    if args.changed_set:
+        grown = sorted(changed - compared)
+        if grown:
+            sys.exit(f"cones: {args.changed_set} leaves out registers that read new or removed ones: "
+                     + " ".join(grown[:5]))
+
+    if args.write_set:
+        with open(args.write_set, "w") as handle:
+            handle.writelines(f"register {name}\n" for name in sorted(changed))
+            handle.writelines(f"port {name}\n" for name in sorted(changed_ports))
+            handle.writelines(f"removed {name}\n" for name in removed)
+
     endpoints = sorted(changed) + added
     cone_cells = set()
     cone_inputs = set()
@@ -439,7 +484,12 @@ def main():
         summary["cells_by_master"][master] = summary["cells_by_master"].get(master, 0) + 1
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1, sort_keys=True)
-    print(f"cones: {len(compared)} registers differ in the comparison, {len(changed - compared)} read new or removed registers")
+    if args.changed_set:
+        print(f"cones: {len(changed)} registers, {len(changed_ports)} outputs and {len(removed)} removed registers "
+              f"from {args.changed_set}")
+    else:
+        print(f"cones: {len(compared)} registers differ in the comparison, "
+              f"{len(changed - compared)} read new or removed registers")
     print(f"cones: {len(changed)} changed registers, {len(changed_ports)} changed outputs, {len(added)} new registers, "
           f"{len(removed)} removed registers, "
           f"{len(cone_cells)} cone cells, {len(cone_inputs)} cone inputs")

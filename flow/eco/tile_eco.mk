@@ -26,8 +26,12 @@ TILE_ECO_LIBS = $(sort $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach flavour
 TILE_ECO_SRC_HASH := $(call file_hash,tile eco src,$(TILE_ECO_PATCHES) $(ECO_FROZEN))
 TILE_ECO_SYNTH_HASH := $(call file_hash,$(TILE_FINAL_HASH),$(filter %_rtl.patch,$(TILE_ECO_PATCHES)) $(TILE_RTL) \
 	$(TILE_SDC) tools/synth.tcl tools/tools.mk)
+# the sign-off configuration's name, and the committed cone set (make
+# tile-eco3-cone-set writes it), as ECO_CONE_SET for the top
+TILE_ECO_SIGNOFF ?= $(basename $(notdir $(TILE_SIGNOFF)))_eco3
+TILE_ECO_CONE_SET ?= eco/cone_sets/$(TILE_ECO_SIGNOFF).set
 TILE_ECO_CONES_HASH := $(call file_hash,$(TILE_ECO_SYNTH_HASH),flow/eco/cones.py tools/hooks/netlist_diff.sh \
-	flow/eco/cones_proved.sh tools/hooks/netlist_equal.sh)
+	flow/eco/cones_proved.sh tools/hooks/netlist_equal.sh $(TILE_ECO_CONE_SET))
 TILE_ECO_ROUTE_HASH := $(call file_hash,$(TILE_ECO_CONES_HASH) $(TILE_ECO_PREFIX),\
 	flow/eco/apply_cones.tcl flow/tile/eco_repair.tcl tools/hooks/hold_repair.tcl $(TILE_FLOW_FILES))
 TILE_ECO_FINAL_HASH := $(call file_hash,$(TILE_ECO_ROUTE_HASH),)
@@ -70,11 +74,36 @@ $(TILE_ECO_STAMPS)/cones.done: $(TILE_ECO_STAMPS)/cones.want | $(TILE_ECO_STAMPS
 	rm -rf $(TILE_ECO)/cones
 	mkdir -p $(TILE_ECO)/cones
 	echo $(TILE_ECO_LIBS) > $(TILE_ECO)/cones/libs
-	DIFF_TOP=slv_tile DIFF_CLOCKS=clk tools/hooks/netlist_diff.sh $(TILE_ECO)/cones/compare $(TILE_NETLIST) \
-		$(TILE_ECO_NETLIST) $(TILE_ECO)/cones/libs $(TILE_ECO)/cones/compare.json
-	DIFF_TOP=slv_tile DIFF_CLOCKS=clk PYTHON=$(PYTHON) flow/eco/cones_proved.sh $(TILE_ECO)/cones $(TILE_ECO_NETLIST) \
-		$(TILE_NETLIST) $(TILE_ECO_PREFIX) $(TILE_ECO_LIBS)
+	test -f $(TILE_ECO_CONE_SET) || { echo "cones: no committed cone set $(TILE_ECO_CONE_SET)"; exit 1; }
+	DIFF_TOP=slv_tile DIFF_CLOCKS=clk PYTHON=$(PYTHON) CONE_SET=$(abspath $(TILE_ECO_CONE_SET)) \
+		flow/eco/cones_proved.sh $(TILE_ECO)/cones $(TILE_ECO_NETLIST) $(TILE_NETLIST) $(TILE_ECO_PREFIX) $(TILE_ECO_LIBS)
 	touch $@
+
+# the committed cone set, written anew from the comparison and the proof's rounds
+.PHONY: tile-eco3-cone-set
+tile-eco3-cone-set: $(TILE_ECO_STAMPS)/synth.done
+	rm -rf $(TILE_ECO)/cone_set
+	mkdir -p $(TILE_ECO)/cone_set
+	echo $(TILE_ECO_LIBS) > $(TILE_ECO)/cone_set/libs
+	DIFF_TOP=slv_tile DIFF_CLOCKS=clk tools/hooks/netlist_diff.sh $(TILE_ECO)/cone_set/compare $(TILE_NETLIST) \
+		$(TILE_ECO_NETLIST) $(TILE_ECO)/cone_set/libs $(TILE_ECO)/cone_set/compare.json
+	DIFF_TOP=slv_tile DIFF_CLOCKS=clk PYTHON=$(PYTHON) flow/eco/cones_proved.sh $(TILE_ECO)/cone_set $(TILE_ECO_NETLIST) \
+		$(TILE_NETLIST) $(TILE_ECO_PREFIX) $(TILE_ECO_LIBS)
+	$(call cone_set_header,$(TILE_ECO_SIGNOFF),$(if $(CLUSTER_PATCHED),grade-)tile-eco3-cone-set) > $(TILE_ECO_CONE_SET)
+	cat $(TILE_ECO)/cone_set/set.txt >> $(TILE_ECO_CONE_SET)
+
+# a committed set with its first removed register left out must fail
+.PHONY: tile-eco3-cone-set-fault
+tile-eco3-cone-set-fault: $(TILE_ECO_STAMPS)/synth.done
+	rm -rf $(TILE_ECO)/cone_set_fault
+	mkdir -p $(TILE_ECO)/cone_set_fault
+	echo $(TILE_ECO_LIBS) > $(TILE_ECO)/cone_set_fault/libs
+	sed '0,/^removed /{//d}' $(TILE_ECO_CONE_SET) > $(TILE_ECO)/cone_set_fault/short.set
+	! cmp -s $(TILE_ECO_CONE_SET) $(TILE_ECO)/cone_set_fault/short.set
+	! DIFF_TOP=slv_tile DIFF_CLOCKS=clk PYTHON=$(PYTHON) CONE_SET=$(abspath $(TILE_ECO)/cone_set_fault/short.set) \
+		flow/eco/cones_proved.sh $(TILE_ECO)/cone_set_fault $(TILE_ECO_NETLIST) $(TILE_NETLIST) $(TILE_ECO_PREFIX) \
+		$(TILE_ECO_LIBS) > $(TILE_ECO)/cone_set_fault/run.log 2>&1
+	grep '^cones: .* leaves out removed registers' $(TILE_ECO)/cone_set_fault/run.log
 
 # The routed tile's final database is copied, the cones go in and are routed,
 # their cells are repaired for setup and the result for hold, and the fill
@@ -120,7 +149,6 @@ $(TILE_ECO_STAMPS)/views.done: $(TILE_ECO_STAMPS)/views.want | $(TILE_ECO_STAMPS
 	touch $@
 
 # the sign-off configuration must list exactly the gates that the ECO removed
-TILE_ECO_SIGNOFF ?= $(basename $(notdir $(TILE_SIGNOFF)))_eco3
 .PHONY: tile-eco3-except-check tile-eco3-except-fault
 tile-eco3-except-check: $(TILE_ECO_STAMPS)/route.done
 	$(PYTHON) flow/eco/frozen_except.py --removed $(TILE_ECO)/removed.txt --config signoff/$(TILE_ECO_SIGNOFF).toml
