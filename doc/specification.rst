@@ -719,7 +719,24 @@ the second revision's routed top of its grade (X1, GX1) and reads the new
 tile's views and GDS. Besides registers, it moves the new cones of the
 outputs whose function changed (``apb_pslverr``, ``pr_valid``) in front of
 their port buffers. New cells and nets take the prefix ``eco3`` at both
-levels. The sign-off configurations ``slv_tile_eco3``, ``slv_tile_900_eco3``,
+levels.
+
+The changed registers and outputs, and the removed registers, of each of the
+four layouts are an input of the build, committed in ``eco/cone_sets``,
+since the comparison of two syntheses names a slightly different set from
+one run to the next, and the cones and the layout would follow it. ``make
+tile-eco3-cone-set``, ``grade-tile-eco3-cone-set``, ``eco3-cone-set`` and
+``grade-eco3-cone-set`` write a set anew: the comparison's set, grown by each
+register that a proof of the frozen netlist with the cones moved in finds
+differing, until that proof passes. Every build proves its committed set in
+the same way before layout, and stops if the proof fails, if the set leaves
+out a register that reads a new or removed one, or if it leaves out a
+removed register. Each new flop is clocked from the leaf of its clock that
+has a sink nearest to it, among the leaves smaller than the largest leaf of
+that clock, so that the leaf gains the least wire. The earlier revisions
+chose the leaf whose buffer was nearest among leaves under 20 sinks; the
+tree builder's leaves hold 25 to 30, so that rule passed over every leaf
+near the new synchronizers and hung five of them on a buffer 100 um away. The sign-off configurations ``slv_tile_eco3``, ``slv_tile_900_eco3``,
 ``slv_cluster_eco3`` and ``slv_cluster_900_eco3`` hold each layout to its
 start with a ``[frozen]`` table and goals of their own.
 

@@ -61,6 +61,7 @@ slv_cluster_900_eco3,period_ns,1.111
 slv_cluster_900_eco3,power_mw,98.6419
 slv_cluster_900_eco3,setup_slack_ns,0.077321
 slv_cluster_900_eco3,synth_cells,19200
+slv_cluster_900_eco3,timed_endpoints,30322
 slv_cluster_900_eco3,wire_length_um,473757
 slv_cluster_eco,bench_substep_cycles,32
 slv_cluster_eco,bench_workload_end_ns,36334
