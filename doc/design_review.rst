@@ -250,7 +250,7 @@ P-2       medium    Old checks that wrote 9 or 7 in the first    Those checks wr
                     refused for the value and test nothing; no   Second ECO revision).                             ``cluster:busy``
                     run wrote a value below the minimum.
 P-3       high      Two host slots closer than 11 cycles (rows   No change to the RTL. The interface makes it a    ``cluster:host``; listed as a finding
-                    0 and 31 at 32 microwords): HOST_STEP reads  rule of the program (Microword) and the table     in ``signoff/pending``
+                    0 and 31 at 32 microwords): HOST_STEP reads  rule of the program (Microword) and the table     of 1.4, mended in 1.5
                     one sub-step high in 11 of 12 writes, at     says what sets the limit; the APB registers
                     every length.                                cannot hold a rule on the microcode.
 P-4       medium    The specification gave HOST_STEP off by      Corrected to ``floor(10 / L)``: 10, 5, 3, 2, 2,   run S1, reviewer's forced-length runs

@@ -4,20 +4,38 @@ Releases
 Release 1.5
 -----------
 
-Release 1.5 of Mapusar-SLV is the third ECO revision of the cluster at both
-grades, built from commit ``c137eff``. It mends five faults of release 1.4 against the
+Release 1.5 of Mapusar-SLV is commit ``38857c9``, the third ECO revision of
+the cluster at both grades. It mends five faults of release 1.4 against the
 interface, and the ID reads 0x534C5604 at both grades. The change is a
 functional ECO at both levels: on the routed tile of each grade (T6 at
 800 MHz, GT2 at 900 MHz), whose pins and outline stay, and on the second
 revision's routed top of each grade (X1, GX1), which reads the new tile.
-It is not yet signed off. The fourth attempt at its release run, one
-``make signoff`` from a clean checkout of commit ``c137eff``, rebuilt every
-layout of releases 1.1 to 1.5, matched every earlier routed DEF, passed
-every project check and gave SIGNOFF PASS for both new tiles (TE4, GTE4);
-the 800 MHz top failed only ``record``, for a figure that no recording run
-had written (Y6), and the 900 MHz top failed the clock slew at TT by
-0.136 ps at a new flop's clock pin and ``record`` (GY6). Release 1.4 stays
-the signed-off release until then (run record Release 1.5 runs).
+The commits that follow it add this note, the README's figures, the report
+excerpts, the run records, the round-trip reports of the release run and
+the pictures; they change no file that a stage reads.
+
+A ``make signoff`` from a clean checkout of that commit, with an empty
+``build/``, an empty home folder, the thread counts of the Makefile and the
+locked files beside the checkout, rebuilt every layout of releases 1.1 to
+1.5 from RTL to GDS and views in 95 minutes, matched all seven earlier
+routed DEFs against ``runs/routed_defs.sha256``, handed off every set of
+views, passed every project check on the new tiles and tops and signed off
+the four configurations of the revision (TE6, GTE6, Y9 and GY10 in
+``runs/``)::
+
+   SIGNOFF PASS slv_tile_eco3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slv_tile_900_eco3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slv_cluster_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS slv_cluster_900_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's checks in the same run: round trip 5 cycles on both tiles,
+tile clocks, scan shift through every chain, reset, cell mix (tiles 4.2%
+and 4.7% SLVT, tops 0.2% and 5.5%), the removed-gate lists of all four
+layouts, flat timing at 800 MHz +37.3 ps setup and +4.2 ps hold and at
+900 MHz +33.2 ps and +4.0 ps, and the combined drop at the worst tile
+(1.20% VDD and 1.18% VSS at 800 MHz, 1.39% and 1.40% at 900 MHz). Four
+earlier attempts at the release run did not sign off; the run record
+Release 1.5 runs gives each.
 
 Faults mended
 ~~~~~~~~~~~~~
@@ -50,6 +68,37 @@ The RTL patch is ``eco/05_rtl.patch`` and the bench patch
 Every new test fails on release 1.4 and passes on release 1.5. The
 specification (Third ECO revision) describes each mend, and the run record
 Third revision the layouts.
+
+What changed from 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL and bench patches above; the frozen RTL and the locked benches
+  stay as they are, and releases 1.1 to 1.4 build from their own patches.
+* A functional ECO on the routed tile of each grade, new to this revision,
+  whose abstract equals the frozen tile's byte for byte, and one on each
+  grade's routed top of release 1.4. The changed registers of each layout
+  are a committed input of the build (``eco/cone_sets``), proved at every
+  build, and each new flop is clocked from the clock leaf that gains the
+  least wire (specification, Third ECO revision).
+* Four sign-off configurations with ``[frozen]`` tables and goals of their
+  own (``slv_tile_eco3``, ``slv_tile_900_eco3``, ``slv_cluster_eco3``,
+  ``slv_cluster_900_eco3``), and ``make handoff`` adds the sets
+  ``build/handoff/eco3`` and ``build/handoff/eco3_900``; a chip built from
+  release 1.5 takes one of these two sets.
+
+============================  ==================  ==================
+Figure                        800 MHz (TE6, Y9)   900 MHz (GTE6, GY10)
+============================  ==================  ==================
+start                         T6, X1              GT2, GX1
+tile setup at SS / hold FF    +59.3 / +10.7 ps    +47.8 / +11.4 ps
+cluster setup / hold          +119.3 / +3.6 ps    +78.7 / +3.2 ps
+flat setup / hold             +37.3 / +4.2 ps     +33.2 / +4.0 ps
+tile cells added / removed    384 / 308           398 / 311
+top cells added / removed     1,044 / 1,000       1,069 / 970
+tile / cluster power (TT)     4.99 / 87.04 mW     5.66 / 98.63 mW
+worst tile, both levels       1.20% / 1.18%       1.39% / 1.40%
+die areas                     7,367 / 115,720     7,367 / 115,720
+============================  ==================  ==================
 
 Release 1.4
 -----------
@@ -143,11 +192,11 @@ tile-final`` the 800 MHz tile of all three, and ``make grade-tile-final`` and
 checks the routed DEFs of all of them against ``runs/routed_defs.sha256``
 and signs them off beside the second revision.
 
-Two findings stand open as rows of ``signoff/pending``, since only a tile
-change would cure them and the tiles stay as released: after each wrap of the
-sub-step counter one sub-step takes the bridge voltage as 0, and
-``HOST_STEP`` reads one sub-step high when two host slots lie less than 11
-cycles apart, which the interface makes a rule of the program.
+Release 1.4 keeps two findings that its tiles, as released, could not cure:
+after each wrap of the sub-step counter one sub-step takes the bridge voltage
+as 0, and ``HOST_STEP`` reads one sub-step high when two host slots lie less
+than 11 cycles apart, which the interface of 1.4 makes a rule of the
+program. Release 1.5 mends both.
 
 Release 1.3
 -----------

@@ -93,6 +93,15 @@ Y6     ECO3     sign-off, release     +118.3    0         +3.0      0         0 
 GY6    ECO3900  sign-off, release     +77.3     0         +3.2      0         0      3,987     `Release 1.5 runs <r22_release.rst>`_
 Y7     ECO3     recorded, groups      n/a       n/a       n/a       n/a       n/a    n/a       `Release 1.5 runs <r22_release.rst>`_
 GY7    ECO3900  sign-off, groups      +77.9     0         +3.6      0         n/a    3,988     `Release 1.5 runs <r22_release.rst>`_
+TE5    tile     sign-off, routed      +59.3     0         +10.7     0         0      3,863     `Release 1.5 runs <r22_release.rst>`_
+GTE5   tile900  sign-off, routed      +47.8     0         +11.4     0         0      3,901     `Release 1.5 runs <r22_release.rst>`_
+Y8     ECO3     sign-off, routed      +119.3    0         +3.6      0         0      3,996     `Release 1.5 runs <r22_release.rst>`_
+GY8    ECO3900  sign-off, routed      +78.7     0         +3.2      0         0      3,987     `Release 1.5 runs <r22_release.rst>`_
+GY9    ECO3900  recorded, groups      n/a       n/a       n/a       n/a       n/a    n/a       `Release 1.5 runs <r22_release.rst>`_
+TE6    tile     sign-off, release     +59.3     0         +10.7     0         0      3,863     `Release 1.5 runs <r22_release.rst>`_
+GTE6   tile900  sign-off, release     +47.8     0         +11.4     0         0      3,901     `Release 1.5 runs <r22_release.rst>`_
+Y9     ECO3     sign-off, release     +119.3    0         +3.6      0         0      3,996     `Release 1.5 runs <r22_release.rst>`_
+GY10   ECO3900  sign-off, release     +78.7     0         +3.2      0         0      3,987     `Release 1.5 runs <r22_release.rst>`_
 =====  =======  ====================  ========  ========  ========  ========  =====  ========  ==========================
 
 R5, T1 to T4, K1 to K4, K7, K11, K14, K16, K19 and T6 give the sign-off command's own
@@ -142,7 +151,11 @@ commit ``c137eff``) signed off both tiles; Y6 failed only ``record`` (a
 figure that no recording run had written, recorded by Y7) and GY6 failed
 the clock slew at TT by 0.136 ps and ``record``. GY7 tried a limit of two
 new flops a clock leaf on the 900 MHz top and failed the clock slew by far
-more; its figures were not kept.
+more; its figures were not kept. TE5, GTE5, Y8 and GY8 signed off the layouts built
+with committed cone sets and the new choice of clock leaf (commit
+``7eb861b``): all passed but GY8's ``record``, for a figure that GY9 then
+recorded. The release run of 1.5's fifth attempt (TE6, GTE6, Y9, GY10,
+commit ``38857c9``) gave SIGNOFF PASS for all four.
 T6 and K19 recorded the figures of release 1.1 in ``signoff.csv``, and the
 release run (T7, K20, from a clean checkout of commit ``374350a``) reproduced
 them byte for byte. T4 and K4 recorded the figures in ``signoff.csv`` that

@@ -8,7 +8,9 @@ each sign-off run. It rebuilds every layout of releases 1.1 to 1.5 from RTL
 to GDS and views, checks the routed DEFs of releases 1.1 to 1.4 against
 ``runs/routed_defs.sha256``, hands off every set of views, signs off the two
 new tiles side by side and then the two new tops, and runs the project's own
-checks on the new tiles and tops. Three attempts stopped before sign-off.
+checks on the new tiles and tops. Three attempts stopped before sign-off,
+the fourth signed off both tiles but not the tops, and the fifth (commit
+``38857c9``) signed off all four configurations.
 
 First attempt
 -------------
@@ -206,3 +208,92 @@ of 1,051. The removed-gate lists of the configurations then fail the
 project's check on the next build. The cone set has to become an input of
 the build (generated once, committed with its generator, and proved at
 every build) before the next release run.
+
+Cone sets and clock leaves
+--------------------------
+
+The machine was replaced before this step, so every layout was built again
+from an empty ``build/`` at commit ``59191ad`` (about 20 minutes for all of
+releases 1.1 to 1.5). The 900 MHz top's cone stage found 272 changed
+registers and 1,051 cone cells, as the release run of ``c137eff`` had.
+
+Its cone script had hung five new flops of ``u_core_regs`` on
+``clknet_leaf_73_clk``, whose buffer (BUFx10) stands 100 um east of them;
+with them the leaf had eleven sinks. The leaves within 15 um of the flops hold 25 to 30 sinks
+each; the script's limit of 20 sinks passed over all of them, and among the
+rest it chose by the buffer's distance. The limit was taken from the tree
+builder's cluster size, but the builder had made larger leaves. Commit
+``7eb861b`` therefore lets a new flop take any leaf of its clock smaller than
+that clock's largest leaf and chooses the one with a sink nearest to the new
+flop, the leaf that gains the least wire (``ECO_LEAF_BY_WIRE``, set for the
+third revision only, so that the layouts of 1.2 and 1.4 stay as they are).
+The nine new flops of each top then went on leaves beside them, at most two
+a leaf; at 900 MHz the five of ``u_core_regs`` on ``clknet_leaf_13_clk``,
+``clknet_leaf_30_clk`` and ``clknet_leaf_31_clk``.
+
+The same commit makes the cone set an input of the build. ``make
+tile-eco3-cone-set``, ``grade-tile-eco3-cone-set``, ``eco3-cone-set`` and
+``grade-eco3-cone-set`` ran the comparison and the proof's rounds once and
+wrote ``eco/cone_sets``: 81 changed and 4 removed registers in each tile,
+268 changed registers and 2 outputs in the 800 MHz top (the proof added
+``response_error`` in round 2, as before), and 272 and 2 in the 900 MHz top
+(proved in round 1). Every build now proves its committed set at once, and
+the cone script checks that the set names every removed register and every
+register that reads a new or removed one. Each way of failing was seen once:
+the tile's set with its first removed register left out stopped at that
+check (``make tile-eco3-cone-set-fault``), and the 800 MHz top's set with
+``response_error`` left out, which no structural check can find, failed the
+proof (``make eco3-cone-set-fault``). While that check was written, the same
+short tile set passed the proof, because an unread register left in the
+frozen netlist changes no output; that is why the cone script checks the
+removed registers itself. Dropping a bit of ``host_step``, which the
+comparison names, also passed the proof: the comparison names registers
+whose next state did not change, so the sets hold more cones than the
+mends need, which costs cells, not function.
+
+Built from the sets, all four layouts gave the same removed-gate lists and
+cone counts as the release run of ``c137eff``, and the configurations
+needed no change. The runs on these layouts, with the working tree at
+``7eb861b``:
+
+::
+
+   TE5   SIGNOFF PASS slv_tile_eco3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   GTE5  SIGNOFF PASS slv_tile_900_eco3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   Y8    SIGNOFF PASS slv_cluster_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+   GY8   SIGNOFF FAIL slv_cluster_900_eco3 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+   fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+
+GY8 passed ``clocks``: no clock pin over the slew limit. Its ``record``
+failed only for the count of timed endpoints, which no recording run of
+this configuration had written; GY9, a recording run of the groups
+constrained, clocks, sdc, corners and electrical, wrote it (30,322). The
+project's checks on the same layouts passed: flat timing +37.3 / +4.2 ps at
+800 MHz and +33.2 / +4.0 ps at 900 MHz, reset, scan shift through every
+chain of both tops and both tiles, cell mix, round trip and tile clocks.
+
+Fifth attempt
+-------------
+
+The run of commit ``38857c9`` went through in 95 minutes with exit 0. It
+rebuilt every layout of releases 1.1 to 1.5 with their views, all seven
+earlier routed DEFs matched their checksums, every hand-off step passed,
+the removed-gate lists of all four layouts matched their configurations
+(308, 311, 1,000 and 970 gates), and every project check passed on the new
+tiles and tops. The sign-off command gave::
+
+   SIGNOFF PASS slv_tile_eco3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slv_tile_900_eco3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slv_cluster_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS slv_cluster_900_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+
+These are runs TE6, GTE6, Y9 and GY10; each passed ``record``, so their
+figures are within 2% of ``runs/signoff.csv``. Figures: tiles +59.3 ps and
++47.8 ps setup at SS, +10.7 ps and +11.4 ps hold at FF; tops +119.3 ps and
++78.7 ps setup, +3.6 ps and +3.2 ps hold; ECO cells added 384, 398, 1,044
+and 1,069, removed 308, 311, 1,000 and 970, none moved; power at TT 4.99,
+5.66, 87.04 and 98.63 mW; flat timing +37.3 / +4.2 ps and +33.2 / +4.0 ps;
+combined drop at the worst tile 1.20% / 1.18% and 1.39% / 1.40%. The rows
+``finding:wrap_voltage`` and ``finding:host_step`` then left
+``signoff/pending``, which holds no other row, so the file is gone.

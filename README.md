@@ -26,23 +26,17 @@ and outline kept ([run record](runs/r21_eco3.rst), pictures of the new cells
 in red: [tile](doc/images/slv_tile_eco3.png),
 [top](doc/images/slv_cluster_eco3_west.png)).
 
-Release 1.5 is not yet signed off. Its release run, one `make signoff`
-from a clean checkout of commit `c137eff`, rebuilt every layout, matched
-every earlier routed DEF, passed every project check and gave SIGNOFF PASS
-for both new tiles (TE4, GTE4). The 800 MHz top passed 30 checks and failed
-only `record`, because no recording run had written its count of timed
-endpoints (Y6; recorded since, Y7); the 900 MHz top failed the clock slew
-at TT by 0.136 ps at a new flop's clock pin, where the ECO had hung five new
-flops on one clock leaf (GY6). Spreading them by a limit of two a leaf sent
-some to far leaves and made it worse (GY7, 134.65 ps; reverted), so the
-choice of leaf for new flops is open. Before the next release run, the
-ECO's cone set must become repeatable: the comparison of the two syntheses
-names a slightly different set when the machine is loaded, so two clean
-builds can give different removed-gate lists (run record
-[Release 1.5 runs](runs/r22_release.rst)). Until release 1.5 is signed off,
-release 1.4 is the signed-off release.
+Release 1.5 is commit `38857c9`, signed off: one `make signoff` from a
+clean checkout of it (95 minutes) rebuilt every layout of releases 1.1 to
+1.5, matched all seven earlier routed DEFs, passed every project check on
+the new tiles and tops, and gave SIGNOFF PASS for all four configurations
+of the revision (TE6, GTE6, Y9, GY10; [release note](doc/release.rst), run
+record [Release 1.5 runs](runs/r22_release.rst)). Each ECO's set of changed
+registers is a committed input of the build (`eco/cone_sets`), proved at
+every build, and each new flop is clocked from the leaf that gains the least
+wire.
 
-Release 1.4 is commit `2b335d8`, signed off: one `make signoff` from a clean
+Release 1.4 is commit `2b335d8`, also signed off: one `make signoff` from a clean
 checkout of it gave SIGNOFF PASS for all seven configurations of releases
 1.1 to 1.4 and passed every project check ([release note](doc/release.rst),
 run record [Release 1.4 run](runs/r20_release.rst)). It holds a program to at
@@ -65,31 +59,31 @@ an ECO on the routed top of release 1.1.
 
 ## Targets and results
 
-The figures of release 1.5 come from its release run at commit `c137eff`
-(TE4, GTE4, Y6, GY6, and the project's checks in the same run); the layout
+The figures of release 1.5 come from its release run at commit `38857c9`
+(TE6, GTE6, Y9, GY10, and the project's checks in the same run); the layout
 scripts are those of that run. The figures of releases 1.4, 1.3
 and 1.2 below come from their own release runs, and the same commit still
 rebuilds their routed DEFs byte for byte (`runs/routed_defs.sha256`).
 `signoff/reports/` holds the sign-off command's whole output of each run of
-the release runs of 1.4 and, for the four configurations of 1.5, of its
-last attempt.
+the release runs of 1.4 and 1.5.
 
 ### Third ECO revision (release 1.5)
 
 | Target | Specification | 800 MHz (`slv_tile_eco3`, `slv_cluster_eco3`) | 900 MHz (`slv_tile_900_eco3`, `slv_cluster_900_eco3`) | Run |
 |---|---|---|---|---|
 | function | the five faults of 1.4 mended; ID 0x534C5604 | each new test fails on 1.4 and passes; bench, model and cases of both levels | the same RTL and benches | `make eco3-sim`, `make tile-eco3-sim`, sign-off `bench` |
-| ECO | no start cell moved; at most twice the new cones added; the start's die | tile: 0 moved, 384 added (at most 768); top: 0 moved, 1,044 added by the flow's count (at most 2,074), 1,000 removed | tile: 0 moved, 398 added (at most 796); top: 0 moved, 1,079 added (at most 2,120), 970 removed | TE4, GTE4, Y6, GY6 |
+| ECO | no start cell moved; at most twice the new cones added; the start's die | tile: 0 moved, 384 added (at most 768); top: 0 moved, 1,044 added by the flow's count (at most 2,074), 1,000 removed | tile: 0 moved, 398 added (at most 796); top: 0 moved, 1,069 added (at most 2,120), 970 removed | TE6, GTE6, Y9, GY10 |
 | tile abstract | the frozen tile's pins and outline | LEF equal to T6's byte for byte | LEF equal to GT2's byte for byte | `make tile-eco3-views` |
-| setup at SS, both modes | no negative slack | tile +59.3 ps, top +118.3 ps | tile +47.8 ps, top +77.3 ps | TE4, GTE4, Y6, GY6 |
-| hold at FF, both modes | no negative slack | tile +10.7 ps, top +3.0 ps | tile +11.4 ps, top +3.2 ps | TE4, GTE4, Y6, GY6 |
-| flat across both levels | no negative slack | +37.3 ps setup, +4.2 ps hold | +32.0 ps setup, +4.0 ps hold | release run (`make eco3-checks`, `make grade-eco3-checks`) |
+| setup at SS, both modes | no negative slack | tile +59.3 ps, top +119.3 ps | tile +47.8 ps, top +78.7 ps | TE6, GTE6, Y9, GY10 |
+| hold at FF, both modes | no negative slack | tile +10.7 ps, top +3.6 ps | tile +11.4 ps, top +3.2 ps | TE6, GTE6, Y9, GY10 |
+| flat across both levels | no negative slack | +37.3 ps setup, +4.2 ps hold | +33.2 ps setup, +4.0 ps hold | release run (`make eco3-checks`, `make grade-eco3-checks`) |
 | lane round trip | at most 6 cycles | 5 cycles ([report](doc/tile_round_trip_eco3.rst)) | 5 cycles ([report](doc/tile_round_trip_900_eco3.rst)) | `make eco3-tile-checks` |
 | sub-step | 32 cycles | 32 | 32 | cluster bench, workload |
 | SLVT share | at most 25% of cells | tile 4.2%, top 0.2% | tile 4.7%, top 5.5% | `make eco3-checks`, `make grade-eco3-checks` |
-| power at TT | recorded against the start | tile 4.99 mW, top 87.04 mW (X1 87.02) | tile 5.66 mW, top 98.64 mW (GX1 98.60) | TE4, GTE4, Y6, GY6 |
+| static IR drop | 1% in the tile, 2% at the top, 3% a rail at the worst tile | tile 0.46%; top 0.99% (worst rail); both at the worst tile 1.20% VDD, 1.18% VSS | tile 0.59%; top 1.12%; both 1.39% VDD, 1.40% VSS | TE6, GTE6, Y9, GY10, `make eco3-ir-combined`, `make grade-eco3-ir-combined` |
+| power at TT | recorded against the start | tile 4.99 mW, top 87.04 mW (X1 87.02) | tile 5.66 mW, top 98.63 mW (GX1 98.60) | TE6, GTE6, Y9, GY10 |
 | die area | the start's | 7,367 um2 and 115,720 um2 | 7,367 um2 and 115,720 um2 | TE1, GTE1, Y1, GY1 |
-| sign-off | SIGNOFF PASS | tile SIGNOFF PASS (29 passed, TE4); top SIGNOFF FAIL, 30 passed, `record` failed for want of a recorded figure (Y6), recorded since (Y7), open | tile SIGNOFF PASS (29 passed, GTE4); top SIGNOFF FAIL, 29 passed, `clocks` 0.136 ps over the 60 ps slew limit at TT and `record` likewise (GY6), open | TE4, GTE4, Y6, GY6, Y7 |
+| sign-off | SIGNOFF PASS | tile SIGNOFF PASS (29 passed, TE6); top SIGNOFF PASS (31 passed, Y9) | tile SIGNOFF PASS (29 passed, GTE6); top SIGNOFF PASS (31 passed, GY10) | TE6, GTE6, Y9, GY10 |
 
 ### Second ECO revision (release 1.4)
 
@@ -150,26 +144,25 @@ layouts the release run of 1.3 rebuilt byte for byte.
 
 ## Status
 
-Open: release 1.5's sign-off. In its release run (commit `c137eff`, run
-record Release 1.5 runs) both new tiles gave SIGNOFF PASS and every project
-check passed; the 800 MHz top failed only `record`, whose missing figure is
-recorded since (Y7), and the 900 MHz top failed the clock slew at TT by
-0.136 ps where five new flops share one clock leaf. Next: choose each new
-flop's clock leaf by the wire that the leaf gains (or give the new flops a
-leaf buffer of their own), make the ECO's cone set an input of the build so
-that clean builds repeat it, and run the release again. `signoff/pending`
-keeps the two findings of release 1.4 until a signed-off release run of
-1.5 has shown the mends.
+Open: no issue of the interface or the requirements. Every release, 1.1 to
+1.5, is signed off, and the weak margins and untested points are listed
+below.
 
-The third ECO revision (release 1.5) is built at both grades from
-`eco/05_rtl.patch` and `eco/06_bench.patch`: each of the five faults has a
-test that fails on release 1.4 and passes on 1.5, the mends were reviewed
-before the patch was final (design review, findings M-1 and M-2, both
-mended), the interface, specification, verification plan, hand-off and
-integration notes describe 1.5, and the tile's ECO, new to this revision,
-keeps the tile's abstract byte for byte. Both new tiles gave SIGNOFF PASS
-in the release run (TE4, GTE4), every project check passed on the new tiles
-and tops, and the tops passed every sign-off check but those named above.
+The third ECO revision (release 1.5) is closed: each of the five faults has
+a test that fails on release 1.4 and passes on 1.5 (`eco/05_rtl.patch`,
+`eco/06_bench.patch`), the mends were reviewed before the patch was final
+(design review, findings M-1 and M-2, both mended), the interface,
+specification, verification plan, hand-off and integration notes describe
+1.5, the tile's ECO, new to this revision, keeps the tile's abstract byte
+for byte, and the release run of commit `38857c9` gave SIGNOFF PASS for both
+new tiles and both new tops with every project check passing (TE6, GTE6,
+Y9, GY10). Its first four attempts are in the run record: the last of them
+failed the clock slew at TT by 0.136 ps on the 900 MHz top, where the ECO
+had hung five new flops on a leaf whose buffer lay 100 um away. A new flop
+now takes the leaf with a sink nearest to it, and the cone sets, which the
+comparison of two syntheses does not repeat from run to run, are committed
+inputs proved at every build (`make eco3-cone-set-fault` and `make
+tile-eco3-cone-set-fault` show the stage failing on a bad set).
 
 Closed: the specification and interface, the reference model and its cases,
 the RTL of both levels at full size, both testbenches, coverage over 97% of
@@ -184,8 +177,9 @@ flat timing, reset, scan shift through every chain, cell mix with the 25%
 SLVT limit, and the static drop of both levels at each tile. The sign-off
 command gave SIGNOFF PASS for all seven configurations (both tiles, the 1.1
 top, the ECO revision's top, the grade's top and the second revision's top
-at both grades) in the release run of 1.4 at commit `2b335d8`. `signoff/pending` holds no row
-of a sign-off check, only the two findings listed below.
+at both grades) in the release run of 1.4 at commit `2b335d8`, and for the
+four configurations of release 1.5 in its release run at commit `38857c9`.
+There is no `signoff/pending`: nothing is open.
 
 The second ECO revision (release 1.4) is closed: the cause of the faults at
 short programs, found by simulation of release 1.2 at every length (run S1),
@@ -239,10 +233,10 @@ Open points and weak margins:
   than the flow's (1.4 ps on the trials of 1.1, 0.7 ps on the grade's GK1),
   and to 6 ps at the SRAM inputs. The cluster signs off at +3.0 ps in 1.2 and
   +3.1 ps in the grade, the trace buses at 10 ps or more.
-- Two findings of release 1.4 are mended in release 1.5 (the bridge voltage
-  after the counter's wrap and HOST_STEP with close host slots) and stay
-  rows of `signoff/pending` until the release run of 1.5 has shown the
-  mends; releases 1.1 to 1.4 keep them (release note).
+- Releases 1.1 to 1.4 keep the five faults that release 1.5 mends, the
+  bridge voltage after the counter's wrap and HOST_STEP with close host
+  slots among them (release note); a chip that needs the mends takes the
+  hand-off views of release 1.5.
 - The cluster bench's `reset_split` run holds single flops inside the
   cluster to make a late reset arrival, which sign-off's bench may not do,
   so it runs only in `make eco3-sim` and CI, and the sign-off list of the
@@ -256,8 +250,10 @@ Open points and weak margins:
   unchanged, which costs cells, not function. It also leaves points that
   rest on unpaired registers uncompared and is not repeatable under load,
   so the cone stage proves the frozen netlist with the cones moved in equal
-  to the new synthesis and adds what differs (`flow/eco/cones_proved.sh`);
-  the cone set can still differ between clean builds. A new register
+  to the new synthesis and adds what differs (`flow/eco/cones_proved.sh`).
+  The third revision's sets are therefore committed (`eco/cone_sets`) and
+  proved at every build; a change of the patches needs them written anew
+  (`make eco3-cone-set` and the like), or the build stops. A new register
   beside removed ones made it pair across the whole tile, so the tile's
   mend adds none.
 - The grade's top came out at 5.5% SLVT against the plan's 2%: the 30 ps
@@ -334,8 +330,9 @@ grade has the same RTL and benches.
 1.1 to 1.5 to GDS and views, checks the routed DEFs of releases 1.1 to 1.4
 against `runs/routed_defs.sha256`, hands off every set of views, runs the
 sign-off command on the two new tiles and then on the two new tops side by
-side, and runs the project's own checks on the new tiles and tops (76
-minutes from an empty `build/` on 15 cores, run record Release 1.5 runs). `make
+side, and runs the project's own checks on the new tiles and tops (95
+minutes from an empty `build/` on 15 cores in the release run of `38857c9`,
+run record Release 1.5 runs). `make
 signoff-earlier` does the same for the seven configurations of releases 1.1
 to 1.4 (from an empty `build/` it took 110 minutes on 15 cores, run record
 Release 1.4 run). `make eco3-sim` and `make tile-eco3-sim` run the third
