@@ -677,8 +677,9 @@ eco3-handoff-%: FORCE
 
 # The routed DEFs of the tile, the 1.1 top and the ECO revision must equal
 # those of their recording runs T6, K19 and E2 byte for byte, and those of
-# the grade those of GT2 and GK1, and the second revision's those of X1 and
-# GX1. make signoff builds the grade and the second revision first; on its own
+# the grade those of GT2 and GK1, the second revision's those of X1 and GX1,
+# and the third revision's tiles and tops those of the release run of 1.5
+# (TE6, GTE6, Y9, GY10). make signoff builds every release first; on its own
 # this target fails while they are not built.
 .PHONY: release-defs
 release-defs: $(TILE_STAMPS)/final.done $(CLUSTER_STAMPS)/final.done $(ECO_STAMPS)/final.done

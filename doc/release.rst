@@ -11,8 +11,10 @@ functional ECO at both levels: on the routed tile of each grade (T6 at
 800 MHz, GT2 at 900 MHz), whose pins and outline stay, and on the second
 revision's routed top of each grade (X1, GX1), which reads the new tile.
 The commits that follow it add this note, the README's figures, the report
-excerpts, the run records, the round-trip reports of the release run and
-the pictures; they change no file that a stage reads.
+excerpts, the run records, the round-trip reports of the release run, the
+pictures and the four new routed DEFs' checksums in
+``runs/routed_defs.sha256`` (a development build on another tree had given
+the same four DEFs byte for byte); they change no file that a stage reads.
 
 A ``make signoff`` from a clean checkout of that commit, with an empty
 ``build/``, an empty home folder, the thread counts of the Makefile and the

@@ -63,7 +63,8 @@ The figures of release 1.5 come from its release run at commit `38857c9`
 (TE6, GTE6, Y9, GY10, and the project's checks in the same run); the layout
 scripts are those of that run. The figures of releases 1.4, 1.3
 and 1.2 below come from their own release runs, and the same commit still
-rebuilds their routed DEFs byte for byte (`runs/routed_defs.sha256`).
+rebuilds the routed DEFs of every release byte for byte
+(`runs/routed_defs.sha256`).
 `signoff/reports/` holds the sign-off command's whole output of each run of
 the release runs of 1.4 and 1.5.
 
@@ -327,7 +328,7 @@ function groups are those of the configurations that CI runs, because each
 grade has the same RTL and benches.
 
 `make signoff` signs off release 1.5. It rebuilds every layout of releases
-1.1 to 1.5 to GDS and views, checks the routed DEFs of releases 1.1 to 1.4
+1.1 to 1.5 to GDS and views, checks the routed DEFs of releases 1.1 to 1.5
 against `runs/routed_defs.sha256`, hands off every set of views, runs the
 sign-off command on the two new tiles and then on the two new tops side by
 side, and runs the project's own checks on the new tiles and tops (95
