@@ -344,8 +344,9 @@ rebuild each stage when the content of its inputs changes, and `make
 grade-TARGET` runs any of them for the grade. `build/` holds every result
 and is not committed. On clean clones of commits `3f66648` and `d2c3af4` with
 an empty home folder, CI passed all 32 of its steps in 26 minutes each time,
-and on `9310438` in 24 minutes, over its 20-minute aim, most of it the third revision's cluster bench build in Verilator and
-its mutants.
+on `9310438` in 24 minutes, and on `de09520` (release 1.5 signed off) in
+28 minutes, over its 20-minute aim, most of it the third revision's cluster
+bench build in Verilator and its mutants.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
