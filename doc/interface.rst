@@ -685,7 +685,8 @@ TILE_WDATA, or TILE_READ of a tile, in a run    performed in the first host slot
                                                 phase at 800 MHz with ``pclk`` at
                                                 100 MHz); no earlier slot is used
 table load                                      about 25, 16 load-bus words; 7 wait states
-                                                with ``pclk`` at 100 MHz, at both grades
+                                                at 800 MHz, 6 or 7 at 900 MHz, with
+                                                ``pclk`` at 100 MHz
 SRAM row write or read                          4 after the request is seen
 ==============================================  ==========================================
 
